@@ -249,6 +249,9 @@ module ann_tb;
   bit           s_ready_must_be_low;
   bit           s_ready_must_be_low_before;
   logic         s_presetn_before = 1'b1;
+  // Set once a core reset has been seen low and then released: from a
+  // random start, ports carry no transfer the host can judge before that
+  bit           core_reset_released = 0;
   logic         s_apb_ready;
   logic         s_apb_slverr;
   logic [31:0]  s_apb_rdata;
@@ -265,6 +268,9 @@ module ann_tb;
     s_req_data = req_data;
     s_core_rst_n_before = s_core_rst_n;
     s_core_rst_n = rst_n;
+    if (s_core_rst_n_before === 1'b0 && s_core_rst_n === 1'b1) begin
+      core_reset_released = 1;
+    end
     s_ready_must_be_low_before = s_ready_must_be_low;
     s_ready_must_be_low = ready_must_be_low;
   end
@@ -419,7 +425,7 @@ module ann_tb;
   bit req_level = 1;
 
   always @(posedge clk_south) begin
-    if (s_req_valid === 1'b1 && s_req_ready === 1'b1) begin
+    if (core_reset_released && s_req_valid === 1'b1 && s_req_ready === 1'b1) begin
       last_progress = cycle;
       check_request(s_req_data);
     end
@@ -464,7 +470,7 @@ module ann_tb;
   bit north_level = 1;
 
   always @(posedge clk_north) begin
-    if (s_north_valid === 1'b1 && s_north_ready === 1'b1) begin
+    if (core_reset_released && s_north_valid === 1'b1 && s_north_ready === 1'b1) begin
       last_progress = cycle;
       check_result(s_north_last, s_north_data);
     end
