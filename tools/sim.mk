@@ -155,5 +155,51 @@ sim-scan-slice: $(SIM_DIR)/cells.stamp tb/ann_slice_scan_tb.sv
 	@grep '^chain' $(SIM_DIR)/scan_slice.log || true
 	@$(call sim_verdict,$(SIM_DIR)/scan_slice.log)
 
+# ---------------------------------------------------------------------------
+# Scan shift through every chain of the top netlist with its slices
+# ---------------------------------------------------------------------------
+
+# The top's final stage writes no netlist; its views write one from the
+# same final database, which stands in until the stage does.
+SIM_SCAN_TOP_NETLIST   ?= $(firstword $(wildcard build/ann_top/final.v) build/ann_top/views/ann_top.v)
+SIM_SCAN_SLICE_NETLIST ?= build/ann_slice/final.v
+
+# The PLL model reads the lock control of the bench package
+SIM_SCAN_TOP_FILES = $(SIM_DIR)/cells/*.v sim/fakeram_256x128.sv sim/fakeram7_64x256.sv \
+                     tb/ann_pll_control_pkg.sv sim/ann_pll_model.sv
+
+.PHONY: sim-scan-top sim-scan-top-cut
+
+sim-scan-top: $(SIM_DIR)/cells.stamp tb/ann_top_scan_tb.sv
+	test -s $(SIM_SCAN_TOP_NETLIST)
+	test -s $(SIM_SCAN_SLICE_NETLIST)
+	@echo "top netlist $(SIM_SCAN_TOP_NETLIST), slice netlist $(SIM_SCAN_SLICE_NETLIST)"
+	printf '%s\n' $(SIM_SCAN_TOP_FILES) $(SIM_SCAN_SLICE_NETLIST) $(SIM_SCAN_TOP_NETLIST) \
+	  tb/ann_top_scan_tb.sv > $(SIM_DIR)/scan_top.f
+	@start=$$(date +%s); \
+	$(SIM_TOOL) sim -f $(SIM_DIR)/scan_top.f --top ann_top_scan_tb $(SIM_OPTIONS) -nospecify \
+	  > $(SIM_DIR)/scan_top.log 2>&1; \
+	echo "run time $$(( $$(date +%s) - start )) s"
+	@grep -e '^chain' -e '^BENCH FAIL' -e 'chains, ' $(SIM_DIR)/scan_top.log || true
+	@$(call sim_verdict,$(SIM_DIR)/scan_top.log)
+
+# Bad input: one scan input pin of the top netlist is cut, in a copy made
+# for the run. The case passes when the shift fails on an unknown output.
+SIM_SCAN_TOP_CUT := $(SIM_DIR)/cut/ann_top.v
+
+sim-scan-top-cut: $(SIM_DIR)/cells.stamp tb/ann_top_scan_tb.sv tests/cases/netlist_chain_cut.awk
+	test -s $(SIM_SCAN_TOP_NETLIST)
+	mkdir -p $(dir $(SIM_SCAN_TOP_CUT))
+	awk -f tests/cases/netlist_chain_cut.awk $(SIM_SCAN_TOP_NETLIST) > $(SIM_SCAN_TOP_CUT)
+	@if cmp -s $(SIM_SCAN_TOP_NETLIST) $(SIM_SCAN_TOP_CUT); then echo "sim-scan-top-cut: FAIL, the edit changed nothing"; exit 1; fi
+	@diff $(SIM_SCAN_TOP_NETLIST) $(SIM_SCAN_TOP_CUT) || true
+	@if $(MAKE) --no-print-directory sim-scan-top SIM_DIR=$(SIM_DIR)/cut SIM_SCAN_TOP_NETLIST=$(SIM_SCAN_TOP_CUT) \
+	    > $(SIM_DIR)/cut/make.log 2>&1; then \
+	  echo "sim-scan-top-cut: FAIL, the shift passed the cut netlist"; exit 1; fi
+	@grep -e '^chain' -e '^BENCH FAIL' $(SIM_DIR)/cut/scan_top.log | grep -v ' ok$$' || true
+	@grep -Eq '^BENCH FAIL chain [0-9]+: output still unknown' $(SIM_DIR)/cut/scan_top.log || \
+	  { echo "sim-scan-top-cut: FAIL, no unknown output in $(SIM_DIR)/cut/scan_top.log"; exit 1; }
+	@echo "sim-scan-top-cut: PASS, the shift fails on the cut chain"
+
 sim-clean:
 	rm -rf $(SIM_DIR)
