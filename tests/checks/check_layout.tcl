@@ -245,6 +245,47 @@ proc output_nets {inst} {
     return $nets
 }
 
+# Flop that drives an output port, found back through the port buffers,
+# or an empty string. A chain that is broken elsewhere still has its end
+# judged this way, also on a flop without a scan input.
+proc port_flop {block port} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        return ""
+    }
+    set net [$bterm getNet]
+    for {set hops 0} {$hops < 16} {incr hops} {
+        set drivers {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                lappend drivers [$term getInst]
+            }
+        }
+        if {[llength $drivers] != 1} {
+            return ""
+        }
+        set inst [lindex $drivers 0]
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+            return $inst
+        }
+        if {![is_repeater $master]} {
+            return ""
+        }
+        set inputs {}
+        foreach term [$inst getITerms] {
+            if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+                lappend inputs [$term getNet]
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return ""
+        }
+        set net [lindex $inputs 0]
+    }
+    return ""
+}
+
 # Follows one chain from its input port. Gives the flops in order and an
 # empty string, or the flops so far and what went wrong.
 proc trace_chain {block in_port out_port} {
@@ -650,11 +691,9 @@ run_check check_layout {
         if {$length >= $chain_limit} {
             lappend problems "$length flops, limit $chain_limit"
         }
-        if {$problem eq "" && $length > 0} {
-            set last [lindex $flops end]
-            if {[match_any $scan_no_chain_end [$last getName]] || [string match DFFASRHQN* [[$last getMaster] getName]]} {
-                lappend problems "ends on synchronizer stage [$last getName]"
-            }
+        set last [port_flop $block $out_port]
+        if {$last ne "" && ([match_any $scan_no_chain_end [$last getName]] || [string match DFFASRHQN* [[$last getMaster] getName]])} {
+            lappend problems "ends on synchronizer stage [$last getName]"
         }
         result [expr {[llength $problems] == 0}] scan_chain "$in_port to $out_port" \
             [expr {[llength $problems] ? [join $problems {, }] : "$length flops, ends on [[lindex $flops end] getName]"}]
