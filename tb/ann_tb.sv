@@ -32,6 +32,8 @@ module ann_tb;
   localparam int  ERROR_LIMIT      = 20;
   localparam int  WORKLOAD_QUERIES = 20;
   localparam int  STEADY_FROM      = 4;
+  localparam int  LATENCY_LIMIT    = 13;
+  localparam int  QUIET_CYCLES     = 32;
 
   // ==========================================================================
   // Ports
@@ -127,6 +129,7 @@ module ann_tb;
   ann_transfer      commands [$];
   logic [13:0]      job_code [$];
   longint           job_due [$];
+  ann_query_record  job_owner [$];
   ann_query_record  vector_owner [$];
   ann_query_record  request_records [$];
   ann_query_record  result_records [$];
@@ -135,6 +138,7 @@ module ann_tb;
   longint           cycle = 0;
   longint           last_progress = 0;
   longint           query_first_beat = 0;
+  longint           last_south_beat = 0;
   longint           query_accept_cycle [$];
   int               errors = 0;
   int               outstanding = 0;
@@ -161,6 +165,7 @@ module ann_tb;
   int               pll_setting = int'(PLL_CFG_RESET);
   bit               allow_free_queries = 0;
   bit               measure_next_query = 0;
+  ann_query_record  latency_record = null;
 
   // Driver and monitor flags
   bit               south_abort = 0;
@@ -318,11 +323,24 @@ module ann_tb;
     result_records.push_back(record);
   endfunction
 
+  // The result latency counts rising edges of the core clock. The edge that
+  // transfers the last candidate beat on south is edge 0 and the edge that
+  // transfers rank 0 on north ends it. Both forwarded clocks carry the same
+  // edges, and cycle counts them.
+  function automatic void start_latency(ann_query_record record);
+    if (outstanding != 1 || job_code.size() != 0 || result_records.size() != 1) begin
+      fail("result latency started with other traffic in flight");
+    end
+    latency_record = record;
+  endfunction
+
   always @(posedge clk_south) begin
     beat_t beat;
     transfer_t transfer;
+    ann_query_record record;
     if (s_south_valid === 1'b1 && s_south_ready === 1'b1) begin
       last_progress = cycle;
+      last_south_beat = cycle;
       beat.kind = s_south_kind;
       beat.last = s_south_last;
       beat.data = s_south_data;
@@ -341,8 +359,12 @@ module ann_tb;
           if (vector_owner.size() == 0) begin
             fail("candidate vector accepted with no request open");
           end else begin
-            vector_owner[0].last_vector_cycle = cycle;
-            void'(vector_owner.pop_front());
+            record = vector_owner.pop_front();
+            record.last_vector_cycle = cycle;
+            if (record.measure_latency && !record.free && record.requests_seen == record.codes.size() &&
+                (vector_owner.size() == 0 || vector_owner[0] != record)) begin
+              start_latency(record);
+            end
           end
         end
         TRANSFER_LOAD: begin
@@ -399,6 +421,7 @@ module ann_tb;
     total_requests++;
     job_code.push_back(word[13:0]);
     job_due.push_back(cycle + host_latency);
+    job_owner.push_back(record);
     vector_owner.push_back(record);
   endfunction
 
@@ -453,8 +476,13 @@ module ann_tb;
       fail($sformatf("result %s last %0d, expected %s last %0d", result_text(word), last,
                      result_text(expected), record.results_seen == RESULTS - 1));
     end
-    if (record.results_seen == 0 && record.measure_latency) begin
+    if (record.results_seen == 0 && record == latency_record) begin
       latency_figure = int'(cycle - record.last_vector_cycle);
+      latency_record = null;
+      if (latency_figure > LATENCY_LIMIT) begin
+        fail($sformatf("rank 0 of query %0d on north %0d cycles after its last candidate beat, limit %0d",
+                       record.number, latency_figure, LATENCY_LIMIT));
+      end
     end
     record.results_seen++;
     total_results++;
@@ -470,6 +498,9 @@ module ann_tb;
   bit north_level = 1;
 
   always @(posedge clk_north) begin
+    if (latency_record != null && s_north_ready !== 1'b1) begin
+      fail("north_ready low while a result latency is measured");
+    end
     if (core_reset_released && s_north_valid === 1'b1 && s_north_ready === 1'b1) begin
       last_progress = cycle;
       check_result(s_north_last, s_north_data);
@@ -556,13 +587,29 @@ module ann_tb;
   // South driver
   // ==========================================================================
 
+  // The last vector of a measured query waits for a quiet port, and nothing
+  // follows it until rank 0 has left, so that no other traffic is in flight
+  function automatic bit measured_vector_waits();
+    ann_query_record record;
+    record = job_owner[0];
+    return record.measure_latency && !record.free && record.vectors_sent == record.codes.size() - 1 &&
+           cycle - last_south_beat < QUIET_CYCLES;
+  endfunction
+
   function automatic ann_transfer next_transfer();
     byte values [DIMS];
     ann_transfer transfer;
-    if (!hold_vectors && job_code.size() > 0 && job_due[0] <= cycle) begin
+    bit vector_due;
+    vector_due = !hold_vectors && job_code.size() > 0 && job_due[0] <= cycle;
+    if (latency_record != null || (vector_due && measured_vector_waits())) begin
+      return null;
+    end
+    if (vector_due) begin
       host.vector(job_code[0], values);
+      job_owner[0].vectors_sent++;
       void'(job_code.pop_front());
       void'(job_due.pop_front());
+      void'(job_owner.pop_front());
       return vector_transfer(KIND_VECTOR, values, gap_random, "vector");
     end
     if (commands.size() > 0) begin
@@ -762,12 +809,14 @@ module ann_tb;
     commands.delete();
     job_code.delete();
     job_due.delete();
+    job_owner.delete();
     vector_owner.delete();
     request_records.delete();
     result_records.delete();
     outstanding = 0;
     accepted_queries = 0;
     completed_queries = 0;
+    latency_record = null;
     model.core_reset();
   endfunction
 
