@@ -115,16 +115,21 @@ set scan_no_chain_end {*stage1*}
 # Power grid
 # ---------------------------------------------------------------------------
 
-# Micro-bumps on a 50 um pitch for each rail, the VSS array offset by half
-# a pitch in both directions from the VDD array. The arrays are aligned to
-# the PLL, which gets the two VSS sites just south and north of its centre.
+# Micro-bumps on a 50 um pitch for each rail. The VSS array sits half a
+# pitch north of the VDD array in the same columns, which pass 2.8 um from
+# both slice columns' centres. The arrays are aligned to the PLL, which gets
+# the two VSS sites just south and north of its centre; the VDD site over it
+# is left out.
 set bump_pitch      50.0
 set bump_size       16.0
 
-# Each rail pair of the M7 to M9 mesh repeats every 10 um, the VSS strap
-# 5 um after the VDD strap, so that both arrays land on straps of their
-# own rail
+# M7 straps in VDD and VSS pairs, 0.4 um apart, about every 10 um. The
+# pitch is set so that a pair straddles the centre line of every slice,
+# because the drop analysis feeds each of a slice's M6 supply straps at
+# its middle.
 set mesh_pitch      10.0
+set m7_width        0.544
+set m7_pair_gap     0.4
 
 # M8 and M9 straps of the mesh, twice as dense as M7. The slices draw about
 # 0.5 W through them, and straps of 1.6 um every 10 um dropped 5.3% at the

@@ -78,23 +78,12 @@ set pll_center_x [expr {($pll_x0 + $pll_x1) / 2}]
 set pll_center_y [expr {($pll_y0 + $pll_y1) / 2}]
 set half_pitch [expr {$bump_pitch / 2}]
 set vss_origin [list [expr {fmod($pll_center_x, $bump_pitch)}] [expr {fmod($pll_center_y + $half_pitch, $bump_pitch)}]]
-set vdd_origin [list [expr {fmod($pll_center_x + $half_pitch, $bump_pitch)}] [expr {fmod($pll_center_y, $bump_pitch)}]]
+set vdd_origin [list [expr {fmod($pll_center_x, $bump_pitch)}] [expr {fmod($pll_center_y, $bump_pitch)}]]
 set vdd_sites [bump_sites $vdd_origin]
 set vss_sites [bump_sites $vss_origin]
 set vddpll_bump [nearest_site $vss_sites $pll_center_x $pll_center_y south]
 set vsspll_bump [nearest_site $vss_sites $pll_center_x $pll_center_y north]
 set vss_sites [lsearch -all -inline -exact -not [lsearch -all -inline -exact -not $vss_sites $vddpll_bump] $vsspll_bump]
-
-set bump_file [open $build_dir/bumps.tsv w]
-puts $bump_file "net\tx_um\ty_um\tsize_um"
-foreach {net sites} [list VDD $vdd_sites VSS $vss_sites VDDPLL [list $vddpll_bump] VSSPLL [list $vsspll_bump]] {
-    foreach site $sites {
-        puts $bump_file [format "%s\t%.3f\t%.3f\t%.1f" $net {*}$site $bump_size]
-    }
-}
-close $bump_file
-puts [format "Bumps: %d VDD, %d VSS, VDDPLL at %.1f %.1f, VSSPLL at %.1f %.1f" \
-    [llength $vdd_sites] [llength $vss_sites] {*}$vddpll_bump {*}$vsspll_bump]
 
 # ---------------------------------------------------------------------------
 # PLL supply straps
@@ -108,6 +97,27 @@ set cutout_x0 [expr {min($pll_x0 - $pll_ring, [lindex $vddpll_bump 0] - $half_pa
 set cutout_x1 [expr {max($pll_x1 + $pll_ring, [lindex $vddpll_bump 0] + $half_pad) + $pll_mesh_clearance}]
 set cutout_y0 [expr {[lindex $vddpll_bump 1] - $half_pad - $pll_mesh_clearance}]
 set cutout_y1 [expr {[lindex $vsspll_bump 1] + $half_pad + $pll_mesh_clearance}]
+
+# No VDD bump over the PLL and its supply pads
+set vdd_sites [lmap site $vdd_sites {
+    lassign $site x y
+    if {$x + $half_pad > $cutout_x0 && $x - $half_pad < $cutout_x1 &&
+        $y + $half_pad > $cutout_y0 && $y - $half_pad < $cutout_y1} {
+        continue
+    }
+    set site
+}]
+
+set bump_file [open $build_dir/bumps.tsv w]
+puts $bump_file "net\tx_um\ty_um\tsize_um"
+foreach {net sites} [list VDD $vdd_sites VSS $vss_sites VDDPLL [list $vddpll_bump] VSSPLL [list $vsspll_bump]] {
+    foreach site $sites {
+        puts $bump_file [format "%s\t%.3f\t%.3f\t%.1f" $net {*}$site $bump_size]
+    }
+}
+close $bump_file
+puts [format "Bumps: %d VDD, %d VSS, VDDPLL at %.1f %.1f, VSSPLL at %.1f %.1f" \
+    [llength $vdd_sites] [llength $vss_sites] {*}$vddpll_bump {*}$vsspll_bump]
 
 proc pin_bars {inst pin_name layer_name} {
     set bars {}
@@ -231,8 +241,16 @@ lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 proc mesh_offset {vdd_center core_edge width pitch} {
     return [expr {fmod($vdd_center - $core_edge - $width / 2 + 10 * $pitch, $pitch)}]
 }
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$mesh_pitch / 2 - 0.544}] -pitch $mesh_pitch \
-    -offset [mesh_offset [lindex $vdd_origin 0] $core_x0 0.544 $mesh_pitch]
+set slices [instances_of ann_slice]
+set slice_columns [lsort -real -unique [lmap slice $slices {
+    lassign [box_um [$slice getBBox]] x0 y0 x1 y1
+    expr {($x0 + $x1) / 2}
+}]]
+set column_gap [expr {[lindex $slice_columns end] - [lindex $slice_columns 0]}]
+set m7_pitch [expr {round($column_gap / round($column_gap / $mesh_pitch) * 1000) / 1000.0}]
+set m7_offset [expr {fmod([lindex $slice_columns 0] - $m7_pair_gap / 2 - $m7_width - $core_x0 + 100 * $m7_pitch, $m7_pitch)}]
+puts [format "M7 pairs every %.3f um, on the slice columns at %s" $m7_pitch $slice_columns]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_pair_gap -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$upper_mesh_pitch / 2 - $mesh_width}] -pitch $upper_mesh_pitch \
     -offset [mesh_offset [lindex $vdd_origin 1] $core_y0 $mesh_width $upper_mesh_pitch]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$upper_mesh_pitch / 2 - $mesh_width}] -pitch $upper_mesh_pitch \
