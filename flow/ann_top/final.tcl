@@ -11,5 +11,5 @@ read_db $build_dir/route.odb
 # not keep clear of.
 filler_placement $final_fill_cells
 check_placement -verbose
-
+write_verilog $build_dir/final.v
 save_stage final
