@@ -26,6 +26,9 @@ T3   ann_top    route        5444994  +3.2      0         --         0         0
 T4   ann_top    sign-off     47e2eef  +9.1      0         +3.6       --        0    11,486
 S6   ann_slice  sign-off ir  6de8889  --        --        --         --        --   --
 F1   both       flat         a070f2c  +7.7      0         +8.3       --        --   --
+T5   ann_top    sign-off ir  bd2ef3a  --        --        --         --        --   --
+T6   ann_top    sign-off ir  8f0cca6  --        --        --         --        --   --
+T7   ann_top    route        23f5674  +1.3      0         --         0         0    11,730
 ===  =========  ===========  =======  ========  ========  =========  ========  ===  ==========
 
 The records of the runs that decided something are in this folder:
@@ -35,4 +38,6 @@ of both levels (F1). Run T4 is the sign-off command's placement, macro,
 grid, routing, constraint and slack checks on the final top, timed with the
 slice and PLL views. Run S6 reran the slice's IR check after the M5 straps
 were halved in pitch: the static drop fell from 0.90% (VDD) and 1.07% (VSS)
-to 0.39% on both.
+to 0.39% on both. Runs T5 to T7 are the top's static drop, which fell
+from 5.3% to 2.03% on VDD as the mesh was made denser and the M7 straps
+were moved onto the slices' centre lines (top IR drop).
