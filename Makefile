@@ -52,8 +52,31 @@ ci-ann_top: gds-ann_top
 # Sign-off of every level from a clean build
 # ---------------------------------------------------------------------------
 
-signoff: gds-ann_slice gds-ann_top
-	signoff run signoff/ann_slice.toml -j 4
-	signoff run signoff/ann_top.toml -j 4
-	$(MAKE) check-layout-ann_slice check-layout-ann_top check-vt-ann_slice check-vt-ann_top \
-	  check-wiring-ann_top flat-timing check-clock-tree check-pll-drop
+# Every step runs even when an earlier one fails, and the summary lists the
+# failures. The slice goes first, because the top's sign-off asks that each
+# hardened block has passed its own whole run.
+SIGNOFF_STEPS := \
+  "signoff run signoff/ann_slice.toml -j 8" \
+  "signoff run signoff/ann_top.toml -j 8" \
+  "$(MAKE) check-layout-ann_slice" \
+  "$(MAKE) check-layout-ann_top" \
+  "$(MAKE) check-vt-ann_slice" \
+  "$(MAKE) check-vt-ann_top" \
+  "$(MAKE) check-wiring-ann_top" \
+  "$(MAKE) equivalence-ann_slice" \
+  "$(MAKE) equivalence-ann_top" \
+  "$(MAKE) flat-timing" \
+  "$(MAKE) check-clock-tree" \
+  "$(MAKE) check-pll-drop" \
+  "$(MAKE) sim-scan-slice" \
+  "$(MAKE) sim-scan-top" \
+  "$(MAKE) sim-xcheck"
+
+signoff: gds-ann_slice gds-ann_top views-ann_top
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  sh -c "$$step" || failed="$$failed\n  $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then printf "signoff steps failed:$$failed\n"; exit 1; fi; \
+	echo "signoff steps: all passed"
