@@ -9,7 +9,7 @@ schongau-ann integration notes
 1. Block
 ========
 
-schongau-ann is one hardened block, ``ann_top``, of about 500 x 450 um in
+schongau-ann is one hardened block, ``ann_top``, of 530.928 x 480.87 um in
 ASAP7. It contains the spine, four instances of the hardened slice
 ``ann_slice`` and its own PLL at the die center. It takes its reference
 clock, APB clock and resets from the chip, makes its 1.4 GHz core clock
@@ -144,9 +144,10 @@ PLL and ring     M8, M9        The PLL pair's own straps, core mesh cut out
 
 The PLL's own signal nets are ``ref_clk``, ``cfg[11:0]``, ``clk_out`` and
 ``lock``, 15 in all. Their pins are on the PLL's south edge, which faces the
-configuration register and the core clock mux just outside the ring. Each
-net crosses the ring straight, at right angles to the PLL's edge, on the
-shortest path to its pin. No other net is routed over the keep-out, and
+core clock mux just outside the ring. The configuration register stands at
+the spine's south end with the APB registers. Each net crosses the ring
+straight, at right angles to the PLL's edge, on the shortest path to its
+pin. No other net is routed over the keep-out, and
 the broadcast bus passes it in two halves through the 10 um passages on
 either side.
 
@@ -154,11 +155,12 @@ either side.
 ----------
 
 The PLL has its own supply pair, ``VDDPLL`` and ``VSSPLL``, at core voltage.
-Each comes from a dedicated bump near the die center, on a site of the
-core bump arrays, and runs on its own M8 and M9 straps to the PLL, cut out
-of the core mesh. The pair draws 4 mW and must stay within 2.0% static
-drop. The chip connects the two bumps to its PLL supply at the core
-voltage.
+Each comes from a dedicated bump on a site of the VSS array, ``VDDPLL`` on
+the site just south of the PLL's center and ``VSSPLL`` on the one just north
+of it (section 7.1). Each runs on six M9 straps of 1.6 um from its pad to the
+PLL's M8 supply bars, and the core mesh is cut out around them. The pair
+draws 4 mW and must stay within 2.0% static drop. The chip connects the two
+bumps to its PLL supply at the core voltage.
 
 5.3 Clock and configuration
 ---------------------------
@@ -186,12 +188,59 @@ directly. Their per-port budgets are derived in the design specification
 7. Power
 ========
 
-The block's core grid is a mesh on M8 and M9 fed from micro-bumps. VDD and
-VSS each have their own bump array on a 50 um pitch, and the two arrays are
-interleaved. The static drop analysis takes a bump on every site of both
-arrays over the block's outline, apart from the two sites of the PLL pair.
-The block draws about 0.3 W, which is an estimate until the workload run
-gives its activity.
+7.1 Bumps
+---------
+
+The block's core grid is a mesh on M8 and M9 fed from micro-bumps of 16 um
+on a 50 um pitch. VDD and VSS each have their own array. The two arrays
+stand on the same columns, and the VSS array sits half a pitch (25 um) north
+of the VDD array. Both are aligned to the PLL's center at
+(265.476, 240.42) um. The PLL pair takes the two VSS sites just south and
+north of that center, and the VDD site over the PLL is left out. The bump
+centers are given in the following table, in um from the block's lower left
+corner.
+
+=======  =====  ====================================  ====================================
+Net      Bumps  Columns (x)                           Rows (y)
+=======  =====  ====================================  ====================================
+VDD      98     11, from 15.476 to 515.476            9, from 40.42 to 440.42
+VSS      108    11, from 15.476 to 515.476            10, from 15.42 to 465.42
+VDDPLL   1      265.476                               215.42
+VSSPLL   1      265.476                               265.42
+=======  =====  ====================================  ====================================
+
+Columns and rows are 50 um apart. The VDD array leaves out its site at
+(265.476, 240.42), over the PLL, and the VSS array leaves out the two sites
+of the PLL pair. Each bump is a pin of its net on the M9 straps under its
+pad, with 294 pin shapes for VDD, 432 for VSS and 6 for each PLL net, and
+the abstract carries them. After a build, ``build/ann_top/bumps.tsv`` lists
+every bump with its net, center (x, y) and pad size, from which the chip's
+bump map can be made.
+
+7.2 Current and drop
+--------------------
+
+The block draws 508.9 mW at SS on the workload run, which is about 0.81 A at
+0.63 V, or 8.2 mA for each VDD bump. Each slice counts with the 117 mW of
+its own run, and the SRAMs and the PLL count with their stated power, so
+the figure is an estimate in that sense. It is taken at SS, where the cells
+leak several times what they leak at TT. It lies well above the estimate of
+about 0.3 W in the design specification (Power), mainly because the SRAMs
+count 375 mW in it against 156 mW in the estimate.
+
+The static drop is taken at SS with an ideal supply on every bump pin shape.
+The drop in the package and the chip's own grid comes on top of it. The
+figures from sign-off are given in the following table.
+
+=============================  ======  =================
+Net                            Limit   Measured
+=============================  ======  =================
+VDD, top                       2.5%    2.03% (12.8 mV)
+VSS, top                       2.5%    1.76% (11.1 mV)
+VDD and VSS inside a slice     0.5%    0.39% and 0.36%
+VDDPLL                         2.0%    0.53% (3.35 mV)
+VSSPLL                         2.0%    1.15% (7.23 mV)
+=============================  ======  =================
 
 8. Scan
 =======
@@ -211,9 +260,70 @@ Scan in               Scan out               Level
 ====================  =====================  ========
 
 Chains are stitched by placement, so their order and lengths are those of
-the final netlist. In shift, ``test_mode`` and ``scan_en`` are 1. Every
-clock root is then switched to ``scan_clk``, the PLL is bypassed, every
+the final netlist. Each slice chain holds 1,911 to 1,920 flops, seven spine
+chains hold 2,325 and ``scan_in[47]`` leads to one of 2,420, as given in the
+design specification (Test). In shift, ``test_mode`` and ``scan_en`` are 1.
+Every clock root is then switched to ``scan_clk``, the PLL is bypassed, every
 clock gate is forced on, and the reset synchronizers pass the reset ports
 straight through, so the tester controls every domain's reset from the
 ports and holds them high while it shifts. ``test_mode`` is static and must
 be 0 in functional operation.
+
+9. Hand-off views
+=================
+
+9.1 Files
+---------
+
+The block is handed off as the files in the following table, all under
+``build/ann_top/``. The target ``make gds-ann_top views-ann_top`` builds them
+from the filled top.
+
+======================  ==============================================================
+File                    Contents
+======================  ==============================================================
+final.gds               Layout, with the slice's GDS and the kit's cells merged in
+views/ann_top.lef       Abstract, with the signal pins and the bump pins on M9
+views/ann_top_ss.lib    Timing view at SS, 0.63 V and 100 C
+views/ann_top_tt.lib    Timing view at TT, 0.70 V and 25 C
+views/ann_top_ff.lib    Timing view at FF, 0.77 V and 0 C
+views/ann_top.v         Netlist of the filled top
+views/ann_top.spef      Parasitics extracted from the routed top
+views/ann_top.sdc       Functional constraints, as the timer holds them
+======================  ==============================================================
+
+The PLL and the slices' SRAMs have no layout in the kit and stand in the GDS
+as outlines, so their layout is merged at the chip. The timing views and
+the SDC leave out the port drivers, which the chip sets.
+
+9.2 Timing
+----------
+
+The Liberty views are timed in the functional mode with ``scan_en`` at 0.
+They hold arcs only for ports that are timed against a clock entering at a
+port of the block:
+
+- the APB ports, with setup and hold against ``pclk`` and clock to output
+  from it,
+- ``pclk`` and ``ref_clk`` themselves, with their insertion delay, pulse
+  width and minimum period,
+- the reset ports, checked against ``pclk``, and ``ref_rst_n`` also against
+  ``ref_clk``,
+- combinational arcs from ``rst_n`` to ``south_ready``, ``req_valid`` and
+  ``north_valid``, which the core reset holds low, and from ``presetn`` to
+  ``apb_ready``.
+
+``scan_in[47]`` also carries a check against ``ref_clk``, because its chain
+opens with the reference domain's registers. It has no meaning in
+functional operation.
+
+The south, request and result ports are timed against core_clk, which
+starts at the PLL's output inside the block and reaches the chip only as
+``clk_south`` and ``clk_north``. A Liberty view can relate an arc only to a
+clock that enters at one of its pins, so these ports have no arcs in it.
+The host interface is closed instead by the outside budgets of section 1,
+which count from the mean arrival of the core clock at the block's port
+registers (section 2.2). The hand-off SDC holds them as input and output
+delays against core_clk, with a reference pin that stands for that mean
+arrival, and defines ``clk_south`` and ``clk_north`` as clocks generated
+from core_clk.

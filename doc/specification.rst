@@ -279,24 +279,41 @@ registers the south inputs and drives one broadcast pipeline up the spine,
 which carries queries and loads to the slices and candidate vectors to the
 exact scorer. The units of the spine are listed in the following table.
 
-=====================  ===================  ===============================================================
-Unit                   Place                Function
-=====================  ===================  ===============================================================
-Ingress                South end            South input register, skid buffer, kind decode, query store
-                                            and slice credits, candidate FIFO credits, load hold,
-                                            ``south_ready``
-Broadcast              Along the spine,     Fixed-latency stages with taps for the lower slices, the upper
-                       split at the PLL     slices and the scorer
-Merge and request      South end            Candidate sets of two queries, merge of the four lists, one
-                                            request a valid candidate on ``req_*``
-Identity store         North half           4 x 48 request identities and a candidate count per query
-Query store            North half           4 queries of 1,024 bits for exact scoring
-Exact scorer           North half           Candidate FIFO, 32-MAC array, top-10 insertion
-Results                North end            Two result buffers, 10 result beats a query on ``north_*``
-APB and PLL control    South end and PLL    Register file, core register crossing, PLL configuration
-                                            register, lock synchronizers
-Reset control          South end            Reset synchronizers, latched reset event, core hold
-=====================  ===================  ===============================================================
+===================  ======================  ==========  ===================================================
+Unit                 Instances               Place (um)  Function
+===================  ======================  ==========  ===================================================
+Ingress              ``u_ingress``           14 to 138   South input register, skid buffer, kind decode,
+                                                         query store and slice credits, candidate FIFO
+                                                         credits, load hold, ``south_ready``
+Broadcast            ``u_broadcast``         38 to 244   Fixed-latency stages with taps for the lower
+                                                         slices, the upper slices and the scorer
+Return               ``u_return``            100 to 327  Slice credits, scan ends and candidate lists
+                                                         carried along the spine
+Merge                ``u_cand_merge``        263 to 338  Candidate sets of two queries, merge of the four
+                                                         lists
+Request port         ``u_request_out``       8 to 292    One request a valid candidate on ``req_*``
+Identity store       ``u_cand_queue``        404 to 454  4 x 48 request identities and a candidate count
+                                                         per query
+Query store          ``u_query_store``       62 to 207   4 queries of 1,024 bits for exact scoring
+Exact scorer         ``u_exact_scorer``      50 to 203   Candidate FIFO, 32-MAC array
+Top-10               ``u_top10``             349 to 387  Top-10 insertion
+Results              ``u_results``           351 to 392  Two result buffers, 10 result beats a query on
+                                                         ``north_*``
+APB and PLL control  ``u_apb_regs``,         2 to 13     Register file, core register crossing, PLL
+                     ``u_core_regs``,                    configuration register, lock synchronizers
+                     ``u_pll_ctrl``
+Reset control        ``u_reset_ctrl``        8 to 180    Reset synchronizers, latched reset event, core
+                                                         hold
+===================  ======================  ==========  ===================================================
+
+The place of a unit is the span, north of the die's south edge, that holds
+the middle 80% of its registers in the placed top. The die is 480.87 um
+high, and the PLL's keep-out spans 223.42 to 257.42 um. No unit is given a
+region, so the timing-driven placer puts each unit where its connections
+pull it. The query store and the exact scorer's FIFO and MAC array stand in
+the south half beside ingress, and the merge stands just north of the
+keep-out. Most reset synchronizers are at the south end, and those of the
+core reset and the north port reset stand at about 180 um.
 
 4.2 Ingress and broadcast
 -------------------------
@@ -346,11 +363,13 @@ allows two for the last candidate of a query.
 The ID, CTRL, STATUS and PLL_CFG registers are held in the APB domain. An
 access to LUT_SHIFT or QUERY_COUNT crosses to core_clk by a
 request/acknowledge handshake. The PLL configuration register is in the
-ref_clk domain just south of the PLL's ring and is loaded from PLL_CFG by a
-second handshake. After ``ref_rst_n`` it holds its reset value, then loads
-PLL_CFG again. Software disables the core before it changes the
-configuration, because the PLL relocks. The lock is synchronized in the core
-domain for the reset and in the APB domain for ``STATUS.pll_lock``.
+ref_clk domain and is loaded from PLL_CFG by a second handshake. It is
+placed at the south end beside the APB registers, about 215 um south of the
+PLL's pins, and its paths to them are timed on ref_clk. After ``ref_rst_n``
+it holds its reset value, then loads PLL_CFG again. Software disables the
+core before it changes the configuration, because the PLL relocks. The lock
+is synchronized in the core domain for the reset and in the APB domain for
+``STATUS.pll_lock``.
 
 5. Latency
 ==========
@@ -429,6 +448,11 @@ The result is a square of about 224 um, and the floorplan takes about
 220 x 220 um. The outline is fixed at RTL freeze from the synthesized area
 at 62%, so the top's sizes below move with it.
 
+Synthesis gave 13,446 um2 of logic, with every flop counted as its scan
+twin, against the 11,250 um2 above. At 62% this makes a core of 232.2 um,
+and with margins of 1.08 um the built slice is 234.36 um square. The routed
+slice holds 88,515 cells, 19,191 of them flops.
+
 The code banks stand in lane pairs along the north and south edges, half
 the lanes on each. The two banks of a lane face each other, so that their
 pins meet the lane's read registers in the channel between them. A row of
@@ -442,7 +466,7 @@ The slice has 278 input and 51 output signal pins, all on its east edge on
 M4 and M6. These horizontal layers keep their tracks when the slice is
 mirrored about its vertical axis, so one abstract serves both images. On M4
 alone, with a pin every fourth track (0.19 um), the 329 pins take about
-63 um of the 220 um edge.
+63 um of the 234 um edge.
 
 6.2 Top
 -------
@@ -460,19 +484,48 @@ Channel between upper and lower slices      10 um at most
 Die height                                  220 + 10 + 220 = 450 um
 ==========================================  =================================
 
-The die is near-square, about 500 x 450 um, with the slices in its four
-quadrants and the spine as a vertical column between them. The keep-out
-sits at the die center. Each 10 um passage beside it has about 208 M5 and
-156 M7 tracks, which carry half of the broadcast beat and the lists of the
-upper slices with room to spare. The spine's 35,000 cells take about
-5,300 um2 of its 25,600 um2, and the rest serves the bus's buffers and
-routing.
+The derived die is near-square, about 500 x 450 um, with the slices in its
+four quadrants and the spine as a vertical column between them. The
+keep-out sits at the die center. Each 10 um passage beside it has about
+208 M5 and 156 M7 tracks, which carry half of the broadcast beat and the
+lists of the upper slices with room to spare.
+
+The built die is 530.928 x 480.87 um. It is larger than derived because the
+slice came out at 234.36 um instead of 220 um (section 6.1), and a margin
+of 1.08 um is kept at the west and east edges and about 1.1 um at the south
+and north edges. The slices stand on the common grid of the M4 and M6
+tracks (0.192 um), so the channel is the largest multiple of that grid that
+does not exceed 10 um. The built sizes are compared with the derived ones in
+the following table.
+
+==========================================  ==============  ===============================
+Item                                        Derived         Built
+==========================================  ==============  ===============================
+Slice                                       220 x 220 um    234.36 x 234.36 um
+Spine column                                60 um           60.048 um
+Passage on each side of the keep-out        10 um           10.036 um west, 10.012 um east
+Channel between upper and lower slices      10 um at most   9.864 um
+Die                                         500 x 450 um    530.928 x 480.87 um
+==========================================  ==============  ===============================
+
+The lower slices stand at y = 1.152 um and the upper ones at
+y = 245.376 um. The PLL is placed at (250.476, 228.42) um, so its keep-out
+spans 245.476 to 285.476 um in x and 223.42 to 257.42 um in y, and its
+center lies within 0.02 um of the die's. The routed spine holds about
+61,600 cells, 18,709 of them flops, against the estimate of 35,000 cells in
+section 2.1. Their 11,730 um2 of cell area fill about 43% of the column's
+27,400 um2 outside the keep-out.
 
 All functional ports except the results are on the south edge of the
 spine, and the results and ``clk_north`` are on its north edge. The south
-edge carries 382 functional pins, which fit on alternate M5 tracks
-(0.096 um) in about 37 um. The 99 test pins stand on the south edge as
-well. The north edge carries 68 pins.
+edge carries 481 pins, 382 functional and 99 for test. They are spread
+evenly over the spine's edge between margins of 2 um, 0.117 um apart, and
+alternate between M5 and M7, each on a track of its own layer. From west to
+east they are the APB port with ``pclk`` and ``presetn``, the south channel
+with ``clk_south`` between the low and high halves of the beat, the request
+port, ``ref_clk``, the resets, the test controls, and the scan inputs and
+outputs in pairs. The north edge carries 68 pins, 0.837 um apart on the same
+layers, with ``clk_north`` between the halves of ``north_data``.
 
 7. Per-slice timing budgets
 ===========================
@@ -534,45 +587,77 @@ check. None is cut by a clock group.
 9. Power
 ========
 
-The power estimate is built up in the following table at the slow corner.
+The power estimate is built up in the following table at the slow corner,
+beside the figures of the top's sign-off power check on the workload run.
 
-==========================  ======  ===========  ===========
-Item                        Count   Each         Total
-==========================  ======  ===========  ===========
-fakeram_256x128             48      3 mW         144 mW
-fakeram7_64x256             8       1.5 mW       12 mW
-PLL                         1       4 mW         4 mW
-Logic and clock tree        --      --           About 140 mW
-Block                       --      --           About 0.3 W
-==========================  ======  ===========  ===========
+==========================  ======  ===========  ============  ===========
+Item                        Count   Each         Estimate      Measured
+==========================  ======  ===========  ============  ===========
+fakeram_256x128             48      3 mW         144 mW        331.5 mW
+fakeram7_64x256             8       1.5 mW       12 mW         43.6 mW
+PLL                         1       4 mW         4 mW          4.0 mW
+Logic and clock tree        --      --           About 140 mW  129.8 mW
+Block                       --      --           About 0.3 W   508.9 mW
+==========================  ======  ===========  ============  ===========
 
-The logic row is an estimate until the workload run gives the activity. At
-0.63 V the block draws about 0.48 A, or 1.3 W/mm2 over the die.
+The measured figures are taken at SS, where the cells leak several times
+what they leak at TT. Leakage is still a small part, 1.3 mW in the spine and
+3.4 mW in each slice. Each slice counts with the 117 mW of its own run. An
+SRAM counts its Liberty power at the workload's activity plus the stated
+power in the Each column, and the PLL counts its stated 4 mW only, so the
+SRAM and PLL rows and the block's total are estimates in that sense. The
+SRAMs make up the difference from the estimate (93.8 mW a slice against
+39 mW), while the logic comes close to it. The activity comes from a run
+without cell delays, so glitch power is left out.
 
-The top's grid is a mesh on M8 and M9 fed from micro-bumps. Each rail has
-its own bump array on a 50 um pitch, and the VDD and VSS arrays are
-interleaved. Each bump is taken as source points over its pad. About 90
-bumps a rail give about 5.3 mA a bump. Each slice has its own grid on M1 to
-M6 with its supply pins on M6 straps, and the top connects to them through
-M7 vias. The spine's cells get M1 and M2 followpins and M5 and M6 straps,
-stacked up to the mesh through M7.
+At 0.63 V the block draws about 0.81 A, or 2.0 W/mm2 over the die.
 
-The PLL pair ``VDDPLL`` and ``VSSPLL`` has its own M8 and M9 straps from
-two dedicated bumps, cut out of the core mesh.
+The top's grid is a mesh on M8 and M9 fed from micro-bumps of 16 um on a
+50 um pitch. The VDD and VSS arrays stand on the same 11 columns, and the
+VSS array sits half a pitch (25 um) north of the VDD array. Both are aligned
+to the PLL's center at (265.476, 240.42) um. The PLL pair takes the two VSS
+sites just south and north of the center, and the VDD site over the PLL is
+left out. This gives 98 VDD and 108 VSS bumps, with the columns from
+x = 15.476 um, the VDD rows from y = 40.42 um and the VSS rows from
+y = 15.42 um. Each bump becomes pin shapes of its net on the M9 straps under
+its pad, 294 for VDD and 432 for VSS. The 98 VDD bumps carry about 8.2 mA
+each.
 
-Static IR drop is taken at the slow corner. Most of the drop is in the top's
-mesh, so the core budget is shared as in the following table.
+M8 and M9 carry straps 1.5 um wide, one VDD and one VSS strap in every
+5 um, which leaves the 1 um that straps over 1 um wide need between them.
+M7 carries straps 0.544 um wide in VDD and VSS pairs 0.4 um apart, one pair
+every 10.152 um. Each slice has its own grid on M1 to M6 with its supply
+pins on M6 straps, which take vias from the M7 straps above them. The static
+drop analysis feeds each of those M6 straps at its middle, so the M7 pitch
+is chosen to place a pair across the center line of both slice columns
+(x = 118.26 and 412.668 um). It divides the 294.408 um between the two
+lines into 29. The spine's cells get M1 and M2 followpins and M5 and M6
+straps, stacked up to the mesh through M7.
 
-==============  ========  ===========================  =================
-Net             Limit     At 0.63 V                    Read from
-==============  ========  ===========================  =================
-Core, slice     0.5%      3.2 mV                       Slice sign-off
-Core, top       2.5%      15.8 mV                      Top sign-off
-PLL pair        2.0%      12.6 mV                      Per-net drop
-==============  ========  ===========================  =================
+The PLL pair ``VDDPLL`` and ``VSSPLL`` runs on its own M9 straps, six of
+1.6 um under each pad, from its bump to the PLL's M8 supply bars. The core
+mesh on M8 and M9 is cut out around the keep-out and both pads with 2 um of
+clearance, from 243.48 to 287.48 um in x and from 205.42 to 275.42 um in y.
 
+Static IR drop is taken at the slow corner at the workload's power, with an
+ideal supply on every bump pin shape. Most of the drop is in the top's
+mesh, so the core budget is shared as in the following table, which also
+gives the drop measured in sign-off.
+
+==============  ========  ==========  =============================  ===================
+Net             Limit     At 0.63 V   Measured                       Read from
+==============  ========  ==========  =============================  ===================
+Core, slice     0.5%      3.2 mV      VDD 0.39%, VSS 0.36%           Slice sign-off
+Core, top       2.5%      15.8 mV     VDD 2.03%, VSS 1.76%           Top sign-off
+PLL pair        2.0%      12.6 mV     VDDPLL 0.53%, VSSPLL 1.15%     Top sign-off, per net
+==============  ========  ==========  =============================  ===================
+
+The top's worst VDD drop, 12.8 mV, is near the center of slice 0, and its
+worst VSS drop, 11.1 mV, is at a clock buffer just south of the keep-out.
 The PLL draws 6.3 mA, so 12.6 mV allows about 2 ohm from each of its bumps
-to its pins. The IR figures are estimates until the sign-off runs give them.
+to its pins, and the measured drop is 3.35 mV on ``VDDPLL`` and 7.23 mV on
+``VSSPLL``. The drop figures rest on the stated power of the SRAMs and the
+PLL, so they are estimates in that sense.
 
 10. Test
 ========
@@ -581,20 +666,25 @@ Every register but the reset and lock synchronizers and the latched reset
 event is a scan flop (``SDFH*``) on one of 48 chains, 10 in each slice and
 8 in the spine. The chains are listed in the following table.
 
-=========  ======  ==========================  ======================  ============
-Level      Chains  Ports at the top            Flops (estimate)        A chain
-=========  ======  ==========================  ======================  ============
-Slice i    10      ``scan_in[10i+9:10i]``      15,500                  1,550
-Spine      8       ``scan_in[47:40]``          16,500                  2,060
-=========  ======  ==========================  ======================  ============
+=========  ======  ==========================  ===========  ==========================
+Level      Chains  Ports at the top            Scan flops   A chain
+=========  ======  ==========================  ===========  ==========================
+Slice i    10      ``scan_in[10i+9:10i]``      19,191       1,911 to 1,920
+Spine      8       ``scan_in[47:40]``          18,695       2,325 (seven), 2,420 (one)
+Block      48      ``scan_in[47:0]``           95,459
+=========  ======  ==========================  ===========  ==========================
 
-``scan_out`` uses the same bit ranges. The spine's count is the sum of its
-storage (query store, identities, candidate sets, candidate FIFO, result
-buffers and the broadcast registers). Chains are planned at under about
-2,000 flops, and the spine's estimate reaches that bound, so its count from
-synthesis is checked against it before the chains are stitched. Chains are
-stitched by placement after global placement and stay within one level. No
-chain ends on a synchronizer's first stage.
+``scan_out`` uses the same bit ranges. The lengths are those of the final
+netlists, as the scan shift simulation of the top netlist with its four
+slices counts them. The simulation shifts through all 48 chains and passes.
+
+Chains are planned at under about 2,000 flops. The spine has 18,709 flops,
+and the 18,695 of them that have scan share its 8 chains, so its chains
+exceed that bound. This is an open item. The last spine chain is the longest
+because the 95 flops of the reference and APB domains open it. Chains are
+stitched by placement after global placement, stitched again leaf by leaf
+once the clock tree is built, and stay within one level. No chain ends on a
+synchronizer's first stage.
 
 Clock gates are ``ICGx*`` cells behind a wrapper, with the enable on ``ENA``
 and ``scan_en`` on ``SE``. The LUT rows, idle lanes, the dot-product tree,
@@ -632,4 +722,4 @@ project:
 - flat timing across both levels with extracted parasitics,
 - the PLL pair's drop from the top's per-net report.
 
-None of these has run yet.
+The scan shift simulation passes through all 48 chains (section 10).
