@@ -292,8 +292,8 @@ views/ann_top.spef      Parasitics extracted from the routed top
 views/ann_top.sdc       Functional constraints, as the timer holds them
 ======================  ==============================================================
 
-The PLL and the slices' SRAMs have no layout in the kit and stand in the GDS
-as outlines, so their layout is merged at the chip. The timing views and
+The PLL and the slices' SRAMs have no layout in this block and stand in the
+GDS as outlines, so their layout must be merged at the chip. The timing views and
 the SDC leave out the port drivers, which the chip sets.
 
 9.2 Timing
