@@ -390,7 +390,7 @@ Edge      Register                                      Distance from the south 
 4         Broadcast stage 3, tap of slices 2 and 3      About 340 um
 5         Input register of slices 2 and 3              At their spine-facing edge
 6         Budget, one edge spare
-Measured  Last slice input register                     To be measured by the latency simulation
+Measured  Input registers of slices 0 and 1, 2 and 3     Edges 3 and 5 in the latency simulation
 ========  ============================================  ===========================================
 
 The result latency runs from the edge that transfers the last candidate beat
@@ -415,12 +415,15 @@ Edge      Register                                      Distance from the south 
 11        North output register                         At the north pins
 12        Transfer on north
 13        Budget, one edge spare
-Measured  Transfer on north                             To be measured by the bench
+Measured  Transfer on north                             Edge 11 in the bench (workload run)
 ========  ============================================  ===========================================
 
-The stage counts above are planned. The RTL fixes the exact counts, and
-the measured rows are then filled in from the latency simulation and the
-bench's figure ``result_latency_cycles``.
+The stage counts above are planned, and the measured rows come from the
+latency simulation and the bench's figure ``result_latency_cycles``. The
+built spine places every broadcast register below about 270 um, so the
+third stage is not near 340 um as planned, but the counts at the slice
+input registers are those of the plan. A result comes two edges inside its
+budget.
 
 6. Floorplan
 ============
@@ -705,12 +708,12 @@ The workload run loads a full index with equal partitions and streams
 queries as fast as they are accepted. It prints the figures in the following
 table.
 
-==========================  ===========================================  =====
-Figure                      Meaning                                      Goal
-==========================  ===========================================  =====
-``query_interval_cycles``   Mean cycles between accepted queries         256
-``result_latency_cycles``   Last candidate beat in to first result out   13
-==========================  ===========================================  =====
+==========================  ===========================================  =====  ========
+Figure                      Meaning                                      Goal   Measured
+==========================  ===========================================  =====  ========
+``query_interval_cycles``   Mean cycles between accepted queries         256    256
+``result_latency_cycles``   Last candidate beat in to first result out   13     11
+==========================  ===========================================  =====  ========
 
 The checks that the sign-off command does not make are short scripts of the
 project:
@@ -722,4 +725,7 @@ project:
 - flat timing across both levels with extracted parasitics,
 - the PLL pair's drop from the top's per-net report.
 
-The scan shift simulation passes through all 48 chains (section 10).
+The latency simulation measures edges 3 and 5 (section 5), the four-state
+simulation finds no unknown control output after reset, and the scan shift
+simulation passes through all 48 chains (section 10). The flat timing and
+the PLL pair's drop are given with the layout runs.
