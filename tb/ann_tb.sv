@@ -34,6 +34,9 @@ module ann_tb;
   localparam int  STEADY_FROM      = 4;
   localparam int  LATENCY_LIMIT    = 13;
   localparam int  QUIET_CYCLES     = 32;
+  localparam int  NUMBER_RANGE     = 256;
+  localparam int  HELD_REQUESTS    = QUERY_SLOTS * CANDIDATES;
+  localparam int  HOLD_CYCLES      = 8000;
 
   // ==========================================================================
   // Ports
@@ -150,6 +153,8 @@ module ann_tb;
   int               total_queries = 0;
   int               total_requests = 0;
   int               total_results = 0;
+  int               mixed_requests = 0;
+  int               mixed_queries = 0;
 
   // Host behaviour
   int               host_latency = 200;
@@ -163,6 +168,7 @@ module ann_tb;
   int               pause_at_beat = -1;
   int               shift_setting = 0;
   int               pll_setting = int'(PLL_CFG_RESET);
+  int               query_first_percent = 0;
   bit               allow_free_queries = 0;
   bit               measure_next_query = 0;
   ann_query_record  latency_record = null;
@@ -353,6 +359,9 @@ module ann_tb;
       end
       case (transfer)
         TRANSFER_QUERY: begin
+          if (vector_owner.size() > 0) begin
+            mixed_queries++;
+          end
           accept_query();
         end
         TRANSFER_VECTOR: begin
@@ -416,6 +425,9 @@ module ann_tb;
                        request_text(word), record.requests_seen, record.number));
       end
       record.add_candidate(word[13:0], host);
+    end
+    if (vector_owner.size() > 0 && vector_owner[0] != record) begin
+      mixed_requests++;
     end
     record.requests_seen++;
     total_requests++;
@@ -486,6 +498,10 @@ module ann_tb;
     end
     record.results_seen++;
     total_results++;
+    if (record.results_seen == RESULTS && record.free) begin
+      $display("query %0d on an undefined index: %0d requests, %0d valid places", record.number,
+               record.requests_seen, (record.requests_seen < RESULTS) ? record.requests_seen : RESULTS);
+    end
     if (record.results_seen == RESULTS) begin
       total_queries++;
       void'(result_records.pop_front());
@@ -600,11 +616,15 @@ module ann_tb;
     byte values [DIMS];
     ann_transfer transfer;
     bit vector_due;
+    bit query_waiting;
     vector_due = !hold_vectors && job_code.size() > 0 && job_due[0] <= cycle;
+    query_waiting = commands.size() > 0 && commands[0].kind == KIND_QUERY && outstanding < max_outstanding;
     if (latency_record != null || (vector_due && measured_vector_waits())) begin
       return null;
     end
-    if (vector_due) begin
+
+    // A query may go ahead of vectors that are due, which return in order
+    if (vector_due && !(query_waiting && query_first_percent > 0 && gap_random.chance(query_first_percent))) begin
       host.vector(job_code[0], values);
       job_owner[0].vectors_sent++;
       void'(job_code.pop_front());
@@ -782,6 +802,38 @@ module ann_tb;
         return;
       end
     end
+  endtask
+
+  function automatic bit traffic_pending();
+    return commands.size() > 0 || south_busy || job_code.size() > 0 || outstanding > 0;
+  endfunction
+
+  // QUERY_COUNT must lie between the completed queries seen before and
+  // after each read
+  task automatic read_count_in_traffic();
+    logic [31:0] data;
+    bit error;
+    int earlier;
+    int reads;
+    reads = 0;
+    while (traffic_pending()) begin
+      earlier = completed_queries;
+      apb_read(ADDR_QUERY_COUNT, data, error);
+      if (error || longint'(data) < earlier || longint'(data) > completed_queries) begin
+        fail($sformatf("QUERY_COUNT read %0d slverr %0d, with %0d to %0d queries completed",
+                       data, error, earlier, completed_queries));
+      end
+      reads++;
+    end
+    $display("QUERY_COUNT read %0d times in traffic, %0d queries completed", reads, completed_queries);
+  endtask
+
+  task automatic run_counted();
+    fork
+      wait_idle();
+      read_count_in_traffic();
+    join
+    apb_expect(ADDR_QUERY_COUNT, completed_queries);
   endtask
 
   function automatic void random_query(ref byte values [DIMS], input int magnitude);
@@ -1570,6 +1622,88 @@ module ann_tb;
     apb_expect(ADDR_QUERY_COUNT, completed_queries);
   endtask
 
+  // Query numbers across their wrap, queries on an undefined index and on
+  // empty tables, and the requests of four queries with no vector returned
+  task automatic test_wrap();
+    int first_requests;
+    int held_candidates;
+    int held_cycles;
+    bring_up(4);
+
+    // A query before any load, then one on empty tables alone, which gives
+    // ten invalid places whatever the memories hold
+    allow_free_queries = 1;
+    queue_random_queries(1, 100);
+    wait_idle();
+    allow_free_queries = 0;
+    image.clear_tables();
+    for (int s = 0; s < SLICES; s++) begin
+      for (int l = 0; l < LANES; l++) begin
+        commands.push_back(image.table_load(s, l));
+      end
+    end
+    queue_random_queries(1, 100);
+    wait_idle();
+
+    // Most numbers go by on empty tables, without vectors, and the last 64
+    // before the wrap have requests
+    queue_random_queries(NUMBER_RANGE - 64 - accepted_queries, 100);
+    run_counted();
+
+    // Every query of this index has 48 candidates. Four of them send all
+    // their requests before any vector returns.
+    image.fill_random(random, 100, 16);
+    image.equal_partitions(2);
+    load_index();
+    hold_vectors = 1;
+    req_policy = READY_RANDOM;
+    first_requests = total_requests;
+    queue_random_queries(QUERY_SLOTS, 100);
+    held_cycles = 0;
+    while (held_cycles < HOLD_CYCLES && total_requests - first_requests < HELD_REQUESTS) begin
+      @(posedge clk_south);
+      held_cycles++;
+    end
+    wait_cycles(200);
+    $display("%0d requests in %0d cycles with no vector returned", total_requests - first_requests, held_cycles);
+    held_candidates = 0;
+    foreach (result_records[i]) held_candidates += result_records[i].codes.size();
+    if (held_candidates != HELD_REQUESTS) begin
+      fail($sformatf("index gives %0d candidates to the held queries, expected %0d",
+                     held_candidates, HELD_REQUESTS));
+    end
+    if (total_requests - first_requests != HELD_REQUESTS) begin
+      fail($sformatf("%0d requests sent with no vector returned, expected %0d",
+                     total_requests - first_requests, HELD_REQUESTS));
+    end
+
+    // Their vectors return in request order, with the next queries between them
+    hold_vectors = 0;
+    query_first_percent = 50;
+    north_policy = READY_RANDOM;
+    host_latency = random.range(1, 50);
+    queue_random_queries(NUMBER_RANGE - accepted_queries, 100);
+    run_counted();
+    queue_random_queries(8, 100);
+    run_counted();
+    $display("%0d requests and %0d queries came while vectors of an earlier query were due",
+             mixed_requests, mixed_queries);
+    if (mixed_requests == 0 || mixed_queries == 0) begin
+      fail("no request or query came between the vectors of an earlier query");
+    end
+
+    // The numbers start again at 0 after a core reset, and the next query
+    // comes before the index is loaded again
+    reset_pulse(RESET_CORE, MINIMUM_RESET_NS);
+    first_access(RESET_CORE);
+    recover(0);
+    allow_free_queries = 1;
+    queue_random_queries(1, 100);
+    wait_idle();
+    allow_free_queries = 0;
+    apb_expect(ADDR_QUERY_COUNT, 1);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1626,6 +1760,7 @@ module ann_tb;
       "pll":             test_pll();
       "apb":             test_apb();
       "random":          test_random();
+      "wrap":            test_wrap();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
