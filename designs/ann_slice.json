@@ -75,7 +75,8 @@
       "+test=pll +seed=7",
       "+test=apb +seed=8",
       "+test=random +seed=9",
-      "+test=random +seed=10"
+      "+test=random +seed=10",
+      "+test=wrap +seed=11"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

@@ -29,6 +29,7 @@ RUNS = [
     "+test=apb +seed=8",
     "+test=random +seed=9",
     "+test=random +seed=10",
+    "+test=wrap +seed=11",
 ]
 
 BENCH_FILES = ["tb/ann_pll_control_pkg.sv", "tb/ann_model_pkg.sv", "tb/ann_tb_pkg.sv", "tb/ann_tb.sv"]
