@@ -29,7 +29,8 @@ SIM_RUNS := test=workload \
             test=pll,seed=7 \
             test=apb,seed=8 \
             test=random,seed=9 \
-            test=random,seed=10
+            test=random,seed=10 \
+            test=wrap,seed=11
 
 SIM_PERIOD_NS := 10
 
