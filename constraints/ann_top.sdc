@@ -61,11 +61,20 @@ set scan_enable_timed [expr {[info exists ::scan_enable_timed] && $::scan_enable
 if {!$scan_enable_timed} {
     # scan_en is 0 in functional operation
     set_case_analysis 0 [get_ports scan_en]
+    # With scan_en at 0 every scan flop takes D, so the scan inputs reach
+    # only the SI pins of the chain heads and carry nothing that is sampled.
+    # Held at 0, so those pins get no unclocked arrival. The shift
+    # constraints time the same paths against scan_clk, hold included.
+    set_case_analysis 0 [get_ports {scan_in[*]}]
 } else {
     # Static in functional operation; bounded as described above
     set_max_delay -ignore_clock_latency [expr {$slow_period / 2}] -from [get_ports scan_en]
     # No register samples a change of scan_en while the core runs
     set_false_path -hold -from [get_ports scan_en]
+    # The scan inputs stay free here, so that the port buffers reach them
+    # too. They reach the chain heads with no clock of this mode and get
+    # the same bound.
+    set_max_delay -ignore_clock_latency [expr {$slow_period / 2}] -from [get_ports {scan_in[*]}]
 }
 
 # ---------------------------------------------------------------------------
@@ -109,6 +118,15 @@ set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
+# Forwarded clocks
+# The host clocks its side of each edge from these ports, while the budgets
+# above count from the mean register arrival. Each rising edge at the port
+# is therefore timed against that mean, half a period either side, which
+# keeps the host on the block's edge. How far it trails the mean is what the
+# host takes from its outside budget. The falling edge clocks nothing.
+set forwarded_clocks [get_ports {clk_south clk_north}]
+set_output_delay {*}$core_outside -rise [expr {$core_period / 2}] $forwarded_clocks
+
 # ---------------------------------------------------------------------------
 # Asynchronous inputs
 # ---------------------------------------------------------------------------
@@ -122,20 +140,18 @@ set_max_delay -ignore_clock_latency $slow_period -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Lock has no timing arc in the PLL's view. It reaches the lock
-# synchronizer and the reset event in the APB domain.
-# Asynchronous PLL output, bounded by one period of the APB domain
+# synchronizer's first stage and, through the reset event, the asynchronous
+# pins of the core and port reset synchronizers.
+# Asynchronous PLL output, bounded by one period of the APB domain. The
+# timer starts these paths at the pin only because of this bound.
 set_max_delay -ignore_clock_latency $slow_period -from [get_pins u_pll/lock]
-# Asynchronous PLL output, so there is no hold relation
-set_false_path -hold -from [get_pins u_pll/lock]
+# No hold exception goes with it. Without an arc no early path starts at
+# the pin, so a set_false_path -hold from it would match nothing.
 
-# The scan ports carry no data in functional mode, where scan_en is 0, and
-# no outside clock relates to them
-# Unused in functional mode; bounded by half the shift period
-set_max_delay -ignore_clock_latency [expr {$slow_period / 2}] -from [get_ports {scan_in[*]}]
+# The scan outputs carry no data in functional mode, where scan_en is 0,
+# and no outside clock relates to them
 # Unused in functional mode; bounded by half the shift period
 set_max_delay -ignore_clock_latency [expr {$slow_period / 2}] -to [get_ports {scan_out[*]}]
-# Unused in functional mode, so there is no hold relation
-set_false_path -hold -from [get_ports {scan_in[*]}]
 # Unused in functional mode, so there is no hold relation
 set_false_path -hold -to [get_ports {scan_out[*]}]
 

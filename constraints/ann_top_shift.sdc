@@ -84,13 +84,22 @@ set functional_outputs [get_ports {south_ready req_valid req_data[*] north_valid
 set_output_delay {*}$outside -max $outside_max $functional_outputs
 set_output_delay {*}$outside -min $outside_min $functional_outputs
 
+# Forwarded clocks
+# They carry scan_clk in shift. As in functional mode, each rising edge is
+# timed against the mean register arrival, half a period either side, and
+# the falling edge clocks nothing.
+set forwarded_clocks [get_ports {clk_south clk_north}]
+set_output_delay {*}$outside -rise [expr {$period / 2}] $forwarded_clocks
+
 # ---------------------------------------------------------------------------
 # Asynchronous inputs
 # ---------------------------------------------------------------------------
 
 # Lock has no timing arc in the PLL's view. The PLL is bypassed in shift,
-# but lock still reaches the APB domain's status and reset event logic.
-# Asynchronous PLL output, bounded by one shift period
+# but lock still reaches the lock synchronizer, the APB domain's status and
+# the reset event logic.
+# Asynchronous PLL output, bounded by one shift period. The timer starts
+# these paths at the pin only because of this bound.
 set_max_delay -ignore_clock_latency $period -from [get_pins u_pll/lock]
-# Asynchronous PLL output, so there is no hold relation
-set_false_path -hold -from [get_pins u_pll/lock]
+# No hold exception goes with it. Without an arc no early path starts at
+# the pin, so a set_false_path -hold from it would match nothing.
