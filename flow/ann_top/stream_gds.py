@@ -34,7 +34,16 @@ options = technology.load_layout_options
 lefdef = options.lefdef_config
 lefdef.lef_files = lef_list
 lefdef.read_lef_with_def = False
-lefdef.macro_resolution_mode = 1
+
+# Cells are left as empty ghosts for the GDS files to fill. Drawn from
+# their LEF instead, they would keep only pins and outline, and the GDS of
+# the same name would be skipped.
+lefdef.macro_resolution_mode = 2
+
+# Placement blockages and regions have no mask layer, and the reader would
+# give them a free layer number
+lefdef.produce_placement_blockages = False
+lefdef.produce_regions = False
 
 layout = pya.Layout()
 layout.read(def_file, options)
