@@ -115,7 +115,7 @@ flat-timing:
 	  { $(call timing_session,flat_timing); } || status=1; \
 	done; done; \
 	printf '\n%-6s %-6s %12s %12s %12s %12s\n' mode corner "setup wns" "setup tns" "hold wns" "hold tns"; \
-	for mode in func shift; do for corner in ss ff; do \
+	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
 	  summary=$(TIMING_DIR)/flat_timing/ann_top-$$mode-$$corner/summary.tsv; \
 	  if [ -f $$summary ]; then \
 	    awk -F'\t' '{ printf "%-6s %-6s %12.1f %12.1f %12.1f %12.1f\n", $$1, $$2, $$3, $$4, $$5, $$6 }' $$summary; \
@@ -152,12 +152,13 @@ check-pll-drop:
 # and passes when the check fails with the expected line. A case gives its
 # target, its make settings and the line.
 TIMING_BAD_CASES := \
-  flat_missing_spef flat_swapped_corner flat_setup_tight \
+  flat_missing_spef flat_swapped_corner flat_setup_tight flat_scan_in_free \
   clock_slew_tight boundary_skew_slow pll_drop_over pll_drop_missing
 
 flat_missing_spef.case     := flat-timing TIMING_SPEF_ann_top=$(TIMING_DIR)/cases/absent.spef
 flat_swapped_corner.case   := flat-timing TIMING_VIEW_ss=views/ann_pll_ff.lib TIMING_CORNERS=ss TIMING_MODES=func
 flat_setup_tight.case      := flat-timing TIMING_EXTRA_SDC=tests/cases/setup_tight.sdc TIMING_CORNERS=ss TIMING_MODES=func
+flat_scan_in_free.case     := flat-timing TIMING_EXTRA_SDC=tests/cases/scan_in_free.sdc TIMING_CORNERS=ss TIMING_MODES=func
 clock_slew_tight.case      := check-clock-tree TIMING_EXTRA_SDC=tests/cases/clock_slew_tight.sdc TIMING_CORNERS=ff TIMING_MODES=shift
 boundary_skew_slow.case    := check-clock-tree TIMING_EXTRA_SDC=tests/cases/slice_tree_slow.sdc TIMING_CORNERS=ss TIMING_MODES=func
 pll_drop_over.case         := check-pll-drop PLL_DROP_DIR=tests/cases/pll_drop_over
@@ -166,6 +167,7 @@ pll_drop_missing.case      := check-pll-drop PLL_DROP_DIR=tests/cases/pll_drop_m
 flat_missing_spef.expect   := ^snapshot ann_top: FAIL, no parasitics .*absent\.spef
 flat_swapped_corner.expect := ^FAIL  liberty +ss +corner needs 0\.63 V 100 C, read ann_pll_ff\.lib
 flat_setup_tight.expect    := ^FAIL  setup +func ss +wns -
+flat_scan_in_free.expect   := ^FAIL  unconstrained +func +1 open, [0-9]+ bounded, [0-9]+ with no load, first: [^ ]+/SI,
 clock_slew_tight.expect    := ^FAIL  clock_slew +shift .* over
 boundary_skew_slow.expect  := ^FAIL  boundary_skew +u_slice0 (in|out)
 pll_drop_over.expect       := ^FAIL  drop +VDDPLL +1[3-9]\.[0-9]+ mV

@@ -39,6 +39,10 @@ proc constraint_item {item option} {
     set count 0
     regexp {There (?:is|are) ([0-9]+) } $text -> count
     result [expr {$count == 0}] $item $::mode "$count, list in $::reports/constraints.rpt"
+    return [listed_names $text]
+}
+
+proc listed_names {text} {
     set names {}
     foreach line [split $text \n] {
         if {[regexp {^\s+(\S+)\s*$} $line -> name]} {
@@ -46,6 +50,80 @@ proc constraint_item {item option} {
         }
     }
     return $names
+}
+
+# An input port whose net reaches nothing has no path to time, yet the
+# timer lists it as an endpoint
+proc unloaded_input {name} {
+    set port [get_ports -quiet $name]
+    if {![llength $port] || [get_property $port direction] ne "input"} {
+        return 0
+    }
+    set net [get_nets -quiet -of_objects $port]
+    return [expr {![llength $net] || ([llength [get_pins -quiet -of_objects $net]] == 0 &&
+                                      [llength [get_ports -quiet -of_objects $net]] == 1)}]
+}
+
+# The timer's list holds every data pin without a clocked arrival, even one
+# whose late paths all end under a set_max_delay. Such a pin is bounded, and
+# any late path to it without a bound leaves it open. Its early arrivals
+# carry no clock, so no hold check is made on them either way.
+proc bounded_endpoint {name} {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        set pin [get_ports -quiet $name]
+    }
+    if {![llength $pin]} {
+        return 0
+    }
+    set ends [find_timing_paths -unconstrained -path_delay max -to $pin -group_path_count 100 -endpoint_path_count 100]
+    if {![llength $ends]} {
+        return 0
+    }
+    foreach end $ends {
+        if {[$end is_unconstrained] || ![$end is_path_delay]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The listed endpoints are sorted into inputs with no load, endpoints
+# bounded by a maximum delay and open ones. Only the open ones fail, and
+# their names are returned.
+proc endpoint_item {} {
+    set text [captured [list check_setup -verbose -unconstrained_endpoints]]
+    save_report constraints $text
+    set count 0
+    regexp {There (?:is|are) ([0-9]+) } $text -> count
+    set names [listed_names $text]
+    if {[llength $names] != $count} {
+        error "check_setup counts $count unconstrained endpoints but lists [llength $names]"
+    }
+    set unloaded {}
+    set bounded {}
+    set open {}
+    foreach name $names {
+        if {[unloaded_input $name]} {
+            lappend unloaded $name
+        } elseif {[bounded_endpoint $name]} {
+            lappend bounded $name
+        } else {
+            lappend open $name
+        }
+    }
+    if {[llength $unloaded]} {
+        note no_load $::mode "[llength $unloaded] inputs reach nothing: [join $unloaded {, }]"
+    }
+    if {[llength $bounded]} {
+        note bounded $::mode "[llength $bounded] reached only under set_max_delay: [join $bounded {, }]"
+    }
+    set value "[llength $open] open, [llength $bounded] bounded, [llength $unloaded] with no load"
+    if {[llength $open]} {
+        append value ", first: [join [lrange $open 0 2] {, }], list in $::reports/constraints.rpt"
+    }
+    result [expr {![llength $open]}] unconstrained $::mode $value
+    return $open
 }
 
 # ---------------------------------------------------------------------------
@@ -56,7 +134,7 @@ run_check flat_timing "$::env(TIMING_MODE) $::env(TIMING_CORNER)" {
     read_design
 
     # Constraints
-    set unconstrained [constraint_item unconstrained -unconstrained_endpoints]
+    set unconstrained [endpoint_item]
     constraint_item unclocked -no_clock
     constraint_item loops -loops
     constraint_item generated -generated_clocks
@@ -90,6 +168,24 @@ run_check flat_timing "$::env(TIMING_MODE) $::env(TIMING_CORNER)" {
                 }
             }
         }
+    }
+
+    # Forwarded clocks: their rising edge at the port, which the host's
+    # budget has to allow for
+    foreach port [get_ports -quiet {clk_south clk_north}] {
+        set name [get_full_name $port]
+        set value {}
+        foreach side {max min} check {setup hold} {
+            set ends [find_timing_paths -path_delay $side -rise_to $port]
+            if {![llength $ends]} {
+                lappend value "no $check check"
+                continue
+            }
+            set end [lindex $ends 0]
+            lappend value [format "%s arrival %.1f ps, slack %.1f ps" $check \
+                [sta::time_sta_ui [$end data_arrival_time]] [sta::time_sta_ui [$end slack]]]
+        }
+        note forwarded $name [join $value {, }]
     }
 
     # PLL configuration: one check on every bit, with the view's setup and
