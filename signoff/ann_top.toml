@@ -69,3 +69,66 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
+
+# APB write data above the widest register field
+[[allow]]
+what = "unread_input"
+names = ["apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "the APB bus is 32 bits wide and no register field reaches above bit 11, so writes ignore these bits"
+
+# ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+
+# The reference domain's running level follows its synchronized reset,
+# which ref_rst_n clears at once
+[[crossing]]
+scheme = "synchroniser"
+from = ["ref_rst_n", "u_reset_ctrl.u_ref_reset_sync.u_stage2"]
+to = ["u_reset_ctrl.u_ref_running_sync.stage1"]
+reason = "two-stage synchronizer of the reference domain's reset level into the APB domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.core_req", "u_apb_regs.ctrl_enable", "u_core_regs.ack", "u_pll.lock", "u_pll_ctrl.ack", "u_pll_ctrl.req"]
+reason = "request and acknowledge levels of the APB-to-core and APB-to-reference handshakes, the enable level and the PLL lock, each on a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn", "ref_rst_n", "rst_n", "u_pll.lock", "u_reset_ctrl.u_core_event_sync.u_stage2"]
+to = ["u_reset_ctrl.u_*_sync.u_stage1", "u_reset_ctrl.u_*_sync.u_stage2"]
+reason = "each reset is asserted at once and released through a two-stage synchronizer in the domain it resets"
+
+# Assertion reaches the registers of each domain at once, through the
+# synchronizer's asynchronous clear. They take the reset synchronously, and
+# every reset is held for at least its minimum length of the interface
+# specification, so a register that samples the edge late is reset one
+# cycle later. The structure check of the reset scheme cannot see this.
+[[crossing]]
+scheme = "other"
+from = ["presetn", "ref_rst_n", "rst_n", "u_reset_ctrl.u_core_reset_sync.u_stage2"]
+reason = "reset assertion through the synchronizer's asynchronous clear into registers that take it synchronously and stay in reset for several cycles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pll_ctrl.transfer_value"]
+to = ["u_pll_ctrl.pll_cfg"]
+reason = "held from the request until its acknowledge returns, and loaded when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.core_addr_count", "u_apb_regs.core_wdata", "u_apb_regs.core_write"]
+to = ["u_core_regs.lut_shift", "u_core_regs.rdata"]
+reason = "address, data and direction of an APB access to a core register, held until the access completes and sampled when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.rdata"]
+to = ["u_apb_regs.apb_rdata"]
+reason = "read data held by the core until the request drops, and sampled when the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "other"
+from = ["u_pll.clk_out"]
+to = ["clk_north", "clk_south"]
+reason = "the forwarded clock ports carry the core clock itself, timed as generated clocks on the ports"
