@@ -160,9 +160,7 @@ sim-scan-slice: $(SIM_DIR)/cells.stamp tb/ann_slice_scan_tb.sv
 # Scan shift through every chain of the top netlist with its slices
 # ---------------------------------------------------------------------------
 
-# The top's final stage writes no netlist; its views write one from the
-# same final database, which stands in until the stage does.
-SIM_SCAN_TOP_NETLIST   ?= $(firstword $(wildcard build/ann_top/final.v) build/ann_top/views/ann_top.v)
+SIM_SCAN_TOP_NETLIST   ?= build/ann_top/final.v
 SIM_SCAN_SLICE_NETLIST ?= build/ann_slice/final.v
 
 # The PLL model reads the lock control of the bench package
