@@ -530,6 +530,22 @@ port, ``ref_clk``, the resets, the test controls, and the scan inputs and
 outputs in pairs. The north edge carries 68 pins, 0.837 um apart on the same
 layers, with ``clk_north`` between the halves of ``north_data``.
 
+6.3 RTL freeze
+--------------
+
+The RTL is frozen at commit ``1c4f6f0``, the last change to ``rtl/``. The
+outline follows from the synthesized sizes at that commit. The slice
+synthesizes to 78,243 cells, 19,191 of them flops, and 13,446 um2 of logic
+with every flop counted as its scan twin. With the 19,966 um2 of macros,
+a starting utilization of 62% gives a core of 232.2 um square, and with
+margins of 1.08 um a slice outline of 234.36 x 234.36 um. Four slices, the
+spine column and the channels then give the die of 530.928 x 480.87 um
+(section 6.2).
+
+A later change to the RTL needs a reason from a report, a review finding or
+a failing test, and is listed in this section with that reason. None has
+been made.
+
 7. Per-slice timing budgets
 ===========================
 

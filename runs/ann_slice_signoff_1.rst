@@ -27,7 +27,7 @@ hold      slack, electrical                          hold repair  9 min     2.9 
 final     all                                        hold repair  57 min    9.3 GB
 ========  =========================================  ===========  ========  =========
 
-The peak is that of the largest single process. Other engineers' sign-off
+The peak is that of the largest single process. Sign-off
 runs of the top shared the machine during the final run, which is why it
 took longer than the first.
 
