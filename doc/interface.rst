@@ -33,7 +33,7 @@ Clock         Period     Source
 core_clk      714 ps     PLL output, 14 x ``ref_clk`` at the reset configuration
 ref_clk       10 ns      Port, PLL reference and PLL configuration registers
 pclk          10 ns      Port, APB registers
-scan_clk      10 ns      Port, scan shift only
+scan_clk      10 ns      Port, test mode only
 ============  =========  ==========================================================
 
 ``ref_clk``, ``pclk`` and ``core_clk`` are asynchronous to each other.
@@ -74,7 +74,7 @@ apb_slverr             out   1      pclk      APB error
 ref_clk                in    1      --        PLL reference, 100 MHz
 ref_rst_n              in    1      async     Reference domain reset, active low
 rst_n                  in    1      async     Core reset, active low
-scan_clk               in    1      --        Scan shift clock
+scan_clk               in    1      --        Test mode clock
 test_mode              in    1      static    1 in scan modes
 scan_en                in    1      scan_clk  Scan shift enable
 scan_in                in    48     scan_clk  Scan chain inputs
@@ -280,8 +280,10 @@ counts queries whose last result beat has been sent.
 
 PLL_CFG bits 5:0 set the feedback multiplier N, so that
 ``core_clk`` = N x ``ref_clk``, and bits 11:6 are passed to the PLL's loop
-trim. A new value reaches the PLL within 10 reference cycles of the write;
-the PLL then drops lock, which resets the core. Software clears
+trim. A new value reaches the PLL within 10 reference cycles of the write,
+and the PLL then drops lock, which resets the core. The value is held until
+the reference domain has taken it, so a write made while ``ref_clk`` is
+stopped reaches the PLL within 10 reference cycles of its restart. Software clears
 ``CTRL.enable`` and waits for the outstanding work before it writes
 PLL_CFG.
 
@@ -307,9 +309,11 @@ ref_rst_n    PLL configuration register to its reset value for a few reference
 PLL lock     A loss of lock is a core reset, held until lock returns.
 ===========  =====================================================================
 
-Every core reset, however short, is recorded. A core reset leaves the
-contents of the index undefined, so the host loads the index again before
-the next query. The core stays in reset until
+Every core reset, however short, is recorded. A core reset empties every
+partition table, so a query sent before the tables are loaded again has no
+candidate and returns 10 invalid result beats. The rest of the index is
+left undefined, so the host loads the index again before the next query.
+The core stays in reset until
 the APB domain has set ``STATUS.core_reset`` and cleared ``CTRL.enable``,
 then ``south_ready`` stays 0 until software sets ``CTRL.enable`` again. The
 host drops all its outstanding queries when it sees ``STATUS.core_reset``.
@@ -339,6 +343,29 @@ the reset. The first APB access may start in the first ``pclk`` cycle after
 ``presetn`` rises. Its synchronizer holds the APB domain in reset for two
 more ``pclk`` edges, so such an access completes with up to two wait
 states.
+
+5.3 Test mode
+-------------
+
+With ``test_mode`` at 1, ``scan_clk`` clocks the core, the reference domain
+and the APB domain in place of the PLL output, ``ref_clk`` and ``pclk``. It
+is also the PLL's reference, and ``clk_south`` and ``clk_north`` forward it.
+With ``scan_en`` at 0 the block works as in functional operation, except for
+the resets given in the following table.
+
+===================  ==============================================================
+Item                 In test mode
+===================  ==============================================================
+Synchronizers        Bypassed, so each reset port acts on its own domain at once
+                     and releases it at once
+Core reset           ``rst_n`` alone, held low for at least 5 ``scan_clk`` cycles
+Other sources        ``presetn``, ``ref_rst_n`` and a loss of lock set
+                     ``STATUS.core_reset`` and clear ``CTRL.enable``, but do not
+                     reset the core
+===================  ==============================================================
+
+The 5 cycles let the cleared ``CTRL.enable`` pass its synchronizer into the
+core before the core leaves reset.
 
 6. Latency and throughput
 =========================
