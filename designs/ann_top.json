@@ -53,7 +53,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10,
       "target_ns": 10
     }
   ],

@@ -81,7 +81,7 @@ def main():
     top_clocks = [
         {"port": "ref_clk", "period_ns": 10, "target_ns": 10},
         {"port": "pclk", "period_ns": 10, "target_ns": 10},
-        {"port": "scan_clk", "period_ns": None, "target_ns": 10},
+        {"port": "scan_clk", "period_ns": 10, "target_ns": 10},
     ]
     top = design(
         "ann_top", top_files, bench, MACROS + ["ann_pll", "ann_slice"], top_clocks,

@@ -172,12 +172,16 @@ package ann_model_pkg;
       core_reset();
     endfunction
 
-    // A core reset leaves the index undefined and loses a partial transfer
+    // A core reset empties the partition tables, leaves the rest of the
+    // index undefined and loses a partial transfer
     function void core_reset();
       foreach (centroid_known[s, w]) centroid_known[s][w] = 0;
       foreach (codebook_known[s, w]) codebook_known[s][w] = 0;
       foreach (code_known[s, l, w]) code_known[s][l][w] = 0;
-      foreach (table_known[s, l, w]) table_known[s][l][w] = 0;
+      foreach (table_known[s, l, w]) begin
+        table_word[s][l][w] = '0;
+        table_known[s][l][w] = 1;
+      end
       lut_shift = 0;
       open_beats = 0;
     endfunction
@@ -542,10 +546,11 @@ package ann_model_pkg;
                           64'h092A_0000_0000_0000);
     errors += check_value("load header", load_header(2, 3, 5, 255), 32'h0000_FF5E);
 
-    // Query before any load: the index is undefined
+    // Query before any load: the tables are empty
     model = new();
     model.evaluate();
-    errors += check_value("undefined index before any load", model.fault.len() != 0, 1);
+    errors += check_value("fault before any load", model.fault.len(), 0);
+    errors += check_value("candidates before any load", model.candidates.size(), 0);
 
     // Centroids: p0 d0 = 1, p1 d1 = -2, p2 d4 = 4, p3 d0 = -1, p5 d0,d1 = 2,1, p7 d0 = 3
     for (int slice = 0; slice < 2; slice++) begin

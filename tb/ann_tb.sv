@@ -24,6 +24,7 @@ module ann_tb;
   localparam int RESET_ALL  = 7;
 
   localparam real MINIMUM_RESET_NS = 30.0;
+  localparam real TEST_RESET_NS    = 50.0;
   localparam real CORE_DRIVE_NS    = 0.05;
   localparam real APB_DRIVE_NS     = 1.0;
   localparam real RUN_LIMIT_NS     = 2.0e6;
@@ -119,6 +120,7 @@ module ann_tb;
   real              ref_period = 10.0;
   real              pclk_phase = 5.0;
   bit               ref_stopped = 0;
+  bit               scan_running = 0;
 
   ann_random        random;
   ann_random        gap_random;
@@ -169,7 +171,6 @@ module ann_tb;
   int               shift_setting = 0;
   int               pll_setting = int'(PLL_CFG_RESET);
   int               query_first_percent = 0;
-  bit               allow_free_queries = 0;
   bit               measure_next_query = 0;
   ann_query_record  latency_record = null;
 
@@ -241,6 +242,12 @@ module ann_tb;
     join_none
   endtask
 
+  // In test mode scan_clk follows pclk, so that the APB master and the
+  // port monitors keep their timing on the clock that then runs every domain
+  always @(pclk) begin
+    scan_clk = scan_running && pclk;
+  end
+
   // Outputs are sampled at the falling edge and inputs driven just after
   // the rising edge, so that no bench process races the clock tree.
   logic         s_south_valid;
@@ -257,6 +264,9 @@ module ann_tb;
   logic [63:0]  s_north_data;
   logic         s_core_rst_n;
   logic         s_core_rst_n_before;
+  bit           s_core_reset_settled;
+  bit           s_north_reset_settled;
+  realtime      core_reset_fall = 0.0;
   bit           s_ready_must_be_low;
   bit           s_ready_must_be_low_before;
   logic         s_presetn_before = 1'b1;
@@ -279,6 +289,7 @@ module ann_tb;
     s_req_data = req_data;
     s_core_rst_n_before = s_core_rst_n;
     s_core_rst_n = rst_n;
+    s_core_reset_settled = (rst_n === 1'b0 && $realtime > core_reset_fall);
     if (s_core_rst_n_before === 1'b0 && s_core_rst_n === 1'b1) begin
       core_reset_released = 1;
     end
@@ -288,6 +299,7 @@ module ann_tb;
 
   always @(negedge clk_north) begin
     s_north_valid = north_valid;
+    s_north_reset_settled = (rst_n === 1'b0 && $realtime > core_reset_fall);
     s_north_ready = north_ready;
     s_north_last = north_last;
     s_north_data = north_data;
@@ -312,9 +324,7 @@ module ann_tb;
     model.evaluate();
     if (model.fault.len() != 0) begin
       record.free = 1;
-      if (!allow_free_queries) begin
-        fail($sformatf("query %0d sent on an undefined index: %s", record.number, model.fault));
-      end
+      fail($sformatf("query %0d sent on an undefined index: %s", record.number, model.fault));
     end else begin
       foreach (model.candidates[i]) begin
         record.add_candidate(code_identity(model.candidates[i]), host);
@@ -554,6 +564,12 @@ module ann_tb;
     if (cycle > 2 && s_core_rst_n === 1'b0 && s_core_rst_n_before === 1'b0 && (s_south_ready !== 1'b0 || s_req_valid !== 1'b0 || s_north_valid !== 1'b0)) begin
       fail("south_ready, req_valid or north_valid not 0 while rst_n is low");
     end
+    // The ports are gated from the reset port itself, so a sample taken
+    // after rst_n fell, even within the same cycle, sees them low
+    if (cycle > 2 && s_core_reset_settled && (s_south_ready !== 1'b0 || s_req_valid !== 1'b0)) begin
+      fail($sformatf("south_ready %b or req_valid %b not 0 in the first cycle of a core reset",
+                     s_south_ready, s_req_valid));
+    end
     if (s_ready_must_be_low && s_ready_must_be_low_before && s_south_ready !== 1'b0) begin
       fail("south_ready not 0 after a core reset and before CTRL.enable is set");
     end
@@ -569,12 +585,19 @@ module ann_tb;
     if (north_stalled && !disturbed && (s_north_valid !== 1'b1 || {s_north_last, s_north_data} !== north_held)) begin
       fail("result beat withdrawn or changed before it was accepted");
     end
+    if (cycle > 2 && s_north_reset_settled && s_north_valid !== 1'b0) begin
+      fail("north_valid not 0 in the first cycle of a core reset");
+    end
     north_stalled = (outputs_defined && s_north_valid === 1'b1 && s_north_ready !== 1'b1);
     north_held = {s_north_last, s_north_data};
   end
 
   always @(posedge presetn) begin
     apb_release_time = $realtime;
+  end
+
+  always @(negedge rst_n) begin
+    core_reset_fall = $realtime;
   end
 
   always @(negedge pclk) begin
@@ -1134,11 +1157,9 @@ module ann_tb;
     byte second [DIMS];
     bring_up(3);
 
-    // The index is undefined, so only the port rules and result order are checked
-    allow_free_queries = 1;
+    // The tables are empty before any load, so the query has no candidate
     queue_random_queries(1, 100);
     wait_idle();
-    allow_free_queries = 0;
 
     // Centroid p points along dimension p, so the query picks the partitions
     image.fill_random(random, 40, 16);
@@ -1186,10 +1207,17 @@ module ann_tb;
     // One lane of every slice at a time, so that every place of every lane
     // list reaches the requests. The first twelve codes come in descending
     // order and the thirteenth goes second, which moves every place below
-    // it. The scan length is odd and ends on the best code.
+    // it. The scan length is odd and ends on the best code. The slices hold
+    // the same index, so the spine merge meets equal scores at every place
+    // and a wrong score in any list changes the request order.
     req_policy = READY_ALWAYS;
     north_policy = READY_ALWAYS;
     structured_query(values, 0);
+    for (int s = 1; s < SLICES; s++) begin
+      image.codebook[s] = image.codebook[0];
+      image.codes[s] = image.codes[0];
+      commands.push_back(image.codebook_load(s));
+    end
     for (int s = 0; s < SLICES; s++) begin
       for (int l = 0; l < LANES; l++) begin
         for (int a = 0; a < 13; a++) begin
@@ -1205,6 +1233,23 @@ module ann_tb;
         for (int p = 0; p < BEST_PARTITIONS; p++) begin
           image.start[s][lane][p] = 8 * p;
           image.count[s][lane][p] = (p == BEST_PARTITIONS - 1) ? 9 : 8;
+        end
+        for (int l = 0; l < LANES; l++) begin
+          commands.push_back(image.table_load(s, l));
+        end
+      end
+      queue_query(values);
+      wait_idle();
+    end
+
+    // Nine codes in the lane, so that the three places below them must stay
+    // invalid
+    for (int lane = 0; lane < LANES; lane++) begin
+      image.clear_tables();
+      for (int s = 0; s < SLICES; s++) begin
+        for (int p = 0; p < BEST_PARTITIONS; p++) begin
+          image.start[s][lane][p] = 8 * p;
+          image.count[s][lane][p] = (p == 0) ? 3 : 2;
         end
         for (int l = 0; l < LANES; l++) begin
           commands.push_back(image.table_load(s, l));
@@ -1235,6 +1280,25 @@ module ann_tb;
     end
     queue_query(values);
     queue_query(second);
+    wait_idle();
+
+    // Partition 0 scores 0x10000 after the shift, and every lane scans the
+    // code with the lowest entry in every subspace before the best code, so
+    // the list compares scores that first differ in bits 19:16
+    foreach (values[d]) values[d] = 64;
+    foreach (image.centroid[s, p, d]) image.centroid[s][p][d] = (p == 0) ? 8'sd64 : 8'sd0;
+    image.clear_tables();
+    for (int s = 0; s < SLICES; s++) begin
+      commands.push_back(image.centroid_load(s));
+      for (int l = 0; l < LANES; l++) begin
+        image.codes[s][l][0] = best_code(s, values, CODEWORDS, SUBSPACES);
+        image.codes[s][l][1] = best_code(s, values, CODEWORDS);
+        image.count[s][l][0] = 2;
+        commands.push_back(image.code_load(s, l, 0, 1));
+        commands.push_back(image.table_load(s, l));
+      end
+    end
+    queue_query(values);
     wait_idle();
 
     // Every table empty, so no requests and ten invalid places
@@ -1347,7 +1411,7 @@ module ann_tb;
   endtask
 
   // Each reset alone and all together at the minimum length in mid-traffic,
-  // and rst_n for 3 ns
+  // and rst_n for 3 ns, each followed by a query on the emptied tables
   task automatic test_core_resets();
     int ports [5];
     real length [5];
@@ -1366,7 +1430,10 @@ module ann_tb;
       $display("reset of ports %0d for %0.1f ns at cycle %0d", ports[i], length[i], cycle);
       reset_pulse(ports[i], length[i]);
       first_access(ports[i]);
-      recover(1);
+      recover(0);
+      queue_random_queries(1, 100);
+      wait_idle();
+      load_index();
       queue_random_queries(3, 100);
       wait_idle();
     end
@@ -1437,8 +1504,9 @@ module ann_tb;
     end
   endtask
 
-  // Lock loss by a stopped reference and by a 3 ns dip, and the PLL
-  // configuration through the reference and APB resets
+  // Lock loss by a stopped reference and by a 3 ns dip, the PLL
+  // configuration through the reference and APB resets, and a PLL_CFG
+  // write while the reference is stopped
   task automatic test_pll();
     bring_up(5);
     image.fill_random(random, 100, 16);
@@ -1496,9 +1564,23 @@ module ann_tb;
     measure_core_period(int'(PLL_CFG_RESET));
     queue_random_queries(3, 100);
     wait_idle();
+
+    // Multiplier 13 written while the reference is stopped
+    apb_write_register(ADDR_CTRL, 0);
+    disturbed = 1;
+    ref_stopped = 1;
+    #50.0;
+    apb_write_register(ADDR_PLL_CFG, 13);
+    pll_setting = 13;
+    #200.0;
+    ref_stopped = 0;
+    ready_must_be_low = 1;
+    recover(0);
+    measure_core_period(13);
   endtask
 
-  // Registers, unmapped addresses, core registers in reset, enable in a transfer
+  // Registers, unmapped addresses, core registers in reset, enable in a
+  // transfer, and test mode with scan_en at 0
   task automatic test_apb();
     logic [31:0] data;
     bit error;
@@ -1572,6 +1654,47 @@ module ann_tb;
     queue_random_queries(3, 100);
     wait_idle();
     apb_expect(ADDR_QUERY_COUNT, completed_queries);
+
+    // Test mode, entered with every reset low
+    disturbed = 1;
+    ready_must_be_low = 1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    ref_rst_n = 1'b0;
+    #(MINIMUM_RESET_NS);
+    test_mode = 1'b1;
+    scan_running = 1;
+    #(MINIMUM_RESET_NS);
+    presetn = 1'b1;
+    ref_rst_n = 1'b1;
+    rst_n = 1'b1;
+    pll_setting = int'(PLL_CFG_RESET);
+    shift_setting = 5;
+    image.random_partitions(random, 3);
+    recover(1);
+    queue_random_queries(3, 100);
+    wait_idle();
+
+    // rst_n in mid-traffic resets the core on its own
+    queue_random_queries(4, 100);
+    wait_cycles(random.range(100, 600));
+    reset_pulse(RESET_CORE, TEST_RESET_NS);
+    first_access(RESET_CORE);
+    recover(1);
+    queue_random_queries(2, 100);
+    wait_idle();
+    apb_expect(ADDR_QUERY_COUNT, completed_queries);
+
+    // scan_clk is the PLL's reference, so stopping it drops lock, which
+    // is recorded while ref_clk still runs
+    apb_write_register(ADDR_STATUS, 1);
+    apb_expect(ADDR_STATUS, 6);
+    scan_running = 0;
+    #80.0;
+    scan_running = 1;
+    wait_status(32'h5, 40);
+    wait_status(32'h7, 400);
+    apb_expect(ADDR_CTRL, 0);
   endtask
 
   // Random mixture of traffic, loads, holds and disturbances
@@ -1630,12 +1753,10 @@ module ann_tb;
     int held_cycles;
     bring_up(4);
 
-    // A query before any load, then one on empty tables alone, which gives
+    // A query before any load, then one on empty tables alone, each with
     // ten invalid places whatever the memories hold
-    allow_free_queries = 1;
     queue_random_queries(1, 100);
     wait_idle();
-    allow_free_queries = 0;
     image.clear_tables();
     for (int s = 0; s < SLICES; s++) begin
       for (int l = 0; l < LANES; l++) begin
@@ -1693,14 +1814,12 @@ module ann_tb;
     end
 
     // The numbers start again at 0 after a core reset, and the next query
-    // comes before the index is loaded again
+    // finds the tables emptied by it
     reset_pulse(RESET_CORE, MINIMUM_RESET_NS);
     first_access(RESET_CORE);
     recover(0);
-    allow_free_queries = 1;
     queue_random_queries(1, 100);
     wait_idle();
-    allow_free_queries = 0;
     apb_expect(ADDR_QUERY_COUNT, 1);
   endtask
 
