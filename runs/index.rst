@@ -29,6 +29,11 @@ F1   both       flat         a070f2c  +7.7      0         +8.3       --        -
 T5   ann_top    sign-off ir  bd2ef3a  --        --        --         --        --   --
 T6   ann_top    sign-off ir  8f0cca6  --        --        --         --        --   --
 T7   ann_top    route        23f5674  +1.3      0         --         0         0    11,730
+S7   ann_slice  sign-off     3c99ff9  +16.0     0         +5.7       --        0    14,451
+T8   ann_top    sign-off     f74fef5  +9.7      0         +12.0      --        0    11,571
+S8   ann_slice  sign-off     f74fef5  +16.0     0         +5.7       --        0    14,451
+T9   ann_top    sign-off     8654d7a  +9.7      0         +12.0      --        0    11,571
+F2   both       flat         8654d7a  -33.5     -36.0     +10.2      --        --   --
 ===  =========  ===========  =======  ========  ========  =========  ========  ===  ==========
 
 The records of the runs that decided something are in this folder:
@@ -41,3 +46,11 @@ were halved in pitch: the static drop fell from 0.90% (VDD) and 1.07% (VSS)
 to 0.39% on both. Runs T5 to T7 are the top's static drop, which fell
 from 5.3% to 2.03% on VDD as the mesh was made denser and the M7 straps
 were moved onto the slices' centre lines (top IR drop).
+
+Runs S7 to T9 are whole runs of the sign-off command (whole sign-off runs).
+The slice passed in S7 and again in S8 on a rebuilt layout with the same
+figures, and the top passed in T9, once the slice's own run had judged the
+rebuilt slice. Run F2 is the project's flat timing of both levels at the
+commit of T9. Its one miss is an output budget that the flat session
+measures from a slice register and sign-off from a spine register (listed
+in ``signoff/pending``).

@@ -14,3 +14,19 @@ ann_slice,setup_slack_ns,0.016033
 ann_slice,synth_cells,78229
 ann_slice,timed_endpoints,81600
 ann_slice,wire_length_um,873737
+ann_top,bench_cycles,15101
+ann_top,bench_query_interval_cycles,256
+ann_top,bench_result_latency_cycles,11
+ann_top,cell_area_um2,11571.5
+ann_top,core_area_um2,28202.7
+ann_top,die_area_um2,255307
+ann_top,excepted_endpoints,2878
+ann_top,exceptions,19
+ann_top,hold_slack_ns,0.012026
+ann_top,max_delays_ns,15.714
+ann_top,period_ns,10
+ann_top,power_mw,508.298
+ann_top,setup_slack_ns,0.009672
+ann_top,synth_cells,52568
+ann_top,timed_endpoints,77437
+ann_top,wire_length_um,602323
