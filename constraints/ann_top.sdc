@@ -81,7 +81,7 @@ if {!$scan_enable_timed} {
 # Port budgets
 # ---------------------------------------------------------------------------
 
-# The outside delays of the interface specification, in both directions of
+# The outside budgets of the integration notes (section 1), in both directions of
 # each interface, from the mean arrival of the clock at the port registers.
 # The earliest change is the outside register's own clock to output, which
 # is not counted.
