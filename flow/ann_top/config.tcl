@@ -74,12 +74,6 @@ set core_utilization 0.0
 set tap_distance   25
 set macro_row_halo 0.54
 
-# Units by their place in the spine: ingress, merge, requests and the
-# register files at the south end, the query and identity stores, the
-# exact scorer and the results in the north half
-set spine_south_units {u_ingress.* u_cand_merge.* u_request_out.* u_apb_regs.* u_core_regs.* u_reset_ctrl.* u_enable_sync.*}
-set spine_north_units {u_query_store.* u_cand_queue.* u_exact_scorer.* u_top10.* u_results.*}
-
 # The AO22 cell of the core clock mux, fixed beside the PLL's clk_out pin
 set core_clock_mux u_core_clk_mux.u_mux
 
