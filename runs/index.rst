@@ -34,6 +34,8 @@ T8   ann_top    sign-off     f74fef5  +9.7      0         +12.0      --        0
 S8   ann_slice  sign-off     f74fef5  +16.0     0         +5.7       --        0    14,451
 T9   ann_top    sign-off     8654d7a  +9.7      0         +12.0      --        0    11,571
 F2   both       flat         8654d7a  -33.5     -36.0     +10.2      --        --   --
+M1   ann_top    mutants      dd26023  --        --        --         --        --   --
+M2   ann_slice  mutants      dd26023  --        --        --         --        --   --
 ===  =========  ===========  =======  ========  ========  =========  ========  ===  ==========
 
 The records of the runs that decided something are in this folder:
@@ -54,3 +56,5 @@ rebuilt slice. Run F2 is the project's flat timing of both levels at the
 commit of T9. Its one miss is an output budget that the flat session
 measures from a slice register and sign-off from a spine register (listed
 in ``signoff/pending``).
+Runs M1 and M2 are the bench, mutant and coverage checks alone, after the
+bench was strengthened against the mutants that survived S8 and T8.

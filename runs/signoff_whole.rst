@@ -144,22 +144,36 @@ The following was not checked by these runs:
 ====================
 
 The mutants that the bench did not catch in runs S8 and T8 are listed in
-the following table.
+the following table. The bench was then strengthened from the interface
+specification: port gates are judged from the first sample after
+``rst_n`` falls, queries after a core reset must return ten invalid
+places, ``PLL_CFG`` is written while the reference clock is stopped, the
+APB run ends in test mode, and the partitions run gives every slice the
+same index, so that the merge meets equal scores. The mutant check alone
+was run again on the new bench (runs M1 and M2, commit ``dd26023``), with
+the same draw. The last column gives the result.
 
-======  =========  =======  ==========================================================
-Level   Mutant     Draw     Change
-======  =========  =======  ==========================================================
-slice   24         all      ``ann_lane.sv:334``, stage valid cleared to 1 in place of 0
-slice   31         all      ``ann_query_buffer.sv:48``, release valid inverted
-slice   102        control  ``ann_lane.sv:311``, prepare terms of ``busy`` stuck at 0
-slice   103        control  ``ann_lane.sv:334``, lane reset of ``stage_valid`` stuck at 1
-slice   104        control  ``ann_lane_list.sv:67``, equal-group term of ``greater`` stuck at 0
-slice   107        control  ``ann_lane.sv:72``, reset of ``count_low`` inverted
-top     2          all      ``ann_lane_list.sv:102``, one list entry's ``moved`` stuck at 0
-top     19         all      ``ann_reset_ctrl.sv:66``, ``rst_n`` in test mode stuck at 1
-top     21         all      ``ann_pll_ctrl.sv:63``, PLL configuration request never set
-top     31         all      ``ann_clock_mux.sv:15``, reference clock mux select stuck in functional mode
-top     103        control  ``ann_lane_list.sv:92``, one bit of list ``valid`` reset to 1
-top     104        control  ``ann_slice_sequencer.sv:159``, sequencer reset stuck inactive
-top     106        control  ``ann_top.sv:623``, south port reset term of ``south_ready`` stuck at 1
-======  =========  =======  ==========================================================
+=====  ======  =======  ============================================================  ========
+Level  Mutant  Draw     Change                                                        Now
+=====  ======  =======  ============================================================  ========
+slice  24      all      ``ann_lane.sv:334``, stage valid cleared to 1 in place of 0   survives
+slice  31      all      ``ann_query_buffer.sv:48``, release valid inverted            survives
+slice  102     control  ``ann_lane.sv:311``, prepare terms of ``busy`` stuck at 0     survives
+slice  103     control  ``ann_lane.sv:334``, lane reset of ``stage_valid`` stuck      survives
+slice  104     control  ``ann_lane_list.sv:67``, equal-group term of ``greater``      survives
+slice  107     control  ``ann_lane.sv:72``, reset of ``count_low`` inverted           caught
+top    2       all      ``ann_lane_list.sv:102``, one entry's ``moved`` stuck at 0    survives
+top    19      all      ``ann_reset_ctrl.sv:66``, ``rst_n`` in test mode stuck at 1   caught
+top    21      all      ``ann_pll_ctrl.sv:63``, PLL configuration request never set   caught
+top    31      all      ``ann_clock_mux.sv:15``, reference clock mux select stuck     caught
+top    103     control  ``ann_lane_list.sv:92``, one bit of list ``valid`` reset 1    caught
+top    104     control  ``ann_slice_sequencer.sv:159``, sequencer reset inactive      survives
+top    106     control  ``ann_top.sv:623``, south port reset term of ``south_ready``  caught
+=====  ======  =======  ============================================================  ========
+
+At the top 29 of 30 and 19 of 20 are now caught (96.7% and 95.0%). At the
+slice the figures stay at 93.3% and 80.0%: mutant 107 is caught, and a
+new survivor, 101 (``ann_lane_list.sv:59``, a group compare of ``greater``
+stuck at 1), takes its place among the 20 control mutants. The slice's
+six survivors and the top's two remain open, each wanting a test that
+reaches its lane or list state directly.
