@@ -85,9 +85,16 @@ if {!$scan_enable_timed} {
 # each interface, from the mean arrival of the clock at the port registers.
 # The earliest change is the outside register's own clock to output, which
 # is not counted.
+# Flat timing of both levels names the spine's own reference registers,
+# because the slices' registers would move the mean there.
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set apb_outside [at_mean_arrival pclk]
+if {[info exists ::port_reference]} {
+    set core_outside [list -clock core_clk -reference_pin [get_pins [dict get $::port_reference core_clk]]]
+    set apb_outside [list -clock pclk -reference_pin [get_pins [dict get $::port_reference pclk]]]
+} else {
+    set core_outside [at_mean_arrival core_clk]
+    set apb_outside [at_mean_arrival pclk]
+}
 
 # South channel
 set south_inputs [get_ports {south_valid south_kind[*] south_last south_data[*]}]

@@ -61,8 +61,14 @@ set_case_analysis 1 [get_ports scan_en]
 set outside_max [expr {0.4 * $period}]
 set outside_min 0
 
+# Flat timing of both levels names the spine's own reference register,
+# because the slices' registers would move the mean there.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival scan_clk]
+if {[info exists ::port_reference]} {
+    set outside [list -clock scan_clk -reference_pin [get_pins [dict get $::port_reference scan_clk]]]
+} else {
+    set outside [at_mean_arrival scan_clk]
+}
 
 # Scan chains
 set_input_delay {*}$outside -max $outside_max [get_ports {scan_in[*]}]

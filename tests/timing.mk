@@ -73,14 +73,15 @@ endef
 
 # One session of a script at one level, mode and corner. Only the item and
 # verdict lines are shown, or the end of the log when the verdict is
-# missing. The shell variables level, mode and corner are set by the caller.
+# missing. The shell variables level, mode, corner and reference (a file of
+# reference registers, or empty) are set by the caller.
 # $(call timing_session,SCRIPT)
 define timing_session
 reports=$(TIMING_DIR)/$(1)/$$level-$$mode-$$corner; mkdir -p $$reports; \
 eval "sdc=\$$sdc_$${level}_$$mode"; eval "view=\$$view_$$corner"; eval "netlists=\$$netlists_$$level"; \
 TIMING_LEVEL=$$level TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_PLATFORM=$(TIMING_PLATFORM) \
   TIMING_NETLISTS="$$netlists" TIMING_SDC="$$sdc $(TIMING_EXTRA_SDC)" \
-  TIMING_VIEWS="$$( [ $$level = ann_top ] && echo $$view )" TIMING_REPORTS=$$reports \
+  TIMING_VIEWS="$$( [ $$level = ann_top ] && echo $$view )" TIMING_REPORTS=$$reports TIMING_REFERENCE="$$reference" \
   TIMING_SPEF_ann_slice=$(TIMING_DIR)/ann_slice.spef TIMING_SPEF_ann_top=$(TIMING_DIR)/ann_top.spef \
   $(TIMING_RUN) tests/timing/$(1).tcl > $$reports.log 2>&1; code=$$?; \
 if grep -q '^$(1) ' $$reports.log; then \
@@ -105,13 +106,20 @@ endef
 
 .PHONY: flat-timing check-clock-tree check-pll-drop
 
-# Both levels as one design, in every mode at both corners
+# Both levels as one design, in every mode at both corners. A first session
+# finds the spine's reference registers, from which the second counts the
+# port budgets.
+TIMING_REFERENCE_DIR ?= $(TIMING_DIR)/port_reference
+
 flat-timing:
 	@$(timing_settings); status=0; rm -f $(TIMING_DIR)/flat_timing/*/summary.tsv; \
 	{ $(call timing_snapshot,ann_slice); } || status=1; \
 	{ $(call timing_snapshot,ann_top); } || status=1; \
 	level=ann_top; \
 	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+	  reference=; rm -f $(TIMING_DIR)/port_reference/$$level-$$mode-$$corner/reference.tcl; \
+	  { $(call timing_session,port_reference); } || status=1; \
+	  reference=$(TIMING_REFERENCE_DIR)/$$level-$$mode-$$corner/reference.tcl; \
 	  { $(call timing_session,flat_timing); } || status=1; \
 	done; done; \
 	printf '\n%-6s %-6s %12s %12s %12s %12s\n' mode corner "setup wns" "setup tns" "hold wns" "hold tns"; \
@@ -129,7 +137,7 @@ flat-timing:
 # Insertion delay, skew and clock slew of the slice alone and of the top
 # with its slices
 check-clock-tree:
-	@$(timing_settings); status=0; \
+	@$(timing_settings); status=0; reference=; \
 	{ $(call timing_snapshot,ann_slice); } || status=1; \
 	{ $(call timing_snapshot,ann_top); } || status=1; \
 	for level in ann_slice ann_top; do \
@@ -153,12 +161,15 @@ check-pll-drop:
 # target, its make settings and the line.
 TIMING_BAD_CASES := \
   flat_missing_spef flat_swapped_corner flat_setup_tight flat_scan_in_free \
+  flat_reference_missing flat_clock_stopped \
   clock_slew_tight boundary_skew_slow pll_drop_over pll_drop_missing
 
 flat_missing_spef.case     := flat-timing TIMING_SPEF_ann_top=$(TIMING_DIR)/cases/absent.spef
 flat_swapped_corner.case   := flat-timing TIMING_VIEW_ss=views/ann_pll_ff.lib TIMING_CORNERS=ss TIMING_MODES=func
 flat_setup_tight.case      := flat-timing TIMING_EXTRA_SDC=tests/cases/setup_tight.sdc TIMING_CORNERS=ss TIMING_MODES=func
 flat_scan_in_free.case     := flat-timing TIMING_EXTRA_SDC=tests/cases/scan_in_free.sdc TIMING_CORNERS=ss TIMING_MODES=func
+flat_reference_missing.case := flat-timing TIMING_REFERENCE_DIR=$(TIMING_DIR)/cases/absent TIMING_CORNERS=ss TIMING_MODES=func
+flat_clock_stopped.case    := flat-timing TIMING_EXTRA_SDC=tests/cases/core_clock_stopped.sdc TIMING_CORNERS=ss TIMING_MODES=func
 clock_slew_tight.case      := check-clock-tree TIMING_EXTRA_SDC=tests/cases/clock_slew_tight.sdc TIMING_CORNERS=ff TIMING_MODES=shift
 boundary_skew_slow.case    := check-clock-tree TIMING_EXTRA_SDC=tests/cases/slice_tree_slow.sdc TIMING_CORNERS=ss TIMING_MODES=func
 pll_drop_over.case         := check-pll-drop PLL_DROP_DIR=tests/cases/pll_drop_over
@@ -168,6 +179,8 @@ flat_missing_spef.expect   := ^snapshot ann_top: FAIL, no parasitics .*absent\.s
 flat_swapped_corner.expect := ^FAIL  liberty +ss +corner needs 0\.63 V 100 C, read ann_pll_ff\.lib
 flat_setup_tight.expect    := ^FAIL  setup +func ss +wns -
 flat_scan_in_free.expect   := ^FAIL  unconstrained +func +1 open, [0-9]+ bounded, [0-9]+ with no load, first: [^ ]+/SI,
+flat_reference_missing.expect := ^FAIL  error +flat_timing +no reference registers in .*absent/
+flat_clock_stopped.expect  := ^FAIL  reference +core_clk +no spine register
 clock_slew_tight.expect    := ^FAIL  clock_slew +shift .* over
 boundary_skew_slow.expect  := ^FAIL  boundary_skew +u_slice0 (in|out)
 pll_drop_over.expect       := ^FAIL  drop +VDDPLL +1[3-9]\.[0-9]+ mV

@@ -225,8 +225,16 @@ proc read_design {} {
     }
     annotation
 
-    # The port budgets count from the mean arrival of the built trees
+    # The port budgets count from the mean arrival of the built trees, or
+    # from the reference registers that an earlier session found
     set ::clock_tree_built 1
+    if {[info exists ::env(TIMING_REFERENCE)] && $::env(TIMING_REFERENCE) ne ""} {
+        if {![file exists $::env(TIMING_REFERENCE)]} {
+            error "no reference registers in $::env(TIMING_REFERENCE)"
+        }
+        source $::env(TIMING_REFERENCE)
+        result 1 reference $::level [join [dict values $::port_reference] {, }]
+    }
     foreach file $constraints {
         read_sdc $file
     }
