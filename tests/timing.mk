@@ -13,7 +13,7 @@ NETLIST_RUN ?= openroad -no_splash -exit -threads 1
 # Layout of each level: the stage, its database or DEF and its extracted
 # parasitics
 TIMING_STAGE_ann_slice    ?= route
-TIMING_STAGE_ann_top      ?= route
+TIMING_STAGE_ann_top      ?= final
 TIMING_DATABASE_ann_slice ?= build/ann_slice/$(TIMING_STAGE_ann_slice).def
 TIMING_DATABASE_ann_top   ?= build/ann_top/$(TIMING_STAGE_ann_top).def
 TIMING_SPEF_ann_slice     ?= build/ann_slice/$(TIMING_STAGE_ann_slice).spef
