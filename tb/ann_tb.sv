@@ -1310,6 +1310,187 @@ module ann_tb;
     end
     queue_random_queries(2, 100);
     wait_idle();
+
+    list_places();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Lane lists at their group boundaries
+  // --------------------------------------------------------------------------
+
+  // With LUT_SHIFT at 0, dimension 4k of the query at 1, dimension 4k+1 at
+  // SCORE_WEIGHT and the codebook holding only its first dimension, a
+  // partition scores exactly its centroid score plus the codeword values.
+  // Subspace 0 then adds -8 to 7 and the others steps of 16.
+  localparam int SCORE_WEIGHT = 127;
+  localparam int PROBE_BASE   = 'hEEE2;
+  localparam int FIRST_SCORE  = PROBE_BASE + 2000;
+  localparam int OTHER_SCORE  = -20000;
+
+  // First probe of each group: its scores differ from PROBE_BASE first in
+  // that 4-bit group
+  localparam int GROUP_BASE [5] = '{'hEEE3, 'hEEF0, 'hEF00, 'hF000, 'h10000};
+
+  // Probe groups of the twelve places, one pattern a lane
+  localparam int PLACE_GROUPS [6][LIST_DEPTH] = '{
+    '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0},
+    '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1},
+    '{2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2},
+    '{3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3},
+    '{4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4},
+    '{4, 4, 3, 3, 2, 2, 1, 1, 0, 0, 0, 0}
+  };
+
+  // Partitions in rank order: fill and probes, probes below the list, and
+  // negative probes
+  localparam int PART_HIGH = 5;
+  localparam int PART_LOW  = 9;
+  localparam int PART_SIGN = 2;
+  localparam int PART_NONE = 12;
+  localparam int HIGH_CODES = 2 * LIST_DEPTH;
+  localparam int LOW_CODES  = 4;
+  localparam int SIGN_CODES = 4;
+
+  function automatic void spread(int slice, int partition, int offset, int total);
+    int base;
+    int extra;
+    base = (total >= 0) ? total / SUBSPACES : -((SUBSPACES - 1 - total) / SUBSPACES);
+    extra = total - base * SUBSPACES;
+    for (int k = 0; k < SUBSPACES; k++) begin
+      image.centroid[slice][partition][4*k + offset] = byte'(base + ((k < extra) ? 1 : 0));
+    end
+  endfunction
+
+  function automatic void set_centroid_score(int slice, int partition, int score);
+    for (int d = 0; d < DIMS; d++) begin
+      image.centroid[slice][partition][d] = 0;
+    end
+    spread(slice, partition, 1, score / SCORE_WEIGHT);
+    spread(slice, partition, 0, score % SCORE_WEIGHT);
+  endfunction
+
+  // A code whose codewords add up to total
+  function automatic logic [127:0] sum_code(int total);
+    logic [127:0] code;
+    int unit;
+    int rest;
+    int step;
+    unit = ((total % 16) + 16) % 16;
+    unit = (unit > 7) ? unit - 16 : unit;
+    code[3:0] = 4'(unit + 8);
+    rest = (total - unit) / 16;
+    for (int k = 1; k < SUBSPACES; k++) begin
+      step = (rest > 7) ? 7 : (rest < -8) ? -8 : rest;
+      code[4*k +: 4] = 4'(step + 8);
+      rest -= step;
+    end
+    if (rest != 0) begin
+      fail($sformatf("codeword sum %0d out of reach", total));
+    end
+    return code;
+  endfunction
+
+  // Twelve codes fill the list in shuffled order, twelve probes land at
+  // places 0 to 11 in turn, each above the fill's best code by a step in
+  // its place's group, then codes below the whole list follow: a tie with
+  // the last place, two that cross every group boundary below the probes,
+  // and negative scores. Every lane of every slice shows its list alone
+  // once, with the same scores in all slices.
+  task automatic list_places();
+    byte values [DIMS];
+    int fill [LIST_DEPTH];
+    int order [LIST_DEPTH];
+    int probe [LIST_DEPTH];
+    int low [LOW_CODES];
+    int sign [SIGN_CODES];
+    int pattern;
+    int count;
+    int taken;
+    int swap;
+    int pick;
+    int active;
+
+    set_shift(0);
+    foreach (values[d]) values[d] = (d % 4 == 0) ? 8'sd1 : (d % 4 == 1) ? 8'(SCORE_WEIGHT) : 8'sd0;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < SUBSPACES; k++) begin
+        for (int c = 0; c < CODEWORDS; c++) begin
+          for (int j = 0; j < 4; j++) begin
+            image.codebook[s][k][c][j] = (j != 0) ? 8'sd0 : byte'((k == 0) ? c - 8 : 16 * (c - 8));
+          end
+        end
+      end
+      for (int p = 0; p < PARTITIONS; p++) begin
+        set_centroid_score(s, p, OTHER_SCORE);
+      end
+      set_centroid_score(s, PART_HIGH, FIRST_SCORE);
+      set_centroid_score(s, PART_LOW, FIRST_SCORE - 1);
+      set_centroid_score(s, PART_SIGN, 0);
+      set_centroid_score(s, PART_NONE, -1000);
+      commands.push_back(image.centroid_load(s));
+      commands.push_back(image.codebook_load(s));
+    end
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        pattern = (lane - s + LANES) % LANES;
+        fill[0] = PROBE_BASE;
+        fill[1] = PROBE_BASE;
+        for (int i = 2; i < LIST_DEPTH; i++) begin
+          fill[i] = fill[i-1] - random.range(0, 20);
+        end
+        foreach (order[i]) order[i] = i;
+        for (int i = LIST_DEPTH - 1; i > 0; i--) begin
+          pick = random.range(0, i);
+          swap = order[i];
+          order[i] = order[pick];
+          order[pick] = swap;
+        end
+        taken = 0;
+        for (int group = 4; group >= 0; group--) begin
+          count = 0;
+          for (int p = 0; p < LIST_DEPTH; p++) begin
+            count += (PLACE_GROUPS[pattern][p] == group) ? 1 : 0;
+          end
+          for (int i = 0; i < count; i++) begin
+            probe[taken] = GROUP_BASE[group] + count - 1 - i;
+            taken++;
+          end
+        end
+        low = '{probe[LIST_DEPTH-1], PROBE_BASE - 3, PROBE_BASE - 4, PROBE_BASE - 19};
+        sign = '{-1, -5, -300, -3000};
+        for (int i = 0; i < LIST_DEPTH; i++) begin
+          image.codes[s][lane][i] = sum_code(fill[order[i]] - FIRST_SCORE);
+          image.codes[s][lane][LIST_DEPTH + i] = sum_code(probe[i] - FIRST_SCORE);
+        end
+        for (int i = 0; i < LOW_CODES; i++) begin
+          image.codes[s][lane][HIGH_CODES + i] = sum_code(low[i] - FIRST_SCORE + 1);
+        end
+        for (int i = 0; i < SIGN_CODES; i++) begin
+          image.codes[s][lane][HIGH_CODES + LOW_CODES + i] = sum_code(sign[i]);
+        end
+        commands.push_back(image.code_load(s, lane, 0, (HIGH_CODES + LOW_CODES + SIGN_CODES) / 2));
+      end
+    end
+
+    // Lane (query + slice) of each slice holds codes
+    for (int query = 0; query < LANES; query++) begin
+      image.clear_tables();
+      for (int s = 0; s < SLICES; s++) begin
+        active = (query + s) % LANES;
+        image.start[s][active][PART_HIGH] = 0;
+        image.count[s][active][PART_HIGH] = HIGH_CODES;
+        image.start[s][active][PART_LOW] = HIGH_CODES;
+        image.count[s][active][PART_LOW] = LOW_CODES;
+        image.start[s][active][PART_SIGN] = HIGH_CODES + LOW_CODES;
+        image.count[s][active][PART_SIGN] = SIGN_CODES;
+        for (int l = 0; l < LANES; l++) begin
+          commands.push_back(image.table_load(s, l));
+        end
+      end
+      queue_query(values);
+      wait_idle();
+    end
   endtask
 
   // Loads between queries, a load behind four queries with vectors held,
