@@ -36,6 +36,14 @@ T9   ann_top    sign-off     8654d7a  +9.7      0         +12.0      --        0
 F2   both       flat         8654d7a  -33.5     -36.0     +10.2      --        --   --
 M1   ann_top    mutants      dd26023  --        --        --         --        --   --
 M2   ann_slice  mutants      dd26023  --        --        --         --        --   --
+F3   both       flat         8bd9e12  -2.0      -2.0      +10.2      --        --   --
+F4   both       flat         70554ee  +9.1      0         +10.2      --        --   --
+S9   ann_slice  sign-off     70554ee  +16.0     0         +5.7       --        0    14,451
+T10  ann_top    sign-off     70554ee  +9.7      0         +12.0      --        0    11,571
+M3   ann_slice  mutants      17c796d  --        --        --         --        --   --
+M4   ann_top    mutants      17c796d  --        --        --         --        --   --
+G1   ann_slice  gatesim      17c796d  --        --        --         --        --   --
+G2   ann_top    gatesim      17c796d  --        --        --         --        --   --
 ===  =========  ===========  =======  ========  ========  =========  ========  ===  ==========
 
 The records of the runs that decided something are in this folder:
@@ -54,7 +62,14 @@ The slice passed in S7 and again in S8 on a rebuilt layout with the same
 figures, and the top passed in T9, once the slice's own run had judged the
 rebuilt slice. Run F2 is the project's flat timing of both levels at the
 commit of T9. Its one miss is an output budget that the flat session
-measures from a slice register and sign-off from a spine register (listed
-in ``signoff/pending``).
+measures from a slice register and sign-off from a spine register, which
+runs F3 and F4 closed.
 Runs M1 and M2 are the bench, mutant and coverage checks alone, after the
 bench was strengthened against the mutants that survived S8 and T8.
+
+Runs F3 and F4 are flat timing with the port budgets counted from the
+spine's own reference registers, before and after the top's setup ECO
+(flat timing, second record). Runs S9 and T10 are the whole sign-off runs
+of ``make signoff`` on a clean checkout, and M3, M4, G1 and G2 the bench's
+mutant, coverage and gate-level checks after the lane list probes were
+added (sign-off from a clean checkout).

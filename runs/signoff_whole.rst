@@ -177,3 +177,5 @@ new survivor, 101 (``ann_lane_list.sv:59``, a group compare of ``greater``
 stuck at 1), takes its place among the 20 control mutants. The slice's
 six survivors and the top's two remain open, each wanting a test that
 reaches its lane or list state directly.
+Slice mutants 101 and 104 were caught later by the lane list probes
+(run M3, in the record of the sign-off from a clean checkout).
