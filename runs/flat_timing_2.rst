@@ -64,5 +64,6 @@ clock stopped at its mux leaves the reference session without a spine
 register.
 
 The swap gives one more SLVT cell at the top. Hold at FF through the
-swapped flop was not timed in the final stage, which loads SS alone, and
-is left to sign-off's run on the new layout.
+swapped flop is not timed in the final stage, which loads SS alone.
+Sign-off's whole run on the new layout (run T10) read +12.0 ps of hold at
+FF, as before the swap, and +41.6 ps of setup to ``north_valid``.
