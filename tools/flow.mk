@@ -87,6 +87,9 @@ endef
 
 LAYOUT_RUN = $(LAYOUT) -exit -no_splash -threads $(FLOW_THREADS)
 
+# Stages that a level's own make include gives in place of these rules
+OWN_STAGES_ann_top := pdn place cts route final picture
+
 # $(call level_rules,LEVEL)
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) abstract-$(1) picture-$(1)
@@ -97,20 +100,30 @@ synth-$(1):
 floorplan-$(1): synth-$(1)
 	$$(call run_stage,$(1),floorplan,$$(FLOW_BUILD)/$(1)/synth.stamp $$(call FLOW_COMMON,$(1)) flow/common/floorplan.tcl flow/common/scan_swap.tcl flow/$(1)/floorplan.tcl,$$(LAYOUT_RUN) flow/common/floorplan.tcl)
 
+ifeq ($$(filter pdn,$$(OWN_STAGES_$(1))),)
 pdn-$(1): floorplan-$(1)
 	$$(call run_stage,$(1),pdn,$$(FLOW_BUILD)/$(1)/floorplan.stamp $$(call FLOW_COMMON,$(1)) flow/common/pdn.tcl,$$(LAYOUT_RUN) flow/common/pdn.tcl)
+endif
 
+ifeq ($$(filter place,$$(OWN_STAGES_$(1))),)
 place-$(1): pdn-$(1)
 	$$(call run_stage,$(1),place,$$(FLOW_BUILD)/$(1)/pdn.stamp $$(call FLOW_COMMON,$(1)) flow/common/place.tcl flow/common/scan_stitch.tcl,$$(LAYOUT_RUN) flow/common/place.tcl)
+endif
 
+ifeq ($$(filter cts,$$(OWN_STAGES_$(1))),)
 cts-$(1): place-$(1)
 	$$(call run_stage,$(1),cts,$$(FLOW_BUILD)/$(1)/place.stamp $$(call FLOW_COMMON,$(1)) flow/common/cts.tcl flow/common/scan_stitch.tcl,$$(LAYOUT_RUN) flow/common/cts.tcl)
+endif
 
+ifeq ($$(filter route,$$(OWN_STAGES_$(1))),)
 route-$(1): cts-$(1)
 	$$(call run_stage,$(1),route,$$(FLOW_BUILD)/$(1)/cts.stamp $$(call FLOW_COMMON,$(1)) flow/common/route.tcl,$$(LAYOUT_RUN) flow/common/route.tcl)
+endif
 
+ifeq ($$(filter final,$$(OWN_STAGES_$(1))),)
 final-$(1): route-$(1)
 	$$(call run_stage,$(1),final,$$(FLOW_BUILD)/$(1)/route.stamp $$(call FLOW_COMMON,$(1)) flow/common/final.tcl,$$(LAYOUT_RUN) flow/common/final.tcl)
+endif
 
 # Abstract and timing views for the level above, from the routed database
 # (or the placed one, ABSTRACT_SOURCE_LEVEL=place, as soon as it exists)
@@ -118,8 +131,10 @@ abstract-$(1): $$(ABSTRACT_SOURCE_$(1))-$(1)
 	$$(call run_stage,$(1),abstract,$$(FLOW_BUILD)/$(1)/$$(ABSTRACT_SOURCE_$(1)).stamp $$(call FLOW_COMMON,$(1)) flow/common/abstract.tcl,$$(foreach corner,ss tt ff,FLOW_VIEW_SOURCE=$$(ABSTRACT_SOURCE_$(1)) FLOW_VIEW_CORNER=$$(corner) $$(LAYOUT_RUN) flow/common/abstract.tcl &&) true)
 
 # Layout picture of the level's last stage
+ifeq ($$(filter picture,$$(OWN_STAGES_$(1))),)
 picture-$(1): $$(PICTURE_STAGE_$(1))-$(1)
 	$$(call run_stage,$(1),picture,$$(FLOW_BUILD)/$(1)/$$(PICTURE_STAGE_$(1)).stamp flow/common/picture.tcl,FLOW_PICTURE=$$(PICTURE_STAGE_$(1)) QT_QPA_PLATFORM=offscreen $$(VIEWER) -exit -no_splash flow/common/picture.tcl)
+endif
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
