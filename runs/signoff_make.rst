@@ -39,12 +39,12 @@ Sign-off, ``ann_top`` (T10)         SIGNOFF PASS, 30 passed
 
 The command ends in failure on ``check-layout-ann_top`` alone. Its eight
 failed items are the spine's eight chains of 2,325 to 2,420 flops against
-the limit of 2,000, the miss that ``signoff/pending`` lists.
+the check's limit of 2,000 (the plan's bound of about 2,000), the miss that ``signoff/pending`` lists.
 
 2. Figures
 ==========
 
-Both sign-off runs recorded the figures of runs S8 and T9 again: the
+Both sign-off runs gave the figures of runs S8 and T9 again: their
 ``record`` check compared 17 figures of the slice and 18 of the top with
 ``runs/signoff.csv`` and found them equal. The top's final stage now swaps
 one flop to SLVT (flat timing, second record). In sign-off that moves
