@@ -36,3 +36,8 @@ uncertainty_ns = [0.008, 0.025]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at RTL freeze: 62% starting utilization (234.36 x 234.36 um).
+[[goal]]
+figure = "die_area_um2"
+max = 54925

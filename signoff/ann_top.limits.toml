@@ -44,6 +44,9 @@ name = ["*"]
 uncertainty_ns = [0.008, 0.025]
 
 # I/O budgets of the outside logic, in both directions of each interface.
+# The core-clock interfaces count from their forwarded clocks at the pins
+# (clk_south for south and request, clk_north for results); APB from the
+# mean arrival of pclk.
 [[timing.port]]
 name = ["south_*"]
 modes = ["func"]
@@ -51,7 +54,7 @@ input_ns = [0.0, 0.360]
 output_ns = [0.0, 0.360]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
-against = "mean"
+against = "pin"
 
 [[timing.port]]
 name = ["req_*"]
@@ -60,7 +63,7 @@ input_ns = [0.0, 0.290]
 output_ns = [0.0, 0.290]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
-against = "mean"
+against = "pin"
 
 [[timing.port]]
 name = ["north_*"]
@@ -69,7 +72,7 @@ input_ns = [0.0, 0.320]
 output_ns = [0.0, 0.320]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
-against = "mean"
+against = "pin"
 
 [[timing.port]]
 name = ["apb_*"]
@@ -89,3 +92,9 @@ max = 256
 [[goal]]
 figure = "bench_result_latency_cycles"
 max = 13
+
+# Outline at RTL freeze: four slices at 62% starting utilization, the spine
+# column and the channels (530.928 x 480.87 um).
+[[goal]]
+figure = "die_area_um2"
+max = 255310
