@@ -112,6 +112,37 @@ sim-bench-verilator: $(SIM_DIR)/verilator/Vann_tb
 	printf 'all runs %.2f s\n' $$(echo "$$(date +%s.%N) - $$start" | bc); exit $$status
 
 # ---------------------------------------------------------------------------
+# Bad inputs of the bench's unit checks
+# ---------------------------------------------------------------------------
+
+# Each case names the RTL file that it edits and the message of the check
+# that must fail. The edited copy replaces the file in the run's list, and
+# the case passes when some run of the bench prints that message.
+SIM_CASES := slot_release_inverted lane_valid_held lane_valid_kept lane_busy_late \
+             lane_busy_short list_compare_unsigned
+
+.PHONY: sim-bench-cases
+
+sim-bench-cases: $(SIM_DIR)/bench.f
+	@status=0; for case in $(SIM_CASES); do \
+	  edit=tests/cases/$$case.awk; dir=$(SIM_DIR)/cases/$$case; \
+	  file=$$(sed -n 's/^# file: //p' $$edit); message=$$(sed -n 's/^# check: //p' $$edit); \
+	  mkdir -p $$dir/$$(dirname $$file); \
+	  if ! awk -f $$edit $$file > $$dir/$$file; then echo "FAIL  $$case: edit not made"; status=1; continue; fi; \
+	  sed "s#^$$file\$$#$$dir/$$file#" $< > $$dir/bench.f; \
+	  if cmp -s $< $$dir/bench.f; then echo "FAIL  $$case: $$file not in the list"; status=1; continue; fi; \
+	  fired=""; \
+	  for run in $(SIM_RUNS); do \
+	    log=$$dir/$$(echo $$run | tr ',=' '__').log; \
+	    $(SIM_TOOL) sim -f $$dir/bench.f --top ann_tb $(SIM_OPTIONS) +$$(echo $$run | sed 's/,/ +/g') \
+	      +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	    if grep -q "$$message" $$log; then fired="$$fired $$run"; fi; \
+	  done; \
+	  if [ -n "$$fired" ]; then echo "pass  $$case: '$$message' in$$fired"; \
+	  else echo "FAIL  $$case: no run printed '$$message'"; status=1; fi; \
+	done; exit $$status
+
+# ---------------------------------------------------------------------------
 # Own checks: slice input latency and control outputs after reset
 # ---------------------------------------------------------------------------
 
