@@ -11,9 +11,10 @@ all: test
 # Tool-specific targets: simulation, synthesis, layout, equivalence
 include $(wildcard tools/*.mk)
 
-# Own checks of the layout, timing and power
+# Own checks of the layout, timing and power, and proofs of edited RTL
 -include tests/checks.mk
 -include tests/timing.mk
+-include tests/formal.mk
 
 # The top is synthesized and placed on the slice's abstract
 synth-ann_top: abstract-ann_slice
