@@ -268,6 +268,30 @@ when it holds a query credit of that slice. A list is 1 to 12 beats, and its
 beats may have gaps between them. ``scan_done`` is pulsed once for each
 query, at or before the first beat of its list.
 
+3.6 Query slots and lane states
+-------------------------------
+
+The query buffer has two slots of four beats each. The fourth beat of a
+query takes a slot, and queries take slots 0 and 1 in turn from reset. The
+edge after the tree has read the last operand of the query's LUT build
+frees the slot and starts its query credit pulse. A query beat arrives only
+while its slot is free, because the spine sends a query only against a
+credit.
+
+A lane is busy from the cycle after a scan start until its last code has
+entered its list. The first two of these cycles select the four ranges from
+the partition table and pack them. The address generator then issues one
+code a cycle into an 8-stage pipeline, and each stage carries a valid bit.
+The merge takes the lists only once no lane is busy. The first edge of a
+reset clears every valid bit of the pipeline and leaves the lane idle.
+
+A lane's list holds its valid entries from place 0 on, in descending order
+of signed score, and a code that ties with an entry is placed after it. A
+scan start empties the list. Codes enter the list only while the lane is
+busy, and the merge pops lists only once every lane is idle, so an insert
+never meets a pop. The bench asserts both rules, and those of the query
+slots and the pipeline, at each unit (section 11).
+
 4. Spine
 ========
 
@@ -730,6 +754,25 @@ Figure                      Meaning                                      Goal   
 ``query_interval_cycles``   Mean cycles between accepted queries         256    256
 ``result_latency_cycles``   Last candidate beat in to first result out   13     11
 ==========================  ===========================================  =====  ========
+
+The bench also binds a check to the query buffer, each lane and each lane
+list of every slice, for the rules of section 3.6. These checks run in every
+RTL run of the bench. Flat netlists instantiate none of the units, so the
+gate-level runs and the sign-off command's mutant runs go without them. The
+checks are listed in the following table, and each fails the bench on an
+edited copy of the RTL that breaks its rule.
+
+=================  =================  ==============================================================
+Check              Unit               Fails when
+=================  =================  ==============================================================
+Query slots        Query buffer       The valid slots differ from those taken and not yet freed, a
+                                      query beat meets a taken slot, or a slot is freed twice
+Lane after reset   Lane               A stage is valid or the lane busy after an edge with reset low
+Lane preparation   Lane               The lane is not busy in both cycles after its scan start
+Insert and pop     Lane list          A code enters the list in the cycle of a pop
+List order         Lane list          A valid place follows an invalid one, or scores above the
+                                      place before it
+=================  =================  ==============================================================
 
 The checks that the sign-off command does not make are short scripts of the
 project:
