@@ -766,7 +766,7 @@ edited copy of the RTL that breaks its rule.
 Check              Unit               Fails when
 =================  =================  ==============================================================
 Query slots        Query buffer       The valid slots differ from those taken and not yet freed, a
-                                      query beat meets a taken slot, or a slot is freed twice
+                                      query beat meets a taken slot, or a free slot is released
 Lane after reset   Lane               A stage is valid or the lane busy after an edge with reset low
 Lane preparation   Lane               The lane is not busy in both cycles after its scan start
 Insert and pop     Lane list          A code enters the list in the cycle of a pop
