@@ -14,8 +14,10 @@ concrete cases through it: area and pins against the floorplan, timing
 budgets across the boundaries and corners, the clock and power plans, and
 the design's own hazards. Findings 1 to 15 were fixed in the design
 specification. Findings 16 to 21 came from a second review of the same
-specification and were fixed in the interface specification. The findings
-are listed in the following table.
+specification and were fixed in the interface specification. Finding 22
+came from the sign-off command's mutant check of the bench and was fixed in
+the design specification and the bench. The findings are listed in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +217,18 @@ are listed in the following table.
        interface specification gives each reset a minimum length.
      - Bench runs ``core_resets``, ``crossing_resets`` and ``pll``, each reset at its minimum length, alone and
        together, from random start states, and with a short lock dip
+   * - 22
+     - Six mutants survived the bench: two lane pipeline valid bits kept
+       through a reset, a lane not busy while it prepares a scan, a query
+       slot freed without its release, the list's shift of place 9 on an
+       insert that meets a pop, and the tree's build flag kept through a
+       reset. None changed a port of the bench's runs, and the
+       specification did not state the states they change.
+     - Minor
+     - The design specification states the query slots, the lane's busy
+       and pipeline valid bits after a reset, and the list's order, and
+       that an insert never meets a pop. The bench checks these at each
+       unit. The build flag is proven to change no output of the sequencer
+       outside reset.
+     - Bench unit checks and their edited RTL copies, the sequencer's
+       equivalence proof, and runs M5 and M6

@@ -44,6 +44,8 @@ M3   ann_slice  mutants      17c796d  --        --        --         --        -
 M4   ann_top    mutants      17c796d  --        --        --         --        --   --
 G1   ann_slice  gatesim      17c796d  --        --        --         --        --   --
 G2   ann_top    gatesim      17c796d  --        --        --         --        --   --
+M5   ann_slice  mutants      819d458  --        --        --         --        --   --
+M6   ann_top    mutants      819d458  --        --        --         --        --   --
 ===  =========  ===========  =======  ========  ========  =========  ========  ===  ==========
 
 The records of the runs that decided something are in this folder:
@@ -73,3 +75,7 @@ spine's own reference registers, before and after the top's setup ECO
 of ``make signoff`` on a clean checkout, and M3, M4, G1 and G2 the bench's
 mutant, coverage and gate-level checks after the lane list probes were
 added (sign-off from a clean checkout).
+
+Runs M5 and M6 are the mutant and coverage checks after the bench gained
+its unit checks of the query slots, the lanes and their lists, which
+answer the six surviving mutants (unit checks).

@@ -125,6 +125,9 @@ top    104     ``ann_slice_sequencer.sv:159``, no reset of      The flop is read
                                                                 ``issue_valid`` rises
 =====  ======  ===============================================  =============================================
 
+Each of these mutants is now answered by a unit check of the bench or by a
+proof, as the record of the unit checks gives (runs M5 and M6).
+
 5. Not checked
 ==============
 
