@@ -143,7 +143,10 @@ holds no check.
 ==============
 
 The unit checks do not run on netlists, so the gate-level runs and the
-sign-off command's mutant runs are without them. The copies of mutants 24
+sign-off command's mutant runs are without them. The gate-level runs were
+not repeated. A lint-only Verilator build of the bench with the slice's
+flat gate-level netlist from an earlier whole sign-off run, as that run's
+gate-level check built it, ended without error. The copies of mutants 24
 and 103 passed the runs ``core_resets``, ``crossing_resets`` and
 ``workload`` from a start of zeros, because no reset of these runs met
 lane 3 or 4 with a code in the mutant's stage. They fail from unknown or
