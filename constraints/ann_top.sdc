@@ -81,58 +81,48 @@ if {!$scan_enable_timed} {
 # Port budgets
 # ---------------------------------------------------------------------------
 
-# The outside budgets of the integration notes (section 1), in both directions of
-# each interface, from the mean arrival of the clock at the port registers.
-# The earliest change is the outside register's own clock to output, which
-# is not counted.
-# Flat timing of both levels names the spine's own reference registers,
-# because the slices' registers would move the mean there.
-source /opt/signoff/sdc.tcl
-if {[info exists ::port_reference]} {
-    set core_outside [list -clock core_clk -reference_pin [get_pins [dict get $::port_reference core_clk]]]
-    set apb_outside [list -clock pclk -reference_pin [get_pins [dict get $::port_reference pclk]]]
-} else {
-    set core_outside [at_mean_arrival core_clk]
-    set apb_outside [at_mean_arrival pclk]
-}
-
-# South channel
-set south_inputs [get_ports {south_valid south_kind[*] south_last south_data[*]}]
-set_input_delay {*}$core_outside -max 360 $south_inputs
-set_input_delay {*}$core_outside -min 0 $south_inputs
-set_output_delay {*}$core_outside -max 360 [get_ports south_ready]
-set_output_delay {*}$core_outside -min 0 [get_ports south_ready]
+# The outside budgets of the integration notes (section 1), in both
+# directions of each interface. The host clocks its side of the south,
+# request and result interfaces from clk_south and clk_north, so those
+# budgets count from the forwarded clock at its pin. The clock tree stage
+# hangs each forwarded clock on the tree beside its port registers, so
+# that the pin and the registers see the edge together. The earliest
+# change is the outside register's own clock to output, which is not
+# counted.
+set_input_delay -clock clk_south -max 360 [get_ports {south_valid south_kind[*] south_last south_data[*]}]
+set_input_delay -clock clk_south -min 0 [get_ports {south_valid south_kind[*] south_last south_data[*]}]
+set_output_delay -clock clk_south -max 360 [get_ports south_ready]
+set_output_delay -clock clk_south -min 0 [get_ports south_ready]
 
 # Requests
-set request_outputs [get_ports {req_valid req_data[*]}]
-set_output_delay {*}$core_outside -max 290 $request_outputs
-set_output_delay {*}$core_outside -min 0 $request_outputs
-set_input_delay {*}$core_outside -max 290 [get_ports req_ready]
-set_input_delay {*}$core_outside -min 0 [get_ports req_ready]
+set_output_delay -clock clk_south -max 290 [get_ports {req_valid req_data[*]}]
+set_output_delay -clock clk_south -min 0 [get_ports {req_valid req_data[*]}]
+set_input_delay -clock clk_south -max 290 [get_ports req_ready]
+set_input_delay -clock clk_south -min 0 [get_ports req_ready]
 
 # Results
-set result_outputs [get_ports {north_valid north_last north_data[*]}]
-set_output_delay {*}$core_outside -max 320 $result_outputs
-set_output_delay {*}$core_outside -min 0 $result_outputs
-set_input_delay {*}$core_outside -max 320 [get_ports north_ready]
-set_input_delay {*}$core_outside -min 0 [get_ports north_ready]
+set_output_delay -clock clk_north -max 320 [get_ports {north_valid north_last north_data[*]}]
+set_output_delay -clock clk_north -min 0 [get_ports {north_valid north_last north_data[*]}]
+set_input_delay -clock clk_north -max 320 [get_ports north_ready]
+set_input_delay -clock clk_north -min 0 [get_ports north_ready]
 
 # APB
+# The APB host has no forwarded clock, so its budget counts from the mean
+# arrival of pclk at the port registers. Flat timing of both levels names
+# the spine's own reference register, because the slices' registers would
+# move the mean there.
+source /opt/signoff/sdc.tcl
+if {[info exists ::port_reference]} {
+    set apb_outside [list -clock pclk -reference_pin [get_pins [dict get $::port_reference pclk]]]
+} else {
+    set apb_outside [at_mean_arrival pclk]
+}
 set apb_inputs [get_ports {apb_sel apb_enable apb_write apb_addr[*] apb_wdata[*]}]
 set apb_outputs [get_ports {apb_rdata[*] apb_ready apb_slverr}]
 set_input_delay {*}$apb_outside -max 4000 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
-
-# Forwarded clocks
-# The host clocks its side of each edge from these ports, while the budgets
-# above count from the mean register arrival. Each rising edge at the port
-# is therefore timed against that mean, half a period either side, which
-# keeps the host on the block's edge. How far it trails the mean is what the
-# host takes from its outside budget. The falling edge clocks nothing.
-set forwarded_clocks [get_ports {clk_south clk_north}]
-set_output_delay {*}$core_outside -rise [expr {$core_period / 2}] $forwarded_clocks
 
 # ---------------------------------------------------------------------------
 # Asynchronous inputs

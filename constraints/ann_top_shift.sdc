@@ -91,11 +91,8 @@ set_output_delay {*}$outside -max $outside_max $functional_outputs
 set_output_delay {*}$outside -min $outside_min $functional_outputs
 
 # Forwarded clocks
-# They carry scan_clk in shift. As in functional mode, each rising edge is
-# timed against the mean register arrival, half a period either side, and
-# the falling edge clocks nothing.
-set forwarded_clocks [get_ports {clk_south clk_north}]
-set_output_delay {*}$outside -rise [expr {$period / 2}] $forwarded_clocks
+# They carry scan_clk in shift, and the tester clocks nothing from them,
+# so their ports have no budget in this mode.
 
 # ---------------------------------------------------------------------------
 # Asynchronous inputs

@@ -29,6 +29,95 @@ clock_tree_synthesis \
     -buf_list $clock_buffers \
     {*}$clock_tree_options
 
+# ---------------------------------------------------------------------------
+# Forwarded clocks
+# ---------------------------------------------------------------------------
+
+# The tree builder takes each forwarded clock buffer for a register and
+# hangs it on a leaf, so its pin sees the edge one buffer and the port
+# buffer after the port registers. It is moved up the branch of its own
+# port registers to the net whose arrival at the pin comes nearest their
+# mean, judged at SS with the functional constraints.
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+
+proc port_register_clocks {ports} {
+    set pins {}
+    foreach pin [get_fanout -from [get_ports $ports] -endpoints_only -flat] {
+        lappend pins {*}[get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]
+    }
+    foreach pin [get_fanin -to [get_ports $ports] -startpoints_only -flat] {
+        if {[get_property $pin is_register_clock]} {
+            lappend pins $pin
+        }
+    }
+    return [get_pins [lsort -unique [lmap pin $pins {get_full_name $pin}]]]
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+set block [ord::get_db_block]
+set channel [open $build_dir/reports/cts.forwarded.rpt w]
+puts $channel [format "%-16s %-40s %10s %10s %10s" buffer tap pin_ps registers_ps offset_ps]
+foreach {buffer port ports} {
+    u_clk_south_buf clk_south {south_valid south_kind* south_last south_data* south_ready req_valid req_data* req_ready}
+    u_clk_north_buf clk_north {north_valid north_last north_data* north_ready}
+} {
+    set registers [port_register_clocks $ports]
+    set target [mean_arrival $registers]
+
+    # Leaf nets of the port registers, by count, and their branch upwards
+    set leaves {}
+    foreach pin $registers {
+        set net [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK] getNet]
+        dict incr leaves [$net getName]
+    }
+    set leaf [lindex [lsort -integer -decreasing -stride 2 -index 1 $leaves] 0]
+    set taps [list [$block findNet $leaf]]
+    for {set level 0} {$level < 3} {incr level} {
+        set driver [net_driver [lindex $taps end]]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        lappend taps [[$driver findITerm A] getNet]
+    }
+
+    set input [[$block findInst $buffer] findITerm A]
+    set best {}
+    foreach tap $taps {
+        $input disconnect
+        $input connect $tap
+        estimate_parasitics -placement
+        set offset [expr {[get_property [get_ports $port] arrival_max_rise] - $target}]
+        puts $channel [format "%-16s %-40s %10.1f %10.1f %10.1f" $buffer [$tap getName] \
+            [expr {$offset + $target}] $target $offset]
+        if {![llength $best] || abs($offset) < abs([lindex $best 1])} {
+            set best [list $tap $offset]
+        }
+    }
+    $input disconnect
+    $input connect [lindex $best 0]
+    puts $channel [format "%-16s %-40s chosen, offset %.1f ps" $buffer [[lindex $best 0] getName] [lindex $best 1]]
+}
+close $channel
+estimate_parasitics -placement
+
 # Scan chains again, in the order of the clock leaves
 set scan_order_by_clock 1
 source flow/ann_top/scan_stitch.tcl

@@ -100,12 +100,21 @@ proc endpoint_item {} {
     if {[llength $names] != $count} {
         error "check_setup counts $count unconstrained endpoints but lists [llength $names]"
     }
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
     set unloaded {}
     set bounded {}
+    set forwarded {}
     set open {}
     foreach name $names {
         if {[unloaded_input $name]} {
             lappend unloaded $name
+        } elseif {[llength [get_ports -quiet $name]] && $name in $clock_ports} {
+            lappend forwarded $name
         } elseif {[bounded_endpoint $name]} {
             lappend bounded $name
         } else {
@@ -117,6 +126,9 @@ proc endpoint_item {} {
     }
     if {[llength $bounded]} {
         note bounded $::mode "[llength $bounded] reached only under set_max_delay: [join $bounded {, }]"
+    }
+    if {[llength $forwarded]} {
+        note clock_outputs $::mode "[llength $forwarded] output ports carry a clock of their own, whose data ports are timed against them: [join $forwarded {, }]"
     }
     set value "[llength $open] open, [llength $bounded] bounded, [llength $unloaded] with no load"
     if {[llength $open]} {
@@ -170,22 +182,68 @@ run_check flat_timing "$::env(TIMING_MODE) $::env(TIMING_CORNER)" {
         }
     }
 
-    # Forwarded clocks: their rising edge at the port, which the host's
-    # budget has to allow for
-    foreach port [get_ports -quiet {clk_south clk_north}] {
-        set name [get_full_name $port]
-        set value {}
-        foreach side {max min} check {setup hold} {
-            set ends [find_timing_paths -path_delay $side -rise_to $port]
-            if {![llength $ends]} {
-                lappend value "no $check check"
+    # Core-clock interfaces against their forwarded clocks
+    if {$::level eq "ann_top" && $::mode eq "func"} {
+        set table [open $::reports/forwarded.tsv w]
+        puts $table [join {mode corner interface direction clock setup_ps hold_ps pin_early_ps pin_late_ps registers_early_ps registers_late_ps} \t]
+        foreach {interface direction clock ports} {
+            south   in  clk_south {south_valid south_kind[*] south_last south_data[*]}
+            south   out clk_south {south_ready}
+            request out clk_south {req_valid req_data[*]}
+            request in  clk_south {req_ready}
+            result  out clk_north {north_valid north_last north_data[*]}
+            result  in  clk_north {north_ready}
+        } {
+            set port_list [get_ports $ports]
+            set option [expr {$direction eq "in" ? "-from" : "-to"}]
+            set slacks {}
+            foreach side {max min} check {setup hold} {
+                set ends [find_timing_paths -path_delay $side $option $port_list -group_path_count 1 -sort_by_slack]
+                if {![llength $ends]} {
+                    result 0 forwarded_$check "$interface $direction" "no timed path against $clock"
+                    lappend slacks {}
+                    continue
+                }
+                set end [lindex $ends 0]
+                set slack [sta::time_sta_ui [$end slack]]
+                set text [captured [list report_checks -path_delay $side $option $port_list -digits 1]]
+                save_report forwarded "# $interface $direction, $check\n$text"
+                if {![regexp {(?:input|output) port clocked by (\S+)\)} $text -> reference]} {
+                    error "no port clock in the $check report of $interface $direction"
+                }
+                set passed [expr {$slack >= 0 && $reference eq $clock}]
+                result $passed forwarded_$check "$interface $direction" "worst [format_ps $slack] against $reference"
+                lappend slacks [format %.1f $slack]
+            }
+
+            # Registers of this interface and their clock arrival
+            set registers {}
+            if {$direction eq "in"} {
+                foreach pin [get_fanout -from $port_list -endpoints_only -flat] {
+                    lappend registers {*}[get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]
+                }
+            } else {
+                foreach pin [get_fanin -to $port_list -startpoints_only -flat] {
+                    if {[get_property $pin is_register_clock]} {
+                        lappend registers $pin
+                    }
+                }
+            }
+            if {![llength $registers]} {
+                result 0 forwarded_registers "$interface $direction" "no port register found"
                 continue
             }
-            set end [lindex $ends 0]
-            lappend value [format "%s arrival %.1f ps, slack %.1f ps" $check \
-                [sta::time_sta_ui [$end data_arrival_time]] [sta::time_sta_ui [$end slack]]]
+            set early [tcl::mathfunc::min {*}[lmap pin $registers {get_property $pin arrival_min_rise}]]
+            set late [tcl::mathfunc::max {*}[lmap pin $registers {get_property $pin arrival_max_rise}]]
+            set pin [get_ports $clock]
+            set pin_early [get_property $pin arrival_min_rise]
+            set pin_late [get_property $pin arrival_max_rise]
+            note forwarded_arrival "$interface $direction" [format "%s at its pin %.1f to %.1f ps, %d port registers %.1f to %.1f ps" \
+                $clock $pin_early $pin_late [llength $registers] $early $late]
+            puts $table [join [list $::mode $::corner $interface $direction $clock {*}$slacks \
+                [format %.1f $pin_early] [format %.1f $pin_late] [format %.1f $early] [format %.1f $late]] \t]
         }
-        note forwarded $name [join $value {, }]
+        close $table
     }
 
     # PLL configuration: one check on every bit, with the view's setup and
