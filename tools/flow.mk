@@ -92,10 +92,15 @@ OWN_STAGES_ann_top := pdn place cts route final picture
 
 # $(call level_rules,LEVEL)
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) abstract-$(1) picture-$(1)
+.PHONY: synth-$(1) units-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) abstract-$(1) picture-$(1)
 
 synth-$(1):
 	$$(call run_stage,$(1),synth,$$(RTL_$(1)) $$(SDC_$(1)) tools/synth.tcl flow/$(1)/config.tcl,$$(SYNTHESIS) tools/synth.tcl)
+
+# Synthesis that keeps every module, for the cells of each unit. It reads
+# the same views as the level's own synthesis.
+units-$(1): synth-$(1)
+	$$(call run_stage,$(1),units,$$(RTL_$(1)) $$(SDC_$(1)) tools/synth_units.tcl flow/$(1)/config.tcl,$$(SYNTHESIS) tools/synth_units.tcl)
 
 floorplan-$(1): synth-$(1)
 	$$(call run_stage,$(1),floorplan,$$(FLOW_BUILD)/$(1)/synth.stamp $$(call FLOW_COMMON,$(1)) flow/common/floorplan.tcl flow/common/scan_swap.tcl flow/$(1)/floorplan.tcl,$$(LAYOUT_RUN) flow/common/floorplan.tcl)
