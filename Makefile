@@ -4,7 +4,7 @@
 
 LEVELS := ann_slice ann_top
 
-.PHONY: all test designs ci-ann_slice ci-ann_top signoff
+.PHONY: all test designs cells-by-unit ci-ann_slice ci-ann_top signoff
 
 all: test
 
@@ -25,6 +25,16 @@ synth-ann_top: abstract-ann_slice
 designs:
 	python3 designs/generate.py
 	git diff --exit-code designs/
+
+# ---------------------------------------------------------------------------
+# Cells and flops of each unit
+# ---------------------------------------------------------------------------
+
+cells-by-unit: units-ann_slice units-ann_top
+	python3 flow/common/cells_by_unit.py \
+	  ann_slice build/ann_slice/synth_units.v build/ann_slice/synth.v \
+	  ann_top build/ann_top/synth_units.v build/ann_top/synth.v > runs/cells_by_unit.tmp
+	mv runs/cells_by_unit.tmp runs/cells_by_unit.txt
 
 # ---------------------------------------------------------------------------
 # Tests of the RTL
