@@ -37,6 +37,17 @@ cells-by-unit: units-ann_slice units-ann_top
 	mv runs/cells_by_unit.tmp runs/cells_by_unit.txt
 
 # ---------------------------------------------------------------------------
+# Figure of the routed top
+# ---------------------------------------------------------------------------
+
+TOP_FIGURE := doc/figures/ann_top_final.png
+
+.PHONY: figure-ann_top
+figure-ann_top: final-ann_top
+	FLOW_BUILD=$(FLOW_BUILD)/ann_top FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_FIGURE=$(TOP_FIGURE) \
+	  QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash flow/ann_top/figure.tcl
+
+# ---------------------------------------------------------------------------
 # Tests of the RTL
 # ---------------------------------------------------------------------------
 
