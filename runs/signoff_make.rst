@@ -24,8 +24,8 @@ Sign-off, ``ann_slice`` (S9)        SIGNOFF PASS, 28 passed
 Sign-off, ``ann_top`` (T10)         SIGNOFF PASS, 30 passed
 ``check-layout-ann_slice``          PASS, 53 items
 ``check-layout-ann_top``            FAIL, 8 of 35 items (spine chains, listed)
-``check-vt-ann_slice``              PASS
-``check-vt-ann_top``                PASS
+``check-vt-ann_slice``              PASS, SLVT 8.4% of the placed cells
+``check-vt-ann_top``                PASS, SLVT 4.3% of the placed cells
 ``check-wiring-ann_top``            PASS, 9 items
 ``equivalence-ann_slice``           EQUIVALENT in 30 s
 ``equivalence-ann_top``             EQUIVALENT in 28 s
@@ -68,6 +68,41 @@ DRC beyond stock classes            0                  0
 The power and IR drop figures rest on the SRAMs' stated power and
 typical-only models, and the top's on the slice's views, so they are
 estimates.
+
+The SLVT check (``check-vt``) of ``make signoff`` reads each level's placed
+DEF, as CI runs it. It printed these lines:
+
+.. code-block:: text
+
+   ann_slice  PASS  slvt_share  85112 cells: LVT 77980, RVT 0, SLVT 7132  8.4%, at most 25%
+   ann_top    PASS  slvt_share  58040 cells: LVT 55538, RVT 0, SLVT 2502  4.3%, at most 25%
+
+The same check was then run on the final DEFs of the same build, the
+layouts that runs S9 and T10 judged (``make check-vt-ann_slice
+check-vt-ann_top`` with ``PLACED_DEF_LEVEL`` set to each final DEF):
+
+.. code-block:: text
+
+   ann_slice  PASS  slvt_share  88519 cells: LVT 82020, RVT 0, SLVT 6499  7.3%, at most 25%
+   ann_top    PASS  slvt_share  61605 cells: LVT 54519, RVT 0, SLVT 7086  11.5%, at most 25%
+
+Both counts leave out taps, fillers and decaps, and at the top the slices
+and the PLL, so the top's figures are the spine's own. The figures are
+given by level in the following table.
+
+=========  ========  =======  ======  =====  ===========
+Level      Layout    Cells    LVT     SLVT   SLVT share
+=========  ========  =======  ======  =====  ===========
+ann_slice  placed    85,112   77,980  7,132  8.4%
+ann_slice  final     88,519   82,020  6,499  7.3%
+ann_top    placed    58,040   55,538  2,502  4.3%
+ann_top    final     61,605   54,519  7,086  11.5%
+=========  ========  =======  ======  =====  ===========
+
+Between placement and the final layout the spine's SLVT cells rise from
+2,502 to 7,086, mostly buffers, inverters and full adders of the later
+timing repairs, while the slice's fall a little. Both levels stay well
+under the specification's cap of 25%.
 
 3. Bench and mutants
 ====================
