@@ -79,10 +79,12 @@ and scan_clk in shift. Setup uncertainty is 25 ps, which includes the PLL
 jitter, and hold uncertainty is 8 ps on every clock. Cells and nets carry
 5% early and late derates.
 
-The PLL's output drives only ``u_core_clk_mux``, which is placed at the
-edge of the PLL's ring to keep the load on ``clk_out`` under 15 fF. The core
-tree starts there, at the die center, and reaches the four slice clock pins
-and the spine's registers. The top balances its tree against the insertion
+The PLL's output feeds only ``u_core_clk_mux``, which is placed at the
+edge of the PLL's ring to keep the load on ``clk_out`` under 15 fF. The tree
+builder puts one ``BUFx16f`` between the two, beside the mux, so in run T10
+``clk_out`` drives that buffer and its wire, 2.88 fF at SS and 3.34 fF at
+FF. The core tree starts at the mux, at the die center, and reaches the four
+slice clock pins and the spine's registers. The top balances its tree against the insertion
 delay of each slice as given by the slice's timing view. ``clk_south`` and
 ``clk_north`` are taken from the tree next to the south and north port
 registers, so that the host can clock its side of those interfaces from
@@ -453,8 +455,16 @@ at 62%, so the top's sizes below move with it.
 
 Synthesis gave 13,446 um2 of logic, with every flop counted as its scan
 twin, against the 11,250 um2 above. At 62% this makes a core of 232.2 um,
-and with margins of 1.08 um the built slice is 234.36 um square. The routed
-slice holds 88,515 cells, 19,191 of them flops.
+and with margins of 1.08 um the built slice is 234.36 um square. The final
+slice of run S9 holds 88,519 cells without taps and fill, 19,191 of them
+flops.
+
+.. figure:: figures/ann_slice_route.png
+   :width: 400
+
+   The routed slice of run S4. The twelve code banks stand in facing lane
+   pairs on the north and south edges, and the centroid and codebook
+   memories at the east edge, which faces the spine.
 
 The code banks stand in lane pairs along the north and south edges, half
 the lanes on each. The two banks of a lane face each other, so that their
@@ -514,10 +524,11 @@ Die                                         500 x 450 um    530.928 x 480.87 um
 The lower slices stand at y = 1.152 um and the upper ones at
 y = 245.376 um. The PLL is placed at (250.476, 228.42) um, so its keep-out
 spans 245.476 to 285.476 um in x and 223.42 to 257.42 um in y, and its
-center lies within 0.02 um of the die's. The routed spine holds about
-61,600 cells, 18,709 of them flops, against the estimate of 35,000 cells in
-section 2.1. Their 11,730 um2 of cell area fill about 43% of the column's
-27,400 um2 outside the keep-out.
+center lies within 0.02 um of the die's. The final spine of run T10 holds
+61,605 cells without taps and fill, 18,709 of them flops, against the
+estimate of 35,000 cells in section 2.1 (section 6.4 gives where they are).
+Their 11,571 um2 of cell area fill about 42% of the column's 27,400 um2
+outside the keep-out.
 
 All functional ports except the results are on the south edge of the
 spine, and the results and ``clk_north`` are on its north edge. The south
@@ -546,29 +557,125 @@ A later change to the RTL needs a reason from a report, a review finding or
 a failing test, and is listed in this section with that reason. None has
 been made.
 
+6.4 Cells by unit
+-----------------
+
+The plan estimated 75,000 cells for a slice, about 15,500 of them flops
+(section 6.1), and 35,000 cells for the spine (section 2.1). The frozen RTL
+synthesizes to 78,229 cells and 19,191 flops in the slice and to 52,568
+cells and 18,709 flops in the spine, the netlists of runs S9 and T10. The
+flat synthesis reports no count by module, so each level is synthesized a
+second time with every module kept, while logic is still optimised over
+their borders, and a script counts the cells and flops below each instance
+of the level's top (``make cells-by-unit``). That synthesis gives 74,572
+cells in the slice and 52,603 in the spine, 4.7% below and 0.1% above the
+flat one, with the same flops. Its counts for the slice are given in the
+following table.
+
+==================  ======================================  ======  ======
+Unit                Instance                                Cells   Flops
+==================  ======================================  ======  ======
+Lanes, six          ``g_lane[*].u_lane``                    30,642  7,392
+LUT array           ``u_lut_array``                         28,144  6,920
+Dot-product tree    ``u_tree``                              8,179   1,325
+Query buffer        ``u_query_buffer``                      2,097   2,054
+Merge               ``u_merge``                             1,629   534
+Rank select         ``u_rank_select``                       1,520   330
+Sequencer           ``u_sequencer``                         504     100
+Index load          ``u_load``                              306     270
+Wide SRAM wrappers  ``u_centroid_ram``, ``u_codebook_ram``  16      0
+Slice top module    ``ann_slice``                           1,535   266
+Slice                                                       74,572  19,191
+==================  ======================================  ======  ======
+
+The slice's cells are close to the estimate, but its flops exceed it by
+3,691. The LUT array alone holds 2,784 flops beyond its 4,096 LUT flops.
+Every lane registers the code and the looked-up value of each of the 32
+subspaces (2,304 flops) and its eight partial sums (480 flops).
+
+The counts for the spine are given in the following table.
+
+=================  ===================================  ======  ======
+Unit               Instance                             Cells   Flops
+=================  ===================================  ======  ======
+Exact scorer       ``u_exact_scorer``                   14,559  3,706
+Merge              ``u_cand_merge``                     10,907  3,813
+Identity store     ``u_cand_queue``                     10,224  2,931
+Results            ``u_results``                        4,167   1,098
+Query store        ``u_query_store``                    4,141   4,096
+Ingress            ``u_ingress``                        2,019   1,090
+Top-10             ``u_top10``                          1,479   537
+Broadcast          ``u_broadcast``                      1,361   813
+Return             ``u_return``                         666     333
+Core registers     ``u_core_regs``                      255     71
+Request port       ``u_request_out``                    197     66
+APB registers      ``u_apb_regs``                       165     47
+PLL control        ``u_pll_ctrl``                       111     44
+Identity pipeline  ``u_identity_pipe``                  86      44
+Reset control      ``u_reset_ctrl``, ``u_enable_sync``  28      20
+Clock muxes        three of ``ann_clock_mux``           6       0
+Spine top module   ``ann_top``                          2,232   0
+Spine                                                   52,603  18,709
+=================  ===================================  ======  ======
+
+The spine is where the estimate is off. The storage of its units comes to
+13,208 bits: the query store's 4,096, the merge sets'
+3,456, the identity store's 2,688, the candidate FIFO's 2,048 and the
+result buffers' 920. The kit's plain flop (``DFFHQNx1``) has only an
+inverted output and no enable pin, and synthesis keeps every register's
+polarity. In the flat netlist 8,102 of the spine's flops have an inverter
+at their data pin, and 8,919 an ``AO32`` or ``OAI22`` gate, the form that
+a load enable or a synchronous reset takes in front of such a flop. The
+flops and these cells alone come to 35,730, more than the whole estimate.
+
+The three largest units hold two thirds of the spine's cells. The exact
+scorer holds the candidate FIFO of 8 beats of 256 bits and forms its 32
+int8 products as 64 products of a query nibble and a vector byte, which an
+adder tree sums into eight partial sums a beat. Its cells besides its
+flops are these multipliers and adders and the FIFO's write and read
+multiplexers. The merge holds two sets of 12 candidates of each slice, 96
+entries of 36 bits, and loads the next head of each slice from that
+slice's 24 entries. The identity store keeps 192 request identities of 14
+bits in flops and reads its head through 12 banks of 16 entries.
+
+The final layout of run T10 holds 61,605 spine cells, 9,037 more than
+synthesis. They are buffers of the timing repairs, hold buffers and the
+clock tree. Nothing in the design was padded or cut to reach either
+figure.
+
 7. Per-slice timing budgets
 ===========================
 
 Every slice port is registered on both sides, so a path across the boundary
-has a register at each end and wire between. Each side gets half the period
-less its clock skew, derived in the following table.
+has a register at each end and only wire between. Each side owns half the
+period less the skew that its port registers may stand off the mean clock
+arrival, taken as 5% of the period. The slice constraints charge the
+outside with the rest of the period, as derived in the following table.
 
-====================================================  ==========
-Item                                                  Value
-====================================================  ==========
-Period                                                714 ps
-Other side's share, half the period                   -357 ps
-Setup uncertainty                                     -25 ps
-Port register skew against the mean arrival           -30 ps
-Left for this side's path                             302 ps
-====================================================  ==========
+===============================================  ======
+Item                                             Value
+===============================================  ======
+Period                                           714 ps
+Half the period, each side's share               357 ps
+Port register skew against the mean arrival, 5%  -36 ps
+Share of each side after skew                    321 ps
+Outside delay on every slice port, 714 - 321     393 ps
+Setup uncertainty                                -25 ps
+Left for the slice's own path, 321 - 25          296 ps
+===============================================  ======
 
-The slice constraints set an input and output delay of 357 ps (max) and
-0 ps (min) on every functional port, from the mean clock arrival at the
-port registers. In shift the scan ports get half of the 10 ns period in the
-same way. A register's clock-to-output and a few tens of um of wire use a
-small part of 302 ps. The hold across the boundary depends on both trees
-and is checked by the flat timing run.
+The slice constraints set an input and output delay of 393 ps (max) and
+0 ps (min) on every functional and scan port, from the mean clock arrival
+at the port registers, and the slice's sign-off configuration checks the
+same budget. In shift the same split of the 10 ns period gives an outside
+delay of 10,000 - (5,000 - 36) = 5,036 ps. A register's clock to output or
+setup and a few tens of um of wire use a small part of 296 ps.
+
+The hold across the boundary depends on both clock trees and is checked by
+flat timing. In run F4 every path across a slice boundary has at least
+78.4 ps of setup slack at SS and 26.6 ps of hold slack at FF in func
+mode, and 14.2 ps of hold slack at FF in shift. The integration notes
+(Slices) give the slack of each slice.
 
 8. Timing plan
 ==============
@@ -607,7 +714,8 @@ check. None is cut by a clock group.
 ========
 
 The power estimate is built up in the following table at the slow corner,
-beside the figures of the top's sign-off power check on the workload run.
+beside the figures of the top's sign-off power check on the workload run
+(run T10, with each slice from run S9).
 
 ==========================  ======  ===========  ============  ===========
 Item                        Count   Each         Estimate      Measured
@@ -615,8 +723,8 @@ Item                        Count   Each         Estimate      Measured
 fakeram_256x128             48      3 mW         144 mW        331.5 mW
 fakeram7_64x256             8       1.5 mW       12 mW         43.6 mW
 PLL                         1       4 mW         4 mW          4.0 mW
-Logic and clock tree        --      --           About 140 mW  129.8 mW
-Block                       --      --           About 0.3 W   508.9 mW
+Logic and clock tree        --      --           About 140 mW  129.2 mW
+Block                       --      --           About 0.3 W   508.3 mW
 ==========================  ======  ===========  ============  ===========
 
 The measured figures are taken at SS, where the cells leak several times
