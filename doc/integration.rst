@@ -102,10 +102,13 @@ software handles it as any other core reset.
 4. Resets
 =========
 
+4.1 Reset ports
+---------------
+
 Every reset port is asserted asynchronously and released synchronously to
-its own clock inside the block, so the chip may drive them from any source.
-A reset of any domain also resets the core. The effect of each reset and
-the minimum length of each port are given in the interface specification
+its own clock inside the block, through a two-flop synchronizer, so the
+chip may drive them from any source. A reset of any domain also resets the
+core. The effect of each reset is given in the interface specification
 (Resets).
 
 At power-up the chip holds all three reset ports low while ``ref_clk`` and
@@ -122,53 +125,152 @@ vectors it has not yet sent, and software sets ``CTRL.enable`` again. The
 host also reloads the index, because the interface does not specify that
 the index survives a core reset.
 
+4.2 Minimum lengths
+-------------------
+
+Each reset port must be held low for at least the time in the following
+table. The functional figures are those of the interface specification
+(Resets, Minimum lengths). In test mode the synchronizers are bypassed,
+every domain runs on ``scan_clk`` (10 ns), and the tester holds
+``presetn`` and ``ref_rst_n`` low together with ``rst_n`` (section 4.3).
+
+=========  ==========  =====================  ==============================================
+Port       Functional  Test mode              Covers
+=========  ==========  =====================  ==============================================
+rst_n      30 ns       5 ``scan_clk`` cycles  Two ``pclk`` edges that record the event, and
+                                              one to spare. In test mode, the cleared
+                                              ``CTRL.enable`` passing its synchronizer into
+                                              the core
+presetn    30 ns       With ``rst_n``         Two ``pclk`` edges of its synchronizer, and
+                                              one to spare
+ref_rst_n  30 ns       With ``rst_n``         Two ``ref_clk`` edges of its synchronizer, and
+                                              one to spare
+=========  ==========  =====================  ==============================================
+
+4.3 Test mode entry
+-------------------
+
+``test_mode`` is static and is 0 in functional operation. Each clock mux is
+a plain AND-OR cell (``AO22x2``) with no protection against a cut pulse, so
+``test_mode`` changes only while every domain is held in reset. The tester
+enters test mode in this order:
+
+1. Drive ``rst_n``, ``presetn`` and ``ref_rst_n`` low, with ``scan_en`` at
+   0 and ``scan_clk`` held low.
+2. Set ``test_mode`` to 1. ``scan_clk`` now clocks the core, the reference
+   domain and the APB domain, and is also the PLL's reference.
+3. Run ``scan_clk`` at up to 100 MHz and keep the three resets low for at
+   least 5 of its cycles.
+4. Release the three resets together. A loss of lock no longer resets the
+   core in test mode.
+5. Set ``scan_en`` to 1 to shift and to 0 to capture (section 8).
+
+To leave test mode, the tester drives the three resets low again, stops
+``scan_clk`` low, sets ``test_mode`` to 0 and then follows the power-up
+order of section 4.1, in which the PLL locks again.
+
 5. PLL
 ======
 
-5.1 Keep-out
+5.1 Views
+---------
+
+The PLL comes with a data sheet only. Its abstract and timing views are
+written from the data sheet's figures by a script of the block
+(``views/ann_pll_views.tcl``), as the abstract ``ann_pll.lef`` and the
+Liberty views ``ann_pll_ss.lib``, ``ann_pll_tt.lib`` and ``ann_pll_ff.lib``.
+They are given in the following table.
+
+================  ========================================================
+View              Contents
+================  ========================================================
+Abstract          30 x 24 um block. Signal pins on M5 at the south edge,
+                  0.96 um apart, from ``ref_clk`` at x = 8.304 um through
+                  ``cfg[0]`` to ``cfg[11]`` and ``lock`` to ``clk_out`` at
+                  x = 21.744 um. Two supply bars of 2 um on M8 for each
+                  net across the full width, ``VDDPLL`` at y = 4 and 8 um
+                  and ``VSSPLL`` at y = 16 and 20 um. Obstructions over
+                  the whole block on M1 to M7, with M5 open at the pins
+Liberty           Setup of 150 ps and hold of 50 ps of ``cfg`` to the
+                  rising ``ref_clk``. The arc from ``ref_clk`` to
+                  ``clk_out``, with at most 15 fF on ``clk_out``. ``lock``
+                  with no arc, since it is asynchronous. Pin loads of
+                  0.8 fF on ``ref_clk`` and 0.5 fF on each ``cfg`` bit
+================  ========================================================
+
+The views hold no layout. The PLL stands in the block's GDS as an outline
+only, and its layout must be merged at the chip (section 9.1).
+
+5.2 Keep-out
 ------------
 
-The PLL is a 30 x 24 um black box at the die center with a 5 um ring
-around it, which makes a 40 x 34 um keep-out. The requirement bars cells
-from the ring and signal wiring over the PLL and its ring on M1 to M7. The
-block reads it as in the following table.
+The PLL is placed at (250.476, 228.42) um, at the die center, with a 5 um
+ring around it. This makes a keep-out of 40 x 34 um, from 245.476 to
+285.476 um in x and from 223.42 to 257.42 um in y. The requirement bars
+cells from the ring and signal wiring over the PLL and its ring on M1 to
+M7. The block reads it as in the following table.
 
-===============  ============  ====================================================
-Region           Layers        Allowed
-===============  ============  ====================================================
-PLL              M1 to M7      The PLL's own pins and its supply connections
-Ring             Cells         None
-Ring             M1 to M7      The PLL's own signal nets, straight across, south side
-PLL and ring     M8, M9        The PLL pair's own straps, core mesh cut out
-===============  ============  ====================================================
+============  ========  ===============================================================
+Region        Layers    Allowed
+============  ========  ===============================================================
+PLL           M1 to M7  The PLL's own pins and its supply connections
+Ring          Cells     None
+Ring          M1 to M7  The PLL's own signal nets, straight across the south side on M5
+PLL and ring  M8, M9    The PLL pair's own straps, core mesh cut out
+============  ========  ===============================================================
 
-The PLL's own signal nets are ``ref_clk``, ``cfg[11:0]``, ``clk_out`` and
-``lock``, 15 in all. Their pins are on the PLL's south edge, which faces the
-core clock mux just outside the ring. The configuration register stands at
-the spine's south end with the APB registers. Each net crosses the ring
-straight, at right angles to the PLL's edge, on the shortest path to its
-pin. No other net is routed over the keep-out, and
-the broadcast bus passes it in two halves through the 10 um passages on
-either side.
+The block's layout holds a placement blockage over the keep-out and routing
+blockages on M1 to M7 over the ring. On M5 the ring's south side is left
+open only in a 0.192 um slot at each of the 15 signal pins. The PLL's own
+signal nets are ``ref_clk``, ``cfg[11:0]``, ``lock`` and ``clk_out``. Each
+crosses the ring straight, at right angles to the PLL's edge, on the
+shortest path to its pin. On the placed and routed top of the build that
+run T10 signed off, the project's own layout checks find no cell in the
+keep-out, the 15 PLL nets as the only nets that cross the ring on M5, and
+no other net over the keep-out on any of M1 to M7. The broadcast bus passes the keep-out in two halves through the 10 um
+passages on either side.
 
-5.2 Supply
+5.3 Supply
 ----------
 
 The PLL has its own supply pair, ``VDDPLL`` and ``VSSPLL``, at core voltage.
-Each comes from a dedicated bump on a site of the VSS array, ``VDDPLL`` on
-the site just south of the PLL's center and ``VSSPLL`` on the one just north
-of it (section 7.1). Each runs on six M9 straps of 1.6 um from its pad to the
-PLL's M8 supply bars, and the core mesh is cut out around them. The pair
-draws 4 mW and must stay within 2.0% static drop. The chip connects the two
-bumps to its PLL supply at the core voltage.
+Each comes from a dedicated bump on a site of the VSS array, ``VDDPLL`` at
+(265.476, 215.42) um just south of the PLL's center and ``VSSPLL`` at
+(265.476, 265.42) um just north of it. Each runs on six M9 straps of
+1.6 um from its pad to the PLL's M8 supply bars, and the core mesh on M8
+and M9 is cut out around the keep-out and both pads with 2 um of clearance.
+The chip connects the two bumps to its PLL supply at the core voltage.
 
-5.3 Clock and configuration
+The pair draws 4 mW, which is 6.3 mA at 0.63 V, and must stay within 2.0%
+(12.6 mV) of static drop. In run T10 the drop is 3.35 mV (0.53%) on
+``VDDPLL`` and 7.23 mV (1.15%) on ``VSSPLL``, read by the project's own
+check from sign-off's per-net report.
+
+5.4 Clock and configuration
 ---------------------------
 
-``clk_out`` drives only the core clock mux, which keeps its load under
-15 fF. The 12 configuration inputs come from a register on ``ref_clk``,
-which holds 150 ps setup and 50 ps hold to ``ref_clk`` at the PLL pin.
-Lock is asynchronous and is synchronized inside the block.
+``clk_out`` may drive at most 15 fF. It feeds only the core clock mux,
+which is fixed just outside the ring below the pin. As built, the tree
+builder puts one ``BUFx16f`` beside the mux, and ``clk_out`` drives that
+buffer's input and 0.66 fF of wire. Sign-off's capacitance check of run T10
+reads 2.88 fF at SS and 3.34 fF at FF on ``clk_out``.
+
+The 12 configuration inputs come from a register on ``ref_clk`` at the
+spine's south end, beside the APB registers. Lock is asynchronous and is
+synchronized inside the block. Its paths are bounded by one ``pclk``
+period, and have no hold check because the view gives ``lock`` no arc. Flat timing of run F4 checks every
+``cfg`` bit against the PLL's setup and hold and times the lock paths, in
+the functional mode as in the following table. In shift the ``cfg``
+figures are the same, and the 13 lock paths have at least +9,298.3 ps at
+SS.
+
+============================  ===================  =================  =================
+Check                         Limit                Worst slack at SS  Worst slack at FF
+============================  ===================  =================  =================
+``cfg`` setup to ``ref_clk``  150 ps               +9,485.6 ps        +9,644.7 ps
+``cfg`` hold to ``ref_clk``   50 ps                +148.0 ps          +56.2 ps
+``lock``, 11 paths            10 ns maximum delay  +9,385.5 ps        +9,656.3 ps
+============================  ===================  =================  =================
 
 6. Slices
 =========
@@ -182,8 +284,39 @@ mirrored image. The slice's supply pins are on M6 straps, which the top
 reaches through M7 vias.
 
 The slices carry no port of the block, and the chip never connects to them
-directly. Their per-port budgets are derived in the design specification
-(Per-slice timing budgets).
+directly. Every slice port is registered on both sides of the boundary.
+The budgets that the slice constraints and the slice's sign-off
+configuration apply are given in the following table, counted from the
+mean clock arrival at the slice's port registers. They are derived in the
+design specification (Per-slice timing budgets).
+
+==============================  =====  ========================  =====================
+Ports                           Mode   Outside delay, max / min  Left inside the slice
+==============================  =====  ========================  =====================
+Every functional and scan port  func   393 / 0 ps                296 ps
+Every port                      shift  5,036 / 0 ps              4,939 ps
+==============================  =====  ========================  =====================
+
+Flat timing of run F4 times the top with the four slice netlists and their
+parasitics in place of the slice's views. Its worst slack across each
+slice boundary is given in the following table, in ps, with setup at SS
+and hold at FF in func mode unless the column says otherwise. "In" runs
+from a spine register to a slice input register, "out" from a slice
+output register to a spine register. In shift every setup slack exceeds
+5 ns, and the hold out of each slice is as in func mode.
+
+============  ========  =========  =======  ========  ==============
+Slice         Setup in  Setup out  Hold in  Hold out  Hold in, shift
+============  ========  =========  =======  ========  ==============
+``u_slice0``  +87.2     +263.8     +72.0    +48.7     +25.3
+``u_slice1``  +122.4    +273.8     +63.9    +35.8     +14.2
+``u_slice2``  +83.3     +299.2     +67.3    +29.4     +67.3
+``u_slice3``  +78.4     +322.0     +79.3    +26.6     +79.3
+============  ========  =========  =======  ========  ==============
+
+The upper slices (2 and 3) have the least setup slack into them and the
+least hold slack out of them. No path across a slice boundary fails in
+either mode at SS or FF.
 
 7. Power
 ========
@@ -211,17 +344,32 @@ VSSPLL   1      265.476                               265.42
 
 Columns and rows are 50 um apart. The VDD array leaves out its site at
 (265.476, 240.42), over the PLL, and the VSS array leaves out the two sites
-of the PLL pair. Each bump is a pin of its net on the M9 straps under its
-pad, with 294 pin shapes for VDD, 432 for VSS and 6 for each PLL net, and
-the abstract carries them. After a build, ``build/ann_top/bumps.tsv`` lists
-every bump with its net, center (x, y) and pad size, from which the chip's
-bump map can be made.
+of the PLL pair. After a build, ``build/ann_top/bumps.tsv`` lists every
+bump with its net, center (x, y) and pad size of 16 um, from which the
+chip's bump map can be made. In the build of run T10 it lists these 208
+bumps.
+
+Each bump is a pin of its net on the M9 straps under its pad. The block
+has no other supply pins, and its abstract carries these pin shapes, as
+given in the following table.
+
+======  =====  ==========================  =======================================
+Net     Bumps  Pin shapes on M9            Shape size (um)
+======  =====  ==========================  =======================================
+VDD     98     294, three under each bump  1.5 x 16
+VSS     108    432, four under each bump   1.5 x 16, and 0.5 x 16 at the west edge
+VDDPLL  1      6                           1.6 x 16
+VSSPLL  1      6                           1.6 x 16
+======  =====  ==========================  =======================================
+
+All four nets are at core voltage, 0.63 V at SS. The chip ties ``VDDPLL``
+and ``VSSPLL`` to its PLL supply, apart from the core's.
 
 7.2 Current and drop
 --------------------
 
-The block draws 508.9 mW at SS on the workload run, which is about 0.81 A at
-0.63 V, or 8.2 mA for each VDD bump. Each slice counts with the 117 mW of
+The block draws 508.3 mW at SS on the workload run of run T10, which is
+about 0.81 A at 0.63 V, or 8.2 mA for each VDD bump. Each slice counts with the 117 mW of
 its own run, and the SRAMs and the PLL count with their stated power, so
 the figure is an estimate in that sense. It is taken at SS, where the cells
 leak several times what they leak at TT. It lies well above the estimate of
@@ -230,7 +378,8 @@ count 375 mW in it against 156 mW in the estimate.
 
 The static drop is taken at SS with an ideal supply on every bump pin shape.
 The drop in the package and the chip's own grid comes on top of it. The
-figures from sign-off are given in the following table.
+figures from sign-off are given in the following table, the slice's from
+run S9 and the top's from run T10.
 
 =============================  ======  =================
 Net                            Limit   Measured
@@ -292,9 +441,21 @@ views/ann_top.spef      Parasitics extracted from the routed top
 views/ann_top.sdc       Functional constraints, as the timer holds them
 ======================  ==============================================================
 
-The PLL and the slices' SRAMs have no layout in this block and stand in the
-GDS as outlines, so their layout must be merged at the chip. The timing views and
-the SDC leave out the port drivers, which the chip sets.
+The PLL and the slices' SRAMs have no layout in this block. Each stands in
+the GDS as a cell of its own name that holds only its outline on layer
+100/0, so the chip must merge the layouts in the following table, by cell
+name, before its DRC and LVS.
+
+===================  =====  =================================  ============
+Cell                 Count  Placed in                          Size (um)
+===================  =====  =================================  ============
+``ann_pll``          1      ``ann_top``, at (250.476, 228.42)  30 x 24
+``fakeram_256x128``  48     ``ann_slice``, 12 in each slice    16.72 x 84
+``fakeram7_64x256``  8      ``ann_slice``, 2 in each slice     33.25 x 46.8
+===================  =====  =================================  ============
+
+The timing views and the SDC leave out the port drivers, which the chip
+sets.
 
 9.2 Timing
 ----------
