@@ -60,7 +60,7 @@ Setup slack, func, SS (ps)          +16.0              +9.7
 Hold slack, func, FF (ps)           +5.7               +12.0
 Static IR drop, VDD (%)             0.39               2.03
 Power, workload at SS (mW)          117.0              508.3
-Placed cells                        88,519             61,605
+Cells, final layout                 88,519             61,605
 Router violations                   0                  0
 DRC beyond stock classes            0                  0
 ==================================  =================  =================
