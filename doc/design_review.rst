@@ -215,3 +215,75 @@ are listed in the following table.
        interface specification gives each reset a minimum length.
      - Bench runs ``core_resets``, ``crossing_resets`` and ``pll``, each reset at its minimum length, alone and
        together, from random start states, and with a short lock dip
+
+2. Findings against the records
+===============================
+
+Once both levels were built and signed off from a clean checkout, the
+documents were checked against the constraints and the run records. Every
+figure that no record supported, or that differed from its record, is
+listed in the following table with the run or record that now supports
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The README gave the SLVT share of runs S9 and T10 as 7.3% and
+       11.5%, but no record held either figure, and 7.3% was the slice's
+       placement figure of run S2.
+     - Minor
+     - The own SLVT check's counts of that build are recorded by level,
+       8.4% and 4.3% on the placed layouts and 7.3% and 11.5% on the
+       final ones, and the README gives both.
+     - Record of the sign-off from a clean checkout (section 2), runs S9
+       and T10
+   * - R2
+     - The per-slice budget in the specification left 302 ps after an
+       outside delay of 357 ps and 30 ps of skew. The slice constraints
+       and sign-off apply 393 ps with 36 ps of skew, which leaves 296 ps.
+     - Minor
+     - The specification derives the budget that the constraints apply,
+       and the integration notes give the flat slack across each slice
+       boundary.
+     - Slice slack check with the 393 ps port budget (run S9), flat
+       timing (run F4)
+   * - R3
+     - The specification and the integration notes gave the block's
+       power as 508.9 mW, while the top's sign-off records 508.3 mW.
+     - Minor
+     - Both give 508.3 mW with its run, and the logic row of the power
+       table 129.2 mW.
+     - Power check of run T10
+   * - R4
+     - The spine synthesizes to 52,568 cells and holds 61,605 in its final
+       layout, against the plan's 35,000, and no document showed where
+       the cells are.
+     - Minor
+     - The specification gives the cells and flops of every unit of both
+       levels. The spine's storage and the cells at its flops' data pins
+       alone exceed the estimate, so the estimate is what is off. Nothing
+       was padded or cut.
+     - Cells by unit (``make cells-by-unit``), runs S9 and T10
+   * - R5
+     - The specification had ``clk_out`` drive the core clock mux alone,
+       but the tree builder puts a ``BUFx16f`` between them.
+     - Minor
+     - The specification and the integration notes give the built
+       connection and its load, 2.88 fF at SS against the PLL's 15 fF.
+     - Capacitance check of run T10
+   * - R6
+     - The integration notes gave no test mode entry, no reset length in
+       test mode and no list of the layouts that the chip must merge.
+     - Minor
+     - They give the entry sequence that the clock muxes and reset logic
+       need, the minimum length of each reset in both modes, and the PLL
+       and SRAM cells to merge.
+     - Bench run ``apb``, which enters test mode with every reset low
+       (bench check of run T10)
