@@ -4,7 +4,7 @@
 
 LEVELS := ann_slice ann_top
 
-.PHONY: all test designs cells-by-unit ci-ann_slice ci-ann_top signoff
+.PHONY: all test designs cells-by-unit check-bad-cells-by-unit ci-ann_slice ci-ann_top signoff
 
 all: test
 
@@ -35,6 +35,17 @@ cells-by-unit: units-ann_slice units-ann_top
 	  ann_slice build/ann_slice/synth_units.v build/ann_slice/synth.v \
 	  ann_top build/ann_top/synth_units.v build/ann_top/synth.v > runs/cells_by_unit.tmp
 	mv runs/cells_by_unit.tmp runs/cells_by_unit.txt
+
+# The count must stop on a netlist statement that it can't read
+check-bad-cells-by-unit:
+	@mkdir -p $(FLOW_BUILD)
+	@if python3 flow/common/cells_by_unit.py ann_top tests/cases/units_unparsed.v tests/cases/units_unparsed.v \
+	    > /dev/null 2> $(FLOW_BUILD)/cells_by_unit_bad.log; then \
+	  echo "check-bad-cells-by-unit: FAIL, the bad netlist was counted"; exit 1; \
+	fi
+	@grep 'unparsed statement in ann_top' $(FLOW_BUILD)/cells_by_unit_bad.log \
+	  || { echo "check-bad-cells-by-unit: FAIL, no unparsed statement reported"; exit 1; }
+	@echo "check-bad-cells-by-unit: PASS"
 
 # ---------------------------------------------------------------------------
 # Figure of the routed top
