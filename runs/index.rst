@@ -72,4 +72,8 @@ spine's own reference registers, before and after the top's setup ECO
 (flat timing, second record). Runs S9 and T10 are the whole sign-off runs
 of ``make signoff`` on a clean checkout, and M3, M4, G1 and G2 the bench's
 mutant, coverage and gate-level checks after the lane list probes were
-added (sign-off from a clean checkout).
+added (sign-off from a clean checkout). The SLVT counts of that build's
+placed and final layouts are in the same record. The cells and flops of
+each unit, from a second synthesis of each level at the same RTL that
+keeps every module, are written by ``make cells-by-unit`` to
+``cells_by_unit.txt`` in this folder.
