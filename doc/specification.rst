@@ -79,13 +79,14 @@ and scan_clk in shift. Setup uncertainty is 25 ps, which includes the PLL
 jitter, and hold uncertainty is 8 ps on every clock. Cells and nets carry
 5% early and late derates.
 
-The PLL's output feeds only ``u_core_clk_mux``, which is placed at the
-edge of the PLL's ring to keep the load on ``clk_out`` under 15 fF. The tree
-builder puts one ``BUFx16f`` between the two, beside the mux, so in run T10
-``clk_out`` drives that buffer and its wire, 2.88 fF at SS and 3.34 fF at
-FF. The core tree starts at the mux, at the die center, and reaches the four
-slice clock pins and the spine's registers. The top balances its tree against the insertion
-delay of each slice as given by the slice's timing view. ``clk_south`` and
+The PLL's output leads only to ``u_core_clk_mux``, which is placed at the
+edge of the PLL's ring to keep the load on ``clk_out`` under 15 fF. As
+built, the tree builder puts one ``BUFx16f`` between the two, beside the
+mux, so in run T10 ``clk_out`` drives that buffer and its wire, 2.88 fF at
+SS and 3.34 fF at FF. The core tree starts at the mux, at the die center,
+and reaches the four slice clock pins and the spine's registers. The top
+balances its tree against the insertion delay of each slice as given by
+the slice's timing view. ``clk_south`` and
 ``clk_north`` are taken from the tree next to the south and north port
 registers, so that the host can clock its side of those interfaces from
 them.
