@@ -249,10 +249,10 @@ check from sign-off's per-net report.
 5.4 Clock and configuration
 ---------------------------
 
-``clk_out`` may drive at most 15 fF. It feeds only the core clock mux,
+``clk_out`` may drive at most 15 fF. It leads only to the core clock mux,
 which is fixed just outside the ring below the pin. As built, the tree
-builder puts one ``BUFx16f`` beside the mux, and ``clk_out`` drives that
-buffer's input and 0.66 fF of wire. Sign-off's capacitance check of run T10
+builder puts one ``BUFx16f`` between the two, beside the mux, and
+``clk_out`` drives that buffer's input and 0.66 fF of wire. Sign-off's capacitance check of run T10
 reads 2.88 fF at SS and 3.34 fF at FF on ``clk_out``.
 
 The 12 configuration inputs come from a register on ``ref_clk`` at the
