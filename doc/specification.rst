@@ -561,12 +561,12 @@ been made.
 6.4 Cells by unit
 -----------------
 
-The plan estimated 75,000 cells for a slice, about 15,500 of them flops
-(section 6.1), and 35,000 cells for the spine (section 2.1). The frozen RTL
+Section 2.1 estimates 75,000 cells for a slice, with about 15,500 flops
+(section 6.1), and 35,000 cells for the spine. The frozen RTL
 synthesizes to 78,229 cells and 19,191 flops in the slice and to 52,568
 cells and 18,709 flops in the spine, the netlists of runs S9 and T10. The
 flat synthesis reports no count by module, so each level is synthesized a
-second time with every module kept, while logic is still optimised over
+second time with every module kept, while logic is still optimized over
 their borders, and a script counts the cells and flops below each instance
 of the level's top (``make cells-by-unit``). That synthesis gives 74,572
 cells in the slice and 52,603 in the spine, 4.7% below and 0.1% above the
