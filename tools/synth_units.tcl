@@ -37,19 +37,9 @@ foreach file $macro_lefs {
 # Units
 # ---------------------------------------------------------------------------
 
-# Every module that the level's top instantiates is kept as a unit, with
-# logic optimised over its borders, so that the count stays near the flat
-# synthesis. Units below a unit are counted in it.
-set channel [open rtl/$top.sv]
-set text [read $channel]
-close $channel
-set units {}
-foreach {match module} [regexp -all -inline -line {^\s*(ann_[a-z0-9_]+)\s+(?:#|u_)} $text] {
-    if {$module ni $units && $module ni $synth_blackboxes} {
-        lappend units $module
-    }
-}
-puts "units of $top: $units"
+# Every module is kept, and logic is still optimized over the borders with
+# its cells grouped into the modules, so that the count stays near the flat
+# synthesis
 set_keep_hierarchy -all -across
 
 # ---------------------------------------------------------------------------
