@@ -74,8 +74,10 @@ DEF, as CI runs it. It printed these lines:
 
 .. code-block:: text
 
-   ann_slice  PASS  slvt_share  85112 cells: LVT 77980, RVT 0, SLVT 7132  8.4%, at most 25%
-   ann_top    PASS  slvt_share  58040 cells: LVT 55538, RVT 0, SLVT 2502  4.3%, at most 25%
+   PASS  slvt_share          85112 cells: LVT 77980, RVT 0, SLVT 7132      8.4%, at most 25%
+   check_vt ann_slice: PASS, 0 of 2 items failed
+   PASS  slvt_share          58040 cells: LVT 55538, RVT 0, SLVT 2502      4.3%, at most 25%
+   check_vt ann_top: PASS, 0 of 2 items failed
 
 The same check was then run on the final DEFs of the same build, the
 layouts that runs S9 and T10 judged (``make check-vt-ann_slice
@@ -83,8 +85,10 @@ check-vt-ann_top`` with ``PLACED_DEF_LEVEL`` set to each final DEF):
 
 .. code-block:: text
 
-   ann_slice  PASS  slvt_share  88519 cells: LVT 82020, RVT 0, SLVT 6499  7.3%, at most 25%
-   ann_top    PASS  slvt_share  61605 cells: LVT 54519, RVT 0, SLVT 7086  11.5%, at most 25%
+   PASS  slvt_share          88519 cells: LVT 82020, RVT 0, SLVT 6499      7.3%, at most 25%
+   check_vt ann_slice: PASS, 0 of 2 items failed
+   PASS  slvt_share          61605 cells: LVT 54519, RVT 0, SLVT 7086      11.5%, at most 25%
+   check_vt ann_top: PASS, 0 of 2 items failed
 
 Both counts leave out taps, fillers and decaps, and at the top the slices
 and the PLL, so the top's figures are the spine's own. The figures are
