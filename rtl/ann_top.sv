@@ -35,8 +35,8 @@ module ann_top
   input  logic         scan_clk,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [47:0]  scan_in,
-  output logic [47:0]  scan_out
+  input  logic [49:0]  scan_in,
+  output logic [49:0]  scan_out
 );
 
   // ==========================================================================
@@ -397,7 +397,7 @@ module ann_top
   );
 
   // Spine chains are stitched after placement
-  assign scan_out[47:40] = '0;
+  assign scan_out[49:40] = '0;
 
   // ==========================================================================
   // Return, merge and requests

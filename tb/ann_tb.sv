@@ -73,8 +73,8 @@ module ann_tb;
   logic         scan_clk = 1'b0;
   logic         test_mode = 1'b0;
   logic         scan_en = 1'b0;
-  logic [47:0]  scan_in = '0;
-  logic [47:0]  scan_out;
+  logic [49:0]  scan_in = '0;
+  logic [49:0]  scan_out;
 
   ann_top dut (
     .clk_south   (clk_south),

@@ -6,7 +6,7 @@
 
 module ann_top_scan_tb;
 
-  localparam int  CHAINS      = 48;
+  localparam int  CHAINS      = 50;
   localparam int  SHIFT_LIMIT = 3000;
   localparam int  COMPARED    = 512;
   localparam real PERIOD      = 10.0;

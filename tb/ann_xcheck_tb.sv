@@ -39,7 +39,7 @@ module ann_xcheck_tb;
   logic         ref_clk = 1'b0;
   logic         ref_rst_n;
   logic         rst_n;
-  logic [47:0]  scan_out;
+  logic [49:0]  scan_out;
 
   ann_top dut (
     .clk_south   (clk_south),
