@@ -89,7 +89,7 @@ set pin_margin       2.0
 # Scan
 # ---------------------------------------------------------------------------
 
-set scan_chains       8
+set scan_chains       10
 set scan_enable_port  scan_en
 set scan_in_port      scan_in
 set scan_out_port     scan_out

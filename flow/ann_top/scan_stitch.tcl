@@ -3,15 +3,17 @@
 # ===========================================================================
 
 # The spine's scan pins stand at the south edge, so every chain leaves
-# there and returns there. The core domain's flops are cut into twice as
-# many columns as there are chains, with equal counts. Chain c climbs
-# column 2c from south to north and comes back down column 2c + 1. Scan
-# data leaves each flop on QN, so every chain inverts at each stage.
+# there and returns there. The core domain's flops are cut into two
+# columns per chain. Chain c climbs column 2c from south to north and
+# comes back down column 2c + 1. Scan data leaves each flop on QN, so
+# every chain inverts at each stage.
 #
 # The few flops of the reference and APB domains open the last chain, in
 # that order, so that its only crossings are reference to APB and APB to
 # core. Those are the crossings that the functional constraints bound,
-# and the scan input pins keep their checks in that mode.
+# and the scan input pins keep their checks in that mode. The last
+# chain's columns are narrower by those flops, so that every chain holds
+# the same count.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -86,9 +88,6 @@ if {$scan_order_by_clock} {
     }
     set flops [lsort -real -index 3 [lsort -index 4 $keyed]]
 }
-set columns [expr {2 * $scan_chains}]
-set column_size [expr {double([llength $flops]) / $columns}]
-
 set chain_head {}
 foreach clock $scan_other_clocks {
     if {[dict exists $other_flops $clock]} {
@@ -99,6 +98,7 @@ foreach clock $scan_other_clocks {
 if {[dict size $other_flops]} {
     error "scan stitch: flops on clocks with no place in a chain: [dict keys $other_flops]"
 }
+set chain_size [expr {double([llength $flops] + [llength $chain_head]) / $scan_chains}]
 
 proc net_of_port {name} {
     set block [ord::get_db_block]
@@ -149,11 +149,11 @@ proc output_net {inst} {
 }
 
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set up_first [expr {round(2 * $chain * $column_size)}]
-    set down_first [expr {round((2 * $chain + 1) * $column_size)}]
-    set down_last [expr {round((2 * $chain + 2) * $column_size) - 1}]
+    set up_first [expr {round($chain * $chain_size)}]
+    set down_end [expr {$chain == $scan_chains - 1 ? [llength $flops] : round(($chain + 1) * $chain_size)}]
+    set down_first [expr {($up_first + $down_end) / 2}]
     set up [lrange $flops $up_first [expr {$down_first - 1}]]
-    set down [lrange $flops $down_first $down_last]
+    set down [lrange $flops $down_first [expr {$down_end - 1}]]
     set order [concat [leg_order $up -increasing] [leg_order $down -decreasing]]
     if {$chain == $scan_chains - 1} {
         set order [concat $chain_head $order]
