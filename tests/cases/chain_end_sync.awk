@@ -34,7 +34,7 @@ function note_pins(text,    pair, count, parts) {
 }
 
 BEGIN {
-    port = "scan_out[47]"
+    port = "scan_out[49]"
 }
 
 # First pass

@@ -676,7 +676,7 @@ run_check check_layout {
     }
     set chain_of [dict create]
     set first_chain [expr {$level eq "ann_top" ? 40 : 0}]
-    set chains [expr {$level eq "ann_top" ? 8 : 10}]
+    set chains 10
     set flops_on_chains 0
     for {set bit $first_chain} {$bit < $first_chain + $chains} {incr bit} {
         set in_port "$scan_in_port\[$bit\]"
