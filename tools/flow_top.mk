@@ -4,7 +4,7 @@
 
 # The top's power grid feeds its mesh from bumps and gives the PLL its own
 # supply, and its scan chains start and end at the spine's south pins on
-# bits 40 to 47, also when they are stitched again behind the clock tree.
+# bits 40 to 49, also when they are stitched again behind the clock tree.
 # These stages run the top's own scripts. The slice and PLL views are
 # inputs of each, so a new slice abstract runs them again.
 
