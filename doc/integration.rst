@@ -246,7 +246,7 @@ VSSPLL                         2.0%    1.15% (7.23 mV)
 =======
 
 Every register of both levels but the reset and lock synchronizers and the
-latched reset event is on one of 48 scan chains. The chains are mapped to
+latched reset event is on one of 50 scan chains. The chains are mapped to
 the ports as in the following table.
 
 ====================  =====================  ========
@@ -256,13 +256,13 @@ Scan in               Scan out               Level
 ``scan_in[19:10]``    ``scan_out[19:10]``    Slice 1
 ``scan_in[29:20]``    ``scan_out[29:20]``    Slice 2
 ``scan_in[39:30]``    ``scan_out[39:30]``    Slice 3
-``scan_in[47:40]``    ``scan_out[47:40]``    Spine
+``scan_in[49:40]``    ``scan_out[49:40]``    Spine
 ====================  =====================  ========
 
 Chains are stitched by placement, so their order and lengths are those of
-the final netlist. Each slice chain holds 1,911 to 1,920 flops, seven spine
-chains hold 2,325 and ``scan_in[47]`` leads to one of 2,420, as given in the
-design specification (Test). In shift, ``test_mode`` and ``scan_en`` are 1.
+the final netlist. Each slice chain holds 1,911 to 1,920 flops and each
+spine chain 1,869 or 1,870, as given in the design specification (Test).
+In shift, ``test_mode`` and ``scan_en`` are 1.
 Every clock root is then switched to ``scan_clk``, the PLL is bypassed, every
 clock gate is forced on, and the reset synchronizers pass the reset ports
 straight through, so the tester controls every domain's reset from the
@@ -313,7 +313,7 @@ port of the block:
   ``north_valid``, which the core reset holds low, and from ``presetn`` to
   ``apb_ready``.
 
-``scan_in[47]`` also carries a check against ``ref_clk``, because its chain
+``scan_in[49]`` also carries a check against ``ref_clk``, because its chain
 opens with the reference domain's registers. It has no meaning in
 functional operation.
 

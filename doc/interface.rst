@@ -77,8 +77,8 @@ rst_n                  in    1      async     Core reset, active low
 scan_clk               in    1      --        Test mode clock
 test_mode              in    1      static    1 in scan modes
 scan_en                in    1      scan_clk  Scan shift enable
-scan_in                in    48     scan_clk  Scan chain inputs
-scan_out               out   48     scan_clk  Scan chain outputs
+scan_in                in    50     scan_clk  Scan chain inputs
+scan_out               out   50     scan_clk  Scan chain outputs
 =====================  ====  =====  ========  ===============================================
 
 A transfer takes place on a rising edge of ``core_clk`` where valid and ready

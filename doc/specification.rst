@@ -521,8 +521,8 @@ section 2.1. Their 11,730 um2 of cell area fill about 43% of the column's
 
 All functional ports except the results are on the south edge of the
 spine, and the results and ``clk_north`` are on its north edge. The south
-edge carries 481 pins, 382 functional and 99 for test. They are spread
-evenly over the spine's edge between margins of 2 um, 0.117 um apart, and
+edge carries 485 pins, 382 functional and 103 for test. They are spread
+evenly over the spine's edge between margins of 2 um, 0.116 um apart, and
 alternate between M5 and M7, each on a track of its own layer. From west to
 east they are the APB port with ``pclk`` and ``presetn``, the south channel
 with ``clk_south`` between the low and high halves of the beat, the request
@@ -533,7 +533,7 @@ layers, with ``clk_north`` between the halves of ``north_data``.
 6.3 RTL freeze
 --------------
 
-The RTL is frozen at commit ``1c4f6f0``, the last change to ``rtl/``. The
+The RTL is frozen at commit ``1c4f6f0``. The
 outline follows from the synthesized sizes at that commit. The slice
 synthesizes to 78,243 cells, 19,191 of them flops, and 13,446 um2 of logic
 with every flop counted as its scan twin. With the 19,966 um2 of macros,
@@ -543,8 +543,17 @@ spine column and the channels then give the die of 530.928 x 480.87 um
 (section 6.2).
 
 A later change to the RTL needs a reason from a report, a review finding or
-a failing test, and is listed in this section with that reason. None has
-been made.
+a failing test, and is listed in this section with that reason. The change
+made since the freeze is given in the following table. It leaves the slice
+and the outline as they were.
+
+==================  ============================================  ========================================
+Change              RTL and ports                                 Reason
+==================  ============================================  ========================================
+Spine scan chains   ``scan_in`` and ``scan_out`` of ``ann_top``   The top's chain length check failed on
+                    grow from 48 to 50 bits, and the spine's      8 spine chains of 2,325 to 2,420 flops
+                    tie-off covers bits 40 to 49                  (design review, finding 22)
+==================  ============================================  ========================================
 
 7. Per-slice timing budgets
 ===========================
@@ -682,25 +691,27 @@ PLL, so they are estimates in that sense.
 ========
 
 Every register but the reset and lock synchronizers and the latched reset
-event is a scan flop (``SDFH*``) on one of 48 chains, 10 in each slice and
-8 in the spine. The chains are listed in the following table.
+event is a scan flop (``SDFH*``) on one of 50 chains, 10 in each slice and
+10 in the spine. The chains are listed in the following table.
 
 =========  ======  ==========================  ===========  ==========================
 Level      Chains  Ports at the top            Scan flops   A chain
 =========  ======  ==========================  ===========  ==========================
 Slice i    10      ``scan_in[10i+9:10i]``      19,191       1,911 to 1,920
-Spine      8       ``scan_in[47:40]``          18,695       2,325 (seven), 2,420 (one)
-Block      48      ``scan_in[47:0]``           95,459
+Spine      10      ``scan_in[49:40]``          18,695       1,869 to 1,870
+Block      50      ``scan_in[49:0]``           95,459
 =========  ======  ==========================  ===========  ==========================
 
 ``scan_out`` uses the same bit ranges. The lengths are those of the final
 netlists, as the scan shift simulation of the top netlist with its four
-slices counts them. The simulation shifts through all 48 chains and passes.
+slices counts them. The simulation shifts through all 50 chains and passes.
 
-Chains are planned at under about 2,000 flops. The spine has 18,709 flops,
-and the 18,695 of them that have scan share its 8 chains, so its chains
-exceed that bound. This is an open item. The last spine chain is the longest
-because the 95 flops of the reference and APB domains open it. Chains are
+Chains are planned at under about 2,000 flops, and no spine chain may be
+longer than the longest slice chain, because the longest chain sets the
+shift time of the block. The spine has 18,709 flops, and the 18,695 of
+them that have scan share its 10 chains. The 95 flops of the reference
+and APB domains open the last spine chain, which takes that many fewer
+core flops, so the spine chains differ by one flop at most. Chains are
 stitched by placement after global placement, stitched again leaf by leaf
 once the clock tree is built, and stay within one level. No chain ends on a
 synchronizer's first stage.
@@ -743,5 +754,5 @@ project:
 
 The latency simulation measures edges 3 and 5 (section 5), the four-state
 simulation finds no unknown control output after reset, and the scan shift
-simulation passes through all 48 chains (section 10). The flat timing and
+simulation passes through all 50 chains (section 10). The flat timing and
 the PLL pair's drop are given with the layout runs.
