@@ -14,7 +14,8 @@ concrete cases through it: area and pins against the floorplan, timing
 budgets across the boundaries and corners, the clock and power plans, and
 the design's own hazards. Findings 1 to 15 were fixed in the design
 specification. Findings 16 to 21 came from a second review of the same
-specification and were fixed in the interface specification. The findings
+specification and were fixed in the interface specification. Finding 22
+came from the top's chain length check on the built layout. The findings
 are listed in the following table.
 
 .. list-table::
@@ -215,3 +216,15 @@ are listed in the following table.
        interface specification gives each reset a minimum length.
      - Bench runs ``core_resets``, ``crossing_resets`` and ``pll``, each reset at its minimum length, alone and
        together, from random start states, and with a short lock dip
+   * - 22
+     - The spine's 18,695 scan flops on 8 chains made chains of 2,325 to
+       2,420 flops, over the planned bound of about 2,000 and longer than
+       every slice chain (1,920 at most), so the spine set the shift time
+       of the block.
+     - Minor
+     - The top has 50 scan ports, and the spine takes 10 chains on bits 40
+       to 49. Its last chain, which the reference and APB flops open,
+       takes that many fewer core flops, so every spine chain holds 1,869
+       or 1,870.
+     - Scan target script, and the scan shift simulation of the top
+       netlist (run T11)

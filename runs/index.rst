@@ -44,6 +44,7 @@ M3   ann_slice  mutants      17c796d  --        --        --         --        -
 M4   ann_top    mutants      17c796d  --        --        --         --        --   --
 G1   ann_slice  gatesim      17c796d  --        --        --         --        --   --
 G2   ann_top    gatesim      17c796d  --        --        --         --        --   --
+T11  ann_top    route        1df785a  +14.3     0         +9.3       0         0    11,731
 ===  =========  ===========  =======  ========  ========  =========  ========  ===  ==========
 
 The records of the runs that decided something are in this folder:
@@ -73,3 +74,7 @@ spine's own reference registers, before and after the top's setup ECO
 of ``make signoff`` on a clean checkout, and M3, M4, G1 and G2 the bench's
 mutant, coverage and gate-level checks after the lane list probes were
 added (sign-off from a clean checkout).
+
+Run T11 is the top rebuilt with 10 spine chains on 50 scan ports, which
+brought every spine chain under the longest slice chain (spine scan
+chains on 10 pairs).
