@@ -44,6 +44,7 @@ M3   ann_slice  mutants      17c796d  --        --        --         --        -
 M4   ann_top    mutants      17c796d  --        --        --         --        --   --
 G1   ann_slice  gatesim      17c796d  --        --        --         --        --   --
 G2   ann_top    gatesim      17c796d  --        --        --         --        --   --
+T11  ann_top    route        1df785a  +14.3     0         +9.3       0         0    11,731
 ===  =========  ===========  =======  ========  ========  =========  ========  ===  ==========
 
 The records of the runs that decided something are in this folder:
@@ -77,3 +78,7 @@ placed and final layouts are in the same record. The cells and flops of
 each unit, from a second synthesis of each level at the same RTL that
 keeps every module, are written by ``make cells-by-unit`` to
 ``cells_by_unit.txt`` in this folder.
+
+Run T11 is the top rebuilt with 10 spine chains on 50 scan ports, which
+brought every spine chain under the longest slice chain (spine scan
+chains on 10 pairs).
