@@ -110,6 +110,18 @@ foreach side $ring_sides {
 }
 puts "PLL ring: [llength $crossing_x] crossings on M5 at its south side"
 
+# The wires that the keep-out turns aside pass beside it, in the spine
+# between the keep-out and the slices, where global routing found the
+# channels over capacity on every layer. Soft blockages keep the global
+# placer from filling those channels with logic.
+set detour_width 10.0
+set detour_y0 [expr {$keepout_y0 - 5.0}]
+set detour_y1 [expr {$keepout_y1 + 5.0}]
+foreach {x0 x1} [list [expr {$keepout_x0 - $detour_width}] $keepout_x0 $keepout_x1 [expr {$keepout_x1 + $detour_width}]] {
+    set blockage [odb::dbBlockage_create $block [um $x0] [um $detour_y0] [um $x1] [um $detour_y1]]
+    $blockage setSoft
+}
+
 # ---------------------------------------------------------------------------
 # Spine rows
 # ---------------------------------------------------------------------------

@@ -69,8 +69,11 @@ for {set round 0} {1} {incr round} {
     read_spef $build_dir/route.spef
     set setup_slack [worst_slack -max]
     set hold_slack [worst_slack -min]
-    puts [format "Extracted, round %d: setup %.1f ps, hold %.1f ps" $round $setup_slack $hold_slack]
-    if {$round == $route_repair_rounds || ($setup_slack >= $route_setup_margin && $hold_slack >= 0)} {
+    set slew_violations [sta::max_slew_violation_count]
+    puts [format "Extracted, round %d: setup %.1f ps, hold %.1f ps, %d slew violations" \
+        $round $setup_slack $hold_slack $slew_violations]
+    if {$round == $route_repair_rounds ||
+        ($setup_slack >= $route_setup_margin && $hold_slack >= 0 && $slew_violations == 0)} {
         break
     }
 
@@ -79,6 +82,9 @@ for {set round 0} {1} {incr round} {
     unset_dont_use $hold_delay_cells
     repair_timing -hold -hold_margin $hold_margin
     set_dont_use $hold_delay_cells
+
+    # Delay cells on long wires can break the slew limit
+    repair_design
     detailed_placement
     global_route -end_incremental
     detailed_route \
