@@ -61,15 +61,51 @@ the core can start.
 
 The core clock is made inside the block, so the host has no other clock that
 it could share with the south, request and result interfaces. The block
-drives it out on ``clk_south`` and ``clk_north``, taken from the balanced
-core tree next to the port registers of each edge. The host must clock the
+drives it out on ``clk_south`` and ``clk_north``. The host must clock the
 registers that face the south and request interfaces from ``clk_south``,
 and those that face the result interface from ``clk_north``.
 
-The outside budgets count from the mean arrival of the core clock at the
-block's port registers, not from the forwarded clock pins. The host's timing
-must allow for the delay between the two, which depends on the final clock
-tree and is reported with the block's timing.
+Each forwarded clock is taken from the core tree on the branch that feeds
+its own port registers. The clock tree stage moves the forwarded clock's
+buffer up that branch to the net whose arrival at the pin comes nearest
+the mean arrival at those registers, and sizes the buffer, which drives
+the wire to the port. The common part of the two clock paths is then
+credited in every check between the pin and a port register.
+
+The outside budgets of section 1 count from the rising edge of the
+forwarded clock at its pin, in both directions:
+
+- An input may change no earlier than the forwarded edge at the pin
+  (0 ps) and must be stable at the pin no later than its budget after it.
+- An output changes no earlier than the forwarded edge at the pin and is
+  stable at the pin no later than its budget before the next edge.
+
+The host's clock to output, board and package delays, setup and hold
+must fit within these windows, with the pin's edge as the reference.
+
+The following table gives, for each interface and direction, the worst
+slack of its port paths and the arrival of the forwarded clock at its pin
+against the earliest and latest clock arrival at the interface's port
+registers. Arrivals are from the PLL's output, early to late with the 5%
+derates. The figures are from flat timing of both levels with extracted
+parasitics (run F6).
+
+=========  =========  =========  ==========  ==========  ===============  ===============
+Corner     Interface  Direction  Setup (ps)  Hold (ps)   Pin (ps)         Registers (ps)
+=========  =========  =========  ==========  ==========  ===============  ===============
+SS         South      In         +30.2       +103.9      453.8 to 519.3   455.1 to 527.0
+SS         South      Out        +66.8       +175.4      453.8 to 519.3   455.5 to 525.6
+SS         Request    Out        +118.0      +98.7       453.8 to 519.3   455.0 to 525.8
+SS         Request    In         +49.1       +154.3      453.8 to 519.3   455.0 to 525.8
+SS         Results    Out        +134.7      +90.9       468.2 to 535.9   455.6 to 534.5
+SS         Results    In         +43.2       +138.4      468.2 to 535.9   455.6 to 534.5
+FF         South      In         +178.7      +52.7       278.6 to 317.9   280.6 to 325.5
+FF         South      Out        +185.2      +91.0       278.6 to 317.9   280.9 to 323.0
+FF         Request    Out        +251.6      +51.1       278.6 to 317.9   280.7 to 325.0
+FF         Request    In         +200.2      +82.8       278.6 to 317.9   280.7 to 325.0
+FF         Results    Out        +229.7      +44.8       284.8 to 325.0   277.0 to 324.6
+FF         Results    In         +178.5      +74.2       284.8 to 325.0   277.0 to 324.6
+=========  =========  =========  ==========  ==========  ===============  ===============
 
 3. Host rules
 =============
@@ -478,13 +514,12 @@ port of the block:
 opens with the reference domain's registers. It has no meaning in
 functional operation.
 
-The south, request and result ports are timed against core_clk, which
-starts at the PLL's output inside the block and reaches the chip only as
-``clk_south`` and ``clk_north``. A Liberty view can relate an arc only to a
-clock that enters at one of its pins, so these ports have no arcs in it.
-The host interface is closed instead by the outside budgets of section 1,
-which count from the mean arrival of the core clock at the block's port
-registers (section 2.2). The hand-off SDC holds them as input and output
-delays against core_clk, with a reference pin that stands for that mean
-arrival, and defines ``clk_south`` and ``clk_north`` as clocks generated
-from core_clk.
+The south, request and result ports are timed against ``clk_south`` and
+``clk_north``, which are generated inside the block from core_clk, and
+core_clk starts at the PLL's output. A Liberty view can relate an arc only
+to a clock that enters at one of its pins, so these ports have no arcs in
+it. The host interface is closed instead by the outside budgets of section
+1, which count from the forwarded clocks at their pins (section 2.2). The
+hand-off SDC holds them as input and output delays against ``clk_south``
+and ``clk_north``, defined as clocks generated from core_clk on those
+ports.
