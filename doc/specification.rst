@@ -87,9 +87,10 @@ SS and 3.34 fF at FF. The core tree starts at the mux, at the die center,
 and reaches the four slice clock pins and the spine's registers. The top
 balances its tree against the insertion delay of each slice as given by
 the slice's timing view. ``clk_south`` and
-``clk_north`` are taken from the tree next to the south and north port
-registers, so that the host can clock its side of those interfaces from
-them.
+``clk_north`` are taken from the branch of the tree that feeds their own
+port registers, at the net whose arrival at the pin comes nearest the mean
+arrival at those registers, so that the host can clock its side of those
+interfaces from them.
 
 2.3 Modes
 ---------
@@ -695,7 +696,12 @@ timing is an estimate. Their 218 ps read gives about 240 ps at the slow
 corner, so every SRAM output is registered next to the macro.
 
 The top's port budgets leave the inside paths in the following table, after
-the 25 ps setup uncertainty and before the skew of the port registers.
+the 25 ps setup uncertainty. The south, request and result budgets count
+from ``clk_south`` and ``clk_north`` at their pins, so the inside path also
+gains or loses the offset between the forwarded clock and its port
+registers, which the clock tree holds within a few ps (integration notes,
+section 2.2). The APB budget counts from the mean arrival of ``pclk`` and
+is taken before the skew of the port registers.
 
 =============  ======================  ===========  =============
 Interface      Outside budget          Period       Inside
