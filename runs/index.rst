@@ -45,6 +45,7 @@ M4   ann_top    mutants      17c796d  --        --        --         --        -
 G1   ann_slice  gatesim      17c796d  --        --        --         --        --   --
 G2   ann_top    gatesim      17c796d  --        --        --         --        --   --
 T11  ann_top    route        1df785a  +14.3     0         +9.3       0         0    11,731
+F6   both       flat         e52bf1b  +11.9     0         +10.2      --        --   --
 ===  =========  ===========  =======  ========  ========  =========  ========  ===  ==========
 
 The records of the runs that decided something are in this folder:
@@ -82,3 +83,9 @@ keeps every module, are written by ``make cells-by-unit`` to
 Run T11 is the top rebuilt with 10 spine chains on 50 scan ports, which
 brought every spine chain under the longest slice chain (spine scan
 chains on 10 pairs).
+
+Run F6 is flat timing after the south, request and result budgets were
+made to count from the forwarded clocks at their pins, with each forwarded
+clock taken from its port registers' branch of the tree and the channels
+beside the PLL keep-out kept free of logic (port budgets from forwarded
+clocks).
