@@ -1,39 +1,149 @@
 # ===========================================================================
-# views.tcl  Hand-off views of the top, one corner a session
+# views.tcl  Hand-off views of the top, one corner or mode a session
 # ===========================================================================
 
-# One corner a session: with several loaded, every view would get the slow
-# corner's clock to output.
-set corners [list $::env(FLOW_VIEW_CORNER)]
-set corner [lindex $corners 0]
+# A Liberty session loads its own corner alone: with several loaded, the
+# fast view would get the slow corner's clock to output. An SDC session
+# loads SS and FF, so that each reference pin of the port budgets is the
+# register nearest the mean arrival at both.
+if {[info exists ::env(FLOW_VIEW_MODE)]} {
+    set view_mode $::env(FLOW_VIEW_MODE)
+    set corners {ss ff}
+} else {
+    set view_mode ""
+    set corners [list $::env(FLOW_VIEW_CORNER)]
+}
 source flow/common/read.tcl
 
 read_db $build_dir/final.odb
 set view_dir $build_dir/views
 file mkdir $view_dir
 
-# The views hold the functional mode as sign-off times it, with scan_en at
-# 0. The ports' driving cell would be counted into every arc of the view
-# and again at the chip, so the view is timed without it.
-set ::omit_port_drivers 1
-set ::scan_enable_timed 0
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
-read_spef $build_dir/route.spef
-write_timing_model -library_name ann_top_$corner $view_dir/ann_top_$corner.lib
-
 # ---------------------------------------------------------------------------
-# Abstract, netlist, parasitics and constraints
+# Headers
 # ---------------------------------------------------------------------------
 
-# Written once, from the slow corner's session. The constraints are written
-# as the timer holds them, with the port budgets tied to their reference
-# pins in the built tree and without the port drivers, which the chip sets.
-if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/ann_top.lef
-    write_verilog $view_dir/ann_top.v
-    file copy -force $build_dir/route.spef $view_dir/ann_top.spef
-    write_sdc $view_dir/ann_top.sdc
+set commit unknown
+catch {set commit [exec git rev-parse --short=12 HEAD]}
+catch {
+    if {[exec git status --porcelain --untracked-files=no] ne ""} {
+        append commit +changes
+    }
+}
+
+# Every view names its kind, corner or mode, source stage, script and
+# commit on its first line, in the comment syntax of its format
+proc stamp_view {file comment words} {
+    lassign $comment open close
+    set header "$open [join $words { }] commit=$::commit$close"
+    set source [open $file rb]
+    set target [open $file.stamped wb]
+    puts $target $header
+    fcopy $source $target
+    close $source
+    close $target
+    file rename -force $file.stamped $file
+}
+
+set from_top {stage=final made_by=flow/ann_top/views.tcl}
+
+# ---------------------------------------------------------------------------
+# Constraints of one mode
+# ---------------------------------------------------------------------------
+
+# Written as the timer holds them, with the port budgets tied to their
+# reference pins in the built tree. Functional mode is the one sign-off
+# times, with scan_en at 0. The port drivers are left to the chip.
+if {$view_mode ne ""} {
+    set sdc_files [dict create func $::env(FLOW_SDC) shift $shift_sdc]
+    set ::omit_port_drivers 1
+    set ::scan_enable_timed 0
+    set ::clock_tree_built 1
+
+    # Parasitics ahead of the constraints, as sign-off reads them
+    foreach corner $corners {
+        read_spef -corner $corner $build_dir/final.spef
+    }
+    read_sdc [dict get $sdc_files $view_mode]
+    source $platform/setRC.tcl
+    set_propagated_clock [all_clocks]
+
+    set sdc_file $view_dir/ann_top_$view_mode.sdc
+    write_sdc -digits 4 $sdc_file
+    stamp_view $sdc_file {#} [list ann_top view=sdc mode=$view_mode {*}$from_top \
+        source=[dict get $sdc_files $view_mode] reference=[join $corners +]]
+}
+
+# ---------------------------------------------------------------------------
+# Timing view of one corner
+# ---------------------------------------------------------------------------
+
+# Timed without the port drivers, which would be counted into every arc
+# and again at the chip, and without the on-chip variation derate, which
+# the chip puts on the view's arcs itself
+if {$view_mode eq ""} {
+    set ::omit_port_drivers 1
+    set ::scan_enable_timed 0
+    set ::clock_tree_built 1
+    read_spef $build_dir/final.spef
+    read_sdc $::env(FLOW_SDC)
+    source $platform/setRC.tcl
+    set_propagated_clock [all_clocks]
+    read_spef $build_dir/final.spef
+    set_timing_derate -early 1.0 -cell_delay
+    set_timing_derate -late 1.0 -cell_delay
+    set_timing_derate -early 1.0 -net_delay
+    set_timing_derate -late 1.0 -net_delay
+
+    set corner [lindex $corners 0]
+    set liberty_file $view_dir/ann_top_$corner.lib
+    write_timing_model -library_name ann_top_$corner $liberty_file
+    stamp_view $liberty_file {/* { */}} [list ann_top view=liberty corner=$corner mode=func {*}$from_top]
+}
+
+# ---------------------------------------------------------------------------
+# Abstract, netlist, parasitics and layout
+# ---------------------------------------------------------------------------
+
+# Written once, from the SS session
+if {$view_mode eq "" && $corner eq "ss"} {
+    set lef_file $view_dir/ann_top.lef
+    write_abstract_lef -bloat_occupied_layers $lef_file
+    stamp_view $lef_file {#} [list ann_top view=lef {*}$from_top]
+
+    # Fill and tap cells have no timing view and carry no signal
+    set physical_only {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+                lappend physical_only [$master getName]
+            }
+        }
+    }
+    set netlist_file $view_dir/ann_top.v
+    write_verilog -remove_cells $physical_only $netlist_file
+    stamp_view $netlist_file {//} [list ann_top view=netlist {*}$from_top fill_and_taps=removed]
+
+    # The setup ECO of the final stage keeps every wire, so the routed
+    # parasitics are the final ones
+    set spef_file $view_dir/ann_top.spef
+    file copy -force $build_dir/final.spef $spef_file
+    stamp_view $spef_file {//} [list ann_top view=spef {*}$from_top source=route.spef]
+
+    file copy -force $build_dir/final.gds $view_dir/ann_top.gds
+
+    # Views of the blocks inside. The slice's views come from its own flow
+    # and get a header of their own. The PLL's views are the project's and
+    # carry their generator's.
+    set slice_stage $::env(FLOW_SLICE_VIEW_STAGE)
+    set slice_words [list ann_slice stage=$slice_stage made_by=flow/common/abstract.tcl]
+    file copy -force $slice_view_dir/ann_slice.lef $view_dir/ann_slice.lef
+    stamp_view $view_dir/ann_slice.lef {#} [linsert $slice_words 1 view=lef]
+    foreach corner {ss tt ff} {
+        file copy -force $slice_view_dir/ann_slice_$corner.lib $view_dir/ann_slice_$corner.lib
+        stamp_view $view_dir/ann_slice_$corner.lib {/* { */}} [linsert $slice_words 1 view=liberty corner=$corner mode=func]
+    }
+    foreach file [concat views/ann_pll.lef [glob views/ann_pll_*.lib]] {
+        file copy -force $file $view_dir/[file tail $file]
+    }
 }
