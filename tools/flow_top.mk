@@ -32,9 +32,9 @@ route-ann_top: cts-ann_top
 final-ann_top: route-ann_top
 	$(call run_stage,ann_top,final,$(FLOW_BUILD)/ann_top/route.stamp $(call FLOW_COMMON,ann_top) $(TOP_VIEWS) flow/ann_top/final.tcl,$(LAYOUT_RUN) flow/ann_top/final.tcl)
 
-# The GDS merges the kit's cells and the slice's own GDS into the filled
-# top, which is read from its DEF. The PLL has no layout and keeps its
-# outline only.
+# The GDS merges the kit's cells and the slice's own GDS, which is built
+# first, into the filled top, which is read from its DEF. The PLL has no
+# layout and keeps its outline only.
 TOP_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
            $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
            $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -49,17 +49,29 @@ empty :=
 space := $(empty) $(empty)
 
 .PHONY: final-ann_top gds-ann_top views-ann_top
-gds-ann_top: final-ann_top
+gds-ann_top: final-ann_top gds-ann_slice
 	$(call run_stage,ann_top,gds,$(FLOW_BUILD)/ann_top/final.stamp $(TOP_LEFS) $(TOP_CELL_GDS) flow/ann_top/stream_gds.py,$(STREAM) \
 	  -rd def_file=$(FLOW_BUILD)/ann_top/final.def -rd gds_file=$(FLOW_BUILD)/ann_top/final.gds \
 	  -rd lef_files=$(subst $(space),$(comma),$(strip $(TOP_LEFS))) \
 	  -rd cell_gds=$(subst $(space),$(comma),$(strip $(TOP_CELL_GDS))) \
 	  -rd black_box=ann_pll -r flow/ann_top/stream_gds.py)
 
-# Abstract, timing views at each corner, netlist, parasitics and
-# constraints for chip integration, from the filled top
-views-ann_top: final-ann_top
-	$(call run_stage,ann_top,views,$(FLOW_BUILD)/ann_top/final.stamp $(call FLOW_COMMON,ann_top) $(TOP_VIEWS) flow/ann_top/views.tcl,$(foreach corner,ss tt ff,FLOW_VIEW_CORNER=$(corner) $(LAYOUT_RUN) flow/ann_top/views.tcl &&) true)
+# Hand-off views for chip integration, from the filled top: Liberty at
+# each corner, each in a session of its own, then the SDC of each mode.
+# The SS session also writes the abstract, netlist and parasitics and
+# copies the GDS and the views of the slice and the PLL. A checksum list
+# of every file closes the set.
+HANDOFF_VIEWS = ann_top.gds ann_top.lef ann_top.v ann_top.spef \
+                ann_top_ss.lib ann_top_tt.lib ann_top_ff.lib ann_top_func.sdc ann_top_shift.sdc \
+                ann_slice.lef ann_slice_ss.lib ann_slice_tt.lib ann_slice_ff.lib \
+                ann_pll.lef ann_pll_ss.lib ann_pll_tt.lib ann_pll_ff.lib
+
+views-ann_top: final-ann_top gds-ann_top
+	$(call run_stage,ann_top,views,$(FLOW_BUILD)/ann_top/final.stamp $(FLOW_BUILD)/ann_top/gds.stamp $(call FLOW_COMMON,ann_top) $(TOP_VIEWS) $(TOP_MODES) flow/ann_top/views.tcl,\
+	  rm -rf $(FLOW_BUILD)/ann_top/views && \
+	  $(foreach corner,ss tt ff,FLOW_VIEW_CORNER=$(corner) FLOW_SLICE_VIEW_STAGE=$(ABSTRACT_SOURCE_ann_slice) $(LAYOUT_RUN) flow/ann_top/views.tcl &&) \
+	  $(foreach mode,func shift,FLOW_VIEW_MODE=$(mode) $(LAYOUT_RUN) flow/ann_top/views.tcl &&) \
+	  cd $(FLOW_BUILD)/ann_top/views && sha256sum $(HANDOFF_VIEWS) > ann_top.sha256)
 
 # Layout picture of the routed top, whole and around the PLL
 picture-ann_top: route-ann_top
