@@ -153,6 +153,96 @@ check-pll-drop:
 	@tclsh tests/power/pll_drop.tcl $(PLL_DROP_DIR)
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# The top's hand-off folder, the sign-off report whose figures the views
+# must give again, and the port driver that sign-off's environment puts
+# on every input
+HANDOFF_DIR       ?= build/ann_top/views
+HANDOFF_OUT       ?= $(TIMING_DIR)/handoff
+HANDOFF_SIGNOFF   ?= build/signoff/ann_top/report.json
+HANDOFF_DRIVER    ?= BUFx2_ASAP7_75t_L Y
+HANDOFF_MODES     ?= func shift
+HANDOFF_CORNERS   ?= ss ff
+HANDOFF_MODEL_CORNERS ?= ss tt ff
+
+# Largest difference in ps from sign-off's worst slack, and between the
+# Liberty view and the netlist at a port. The hand-off parasitics are the
+# router's extraction and sign-off extracts its own, and on the longest
+# shift path (about 710 ps across the die) the two differ by 5 to 7 ps.
+HANDOFF_TOLERANCE       ?= 8
+HANDOFF_MODEL_TOLERANCE ?= 3
+
+# Bad inputs only: files left out of the copy, and files made from
+# another by an awk script ("-" copies it unchanged), as TARGET SOURCE
+# SCRIPT triples
+HANDOFF_DROP ?=
+HANDOFF_EDIT ?=
+
+# One session of a script. The shell variables label, mode, corner and
+# side are set by the caller.
+# $(call handoff_session,SCRIPT,REPORTS,LOG)
+define handoff_session
+mkdir -p $(2); \
+HANDOFF_INPUTS=$(HANDOFF_OUT)/inputs HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SIDE=$$side \
+  HANDOFF_REPORTS=$(2) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) HANDOFF_DRIVER="$(HANDOFF_DRIVER)" \
+  HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) HANDOFF_MODEL_TOLERANCE=$(HANDOFF_MODEL_TOLERANCE) \
+  TIMING_PLATFORM=$(TIMING_PLATFORM) $(TIMING_RUN) tests/timing/$(1).tcl > $(3) 2>&1; code=$$?; \
+if grep -q '^$(1) ' $(3); then \
+  grep -E '^(FAIL|NOTE)  |^$(1) ' $(3); \
+else \
+  tail -n 20 $(3); echo "$(1) $$label: FAIL, no verdict, log in $(3)"; code=1; \
+fi; \
+[ $$code -eq 0 ]
+endef
+
+.PHONY: check-handoff
+
+# The checksum list must match the hand-off folder. The files are then
+# copied, so that a rebuild during the sessions can't mix two versions,
+# and each mode and corner is timed from the copy alone. The Liberty view
+# of each corner is then timed at its ports against the netlist.
+check-handoff:
+	@status=0; inputs=$(HANDOFF_OUT)/inputs; rm -rf $$inputs; mkdir -p $$inputs; \
+	rm -f $(HANDOFF_OUT)/handoff_timing/*/summary.tsv; \
+	if [ ! -f $(HANDOFF_DIR)/ann_top.sha256 ]; then \
+	  echo "handoff inputs: FAIL, no checksum list $(HANDOFF_DIR)/ann_top.sha256"; status=1; \
+	elif ! ( cd $(HANDOFF_DIR) && sha256sum --check --quiet ann_top.sha256 ); then \
+	  echo "handoff inputs: FAIL, $(HANDOFF_DIR) differs from its checksum list"; status=1; \
+	fi; \
+	for file in $$(ls $(HANDOFF_DIR) | grep -v '\.gds$$'); do \
+	  case " $(HANDOFF_DROP) " in *" $$file "*) continue ;; esac; \
+	  cp $(HANDOFF_DIR)/$$file $$inputs/; \
+	done; \
+	set -- $(HANDOFF_EDIT); \
+	while [ $$# -ge 3 ]; do \
+	  if [ "$$3" = - ]; then cp $(HANDOFF_DIR)/$$2 $$inputs/$$1; else awk -f $$3 $(HANDOFF_DIR)/$$2 > $$inputs/$$1; fi || status=1; \
+	  echo "NOTE  edited            $$1 made from $$2 by $$3"; shift 3; \
+	done; \
+	side=; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  label=$$mode-$$corner; \
+	  { $(call handoff_session,handoff_timing,$(HANDOFF_OUT)/handoff_timing/$$label,$(HANDOFF_OUT)/handoff_timing/$$label.log); } || status=1; \
+	done; done; \
+	mode=func; \
+	for corner in $(HANDOFF_MODEL_CORNERS); do for side in netlist model; do \
+	  label=$$side-$$corner; \
+	  { $(call handoff_session,handoff_model,$(HANDOFF_OUT)/handoff_model/$$corner,$(HANDOFF_OUT)/handoff_model/$$label.log); } || status=1; \
+	done; done; \
+	printf '\n%-6s %-6s %12s %12s %12s %12s\n' mode corner "setup" "sign-off" "hold" "sign-off"; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  summary=$(HANDOFF_OUT)/handoff_timing/$$mode-$$corner/summary.tsv; \
+	  if [ -f $$summary ]; then \
+	    awk -F'\t' '{ printf "%-6s %-6s %12.1f %12.1f %12.1f %12.1f\n", $$1, $$2, $$3, $$4, $$5, $$6 }' $$summary; \
+	  else \
+	    printf '%-6s %-6s %12s\n' $$mode $$corner "not timed"; status=1; \
+	  fi; \
+	done; done; \
+	if [ $$status -eq 0 ]; then echo "check-handoff: PASS"; else echo "check-handoff: FAIL"; fi; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
 # Bad inputs
 # ---------------------------------------------------------------------------
 
@@ -202,3 +292,26 @@ timing-bad-$(1):
 endef
 
 $(foreach name,$(TIMING_BAD_CASES),$(eval $(call timing_bad_case,$(name),$($(name).case),$($(name).expect))))
+
+# Hand-off views: a missing file, a view of the wrong corner in two ways,
+# a constraints file of the other mode, and no sign-off figures
+HANDOFF_BAD_CASES := \
+  handoff_missing_spef handoff_slow_as_fast handoff_slice_slow handoff_sdc_swapped handoff_no_signoff
+
+HANDOFF_ONE := HANDOFF_MODES=func HANDOFF_CORNERS=ff HANDOFF_MODEL_CORNERS=ff
+
+handoff_missing_spef.case := check-handoff $(HANDOFF_ONE) HANDOFF_DROP=ann_top.spef
+handoff_slow_as_fast.case := check-handoff $(HANDOFF_ONE) HANDOFF_EDIT="ann_top_ff.lib ann_top_ss.lib tests/cases/liberty_slow_as_fast.awk"
+handoff_slice_slow.case   := check-handoff $(HANDOFF_ONE) HANDOFF_EDIT="ann_slice_ff.lib ann_slice_ss.lib -"
+handoff_sdc_swapped.case  := check-handoff HANDOFF_MODES=shift HANDOFF_CORNERS=ss HANDOFF_MODEL_CORNERS= HANDOFF_EDIT="ann_top_shift.sdc ann_top_func.sdc -"
+handoff_no_signoff.case   := check-handoff HANDOFF_MODES=func HANDOFF_CORNERS=ss HANDOFF_MODEL_CORNERS= HANDOFF_SIGNOFF=$(TIMING_DIR)/cases/absent.json
+
+handoff_missing_spef.expect := ^FAIL  input +ann_top\.spef +missing from
+handoff_slow_as_fast.expect := ^FAIL  model +ff +[0-9]+ port checks, largest difference
+handoff_slice_slow.expect   := ^FAIL  header +ann_slice_ff\.lib +corner=ss, not ff
+handoff_sdc_swapped.expect  := ^FAIL  header +ann_top_shift\.sdc +mode=func, not shift
+handoff_no_signoff.expect   := ^FAIL  error +handoff_timing +no sign-off report .*absent\.json
+
+.PHONY: check-handoff-bad-inputs
+$(foreach name,$(HANDOFF_BAD_CASES),$(eval $(call timing_bad_case,$(name),$($(name).case),$($(name).expect))))
+check-handoff-bad-inputs: $(addprefix timing-bad-,$(HANDOFF_BAD_CASES))
