@@ -66,6 +66,7 @@ SIGNOFF_STEPS := \
   "$(MAKE) equivalence-ann_slice" \
   "$(MAKE) equivalence-ann_top" \
   "$(MAKE) flat-timing" \
+  "$(MAKE) check-handoff" \
   "$(MAKE) check-clock-tree" \
   "$(MAKE) check-pll-drop" \
   "$(MAKE) sim-scan-slice" \
