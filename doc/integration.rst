@@ -276,25 +276,40 @@ be 0 in functional operation.
 ---------
 
 The block is handed off as the files in the following table, all under
-``build/ann_top/``. The target ``make gds-ann_top views-ann_top`` builds them
-from the filled top.
+``build/ann_top/views/``. The target ``make views-ann_top`` builds them
+from the filled top, after the GDS of both levels.
 
-======================  ==============================================================
-File                    Contents
-======================  ==============================================================
-final.gds               Layout, with the slice's GDS and the kit's cells merged in
-views/ann_top.lef       Abstract, with the signal pins and the bump pins on M9
-views/ann_top_ss.lib    Timing view at SS, 0.63 V and 100 C
-views/ann_top_tt.lib    Timing view at TT, 0.70 V and 25 C
-views/ann_top_ff.lib    Timing view at FF, 0.77 V and 0 C
-views/ann_top.v         Netlist of the filled top
-views/ann_top.spef      Parasitics extracted from the routed top
-views/ann_top.sdc       Functional constraints, as the timer holds them
-======================  ==============================================================
+==========================  ==========================================================
+File                        Contents
+==========================  ==========================================================
+ann_top.gds                 Layout, with the slice's GDS and the kit's cells merged in
+ann_top.lef                 Abstract, with the signal pins and the bump pins on M9
+ann_top_ss.lib              Timing view at SS, 0.63 V and 100 C
+ann_top_tt.lib              Timing view at TT, 0.70 V and 25 C
+ann_top_ff.lib              Timing view at FF, 0.77 V and 0 C
+ann_top.v                   Netlist of the filled top, without fill and tap cells
+ann_top.spef                Parasitics extracted from the routed top
+ann_top_func.sdc            Functional constraints, as the timer holds them
+ann_top_shift.sdc           Scan shift constraints, as the timer holds them
+ann_slice.lef, ann_slice_*  Slice abstract and timing views at SS, TT and FF
+ann_pll.lef, ann_pll_*      PLL abstract and timing views at SS, TT and FF
+ann_top.sha256              Checksum of every file above
+==========================  ==========================================================
+
+The first line of each view that the block's flow writes names its kind,
+its corner or mode, the stage it was taken from, the script that wrote it
+and the commit. The chip times the block from the netlist, the parasitics
+and the SDC of each mode, with the slice's and the PLL's timing views and
+the kit's cells at the same corner. ``make check-handoff`` times it so from
+these files alone and compares the worst setup and hold of each mode at
+SS and FF with the figures of the top's sign-off run. It also times each
+Liberty view of the top at its ports against the netlist.
 
 The PLL and the slices' SRAMs have no layout in this block and stand in the
-GDS as outlines, so their layout must be merged at the chip. The timing views and
-the SDC leave out the port drivers, which the chip sets.
+GDS as outlines, so their layout must be merged at the chip. The timing
+views and the SDC leave out the port drivers, which the chip sets. The
+timing views are also written without the on-chip variation derate, which
+the chip puts on their arcs.
 
 9.2 Timing
 ----------
