@@ -215,3 +215,16 @@ are listed in the following table.
        interface specification gives each reset a minimum length.
      - Bench runs ``core_resets``, ``crossing_resets`` and ``pll``, each reset at its minimum length, alone and
        together, from random start states, and with a short lock dip
+   * - 23
+     - The top's hand-off held the functional SDC alone, none of its views
+       named the corner, stage or commit it came from, the slice's timing
+       views that its netlist needs were not in it, and ``make
+       gds-ann_top`` stopped on a clean checkout because the slice's GDS
+       was not built first.
+     - Minor
+     - ``make views-ann_top`` builds every file of the integration notes'
+       hand-off list (section 9.1), the SDC of both modes among them,
+       after the GDS of both levels. The first line of each view names
+       what made it, and a checksum list closes the set.
+     - Hand-off check (``make check-handoff``) and its five bad inputs
+       (run H1)
