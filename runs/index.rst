@@ -44,6 +44,7 @@ M3   ann_slice  mutants      17c796d  --        --        --         --        -
 M4   ann_top    mutants      17c796d  --        --        --         --        --   --
 G1   ann_slice  gatesim      17c796d  --        --        --         --        --   --
 G2   ann_top    gatesim      17c796d  --        --        --         --        --   --
+H1   ann_top    hand-off     1ab2680  +9.1      --        +12.1      --        --   --
 ===  =========  ===========  =======  ========  ========  =========  ========  ===  ==========
 
 The records of the runs that decided something are in this folder:
@@ -73,3 +74,9 @@ spine's own reference registers, before and after the top's setup ECO
 of ``make signoff`` on a clean checkout, and M3, M4, G1 and G2 the bench's
 mutant, coverage and gate-level checks after the lane list probes were
 added (sign-off from a clean checkout).
+
+Run H1 is the top timed from its hand-off views alone, with the slice's
+and PLL's timing views, in both modes at SS and FF. Its worst setup and
+hold lie within 7.1 ps of sign-off's on the same layout, and each Liberty
+view of the top agrees with the netlist at its ports within 1.1 ps
+(hand-off views of the top).
