@@ -76,8 +76,9 @@ shift  FF      +1575.3   +1568.2   +7.1   +12.1     +12.0     +0.1
 
 The check allows 8 ps. The shift figures are furthest apart on the
 ``rst_n`` path, which crosses the die in about 710 ps of cells and wire.
-The hand-off parasitics are the router's extraction and sign-off extracts
-its own, and the path's wire delays differ by 5 to 7 ps.
+The hand-off parasitics come from the route stage's extraction and
+sign-off extracts its own, and with the two the path's delay differs by
+5.2 ps at SS and 7.1 ps at FF.
 
 The Liberty views agree with the netlist at every timed port check::
 

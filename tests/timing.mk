@@ -168,9 +168,10 @@ HANDOFF_CORNERS   ?= ss ff
 HANDOFF_MODEL_CORNERS ?= ss tt ff
 
 # Largest difference in ps from sign-off's worst slack, and between the
-# Liberty view and the netlist at a port. The hand-off parasitics are the
-# router's extraction and sign-off extracts its own, and on the longest
-# shift path (about 710 ps across the die) the two differ by 5 to 7 ps.
+# Liberty view and the netlist at a port. The hand-off parasitics come
+# from the route stage's extraction and sign-off extracts its own, and on
+# the longest shift path (about 710 ps across the die) the two differ by
+# 5 to 7 ps.
 HANDOFF_TOLERANCE       ?= 8
 HANDOFF_MODEL_TOLERANCE ?= 3
 
