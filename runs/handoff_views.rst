@@ -74,6 +74,13 @@ shift  SS      +1262.8   +1257.6   +5.2   +29.2     +29.0     +0.1
 shift  FF      +1575.3   +1568.2   +7.1   +12.1     +12.0     +0.1
 =====  ======  ========  ========  =====  ========  ========  =====
 
+A clean clone at the same commit built the same views with ``make
+views-ann_top`` from an empty build folder in 11 minutes, the slice's and
+the top's flows and both GDS included. Every view but the GDS has the
+same checksum, and the check passed on it with the same figures. The GDS
+differs in 1,326 bytes, the first of them in the library's date stamp,
+and was not compared further.
+
 The check allows 8 ps. The shift figures are furthest apart on the
 ``rst_n`` path, which crosses the die in about 710 ps of cells and wire.
 The hand-off parasitics come from the route stage's extraction and
@@ -88,8 +95,8 @@ The Liberty views agree with the netlist at every timed port check::
 
 Five bad inputs fail with the expected lines (``make
 check-handoff-bad-inputs``). An SS Liberty view of the top relabelled FF,
-as a session with both corners loaded writes it, passes every header and
-supply check and fails only at the ports. The slice's SS view in place of
+which stands for a view written with both corners loaded, passes every
+header and supply check and fails only at the ports. The slice's SS view in place of
 its FF view also moves the worst hold at FF from +12.1 to -1.4 ps::
 
     FAIL  input   ann_top.spef      missing from build/flat/cases/handoff_missing_spef/handoff/inputs
@@ -106,15 +113,15 @@ at the ports of the Liberty view only, not against sign-off. The Liberty
 views hold no arcs for the south, request and result ports (integration
 notes, section 9.2), so the 131 port checks cover the APB, reset and
 reference ports alone. Paths between a register and a port keep the
-timer's figure, without the part of the reconvergence credit that
-sign-off's timer gives them, and none of them set a worst figure here.
+timer's figure, with no credit added. One of them sets the worst setup in
+func at FF (``south_valid`` to ``u_ingress.input_valid``), 1.5 ps from
+sign-off's figure.
 
 The check ran on the layout tool's timer, as the other own timing checks
-do. Run once with the open timers (``sta`` and
-``openroad``) in shift mode at SS, it failed: the worst setup read
-+9,227.5 ps, a path between two registers, which suggests that the port
-budgets of the hand-off SDC were not applied. The cause was not looked
-into.
+do. Run once with the open timers (``sta`` and ``openroad``) in shift
+mode at SS, it failed: the worst setup read +9,227.5 ps, a path between
+two registers, which suggests that the port budgets of the hand-off SDC
+were not applied. The cause was not looked into.
 
 The run used the constraints of commit ``b32c1de``, whose core budgets
 count from the mean register arrival. With the later constraints, whose
