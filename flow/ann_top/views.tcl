@@ -52,8 +52,8 @@ set from_top {stage=final made_by=flow/ann_top/views.tcl}
 # ---------------------------------------------------------------------------
 
 # Written as the timer holds them, with the port budgets tied to their
-# reference pins in the built tree. Functional mode is the one sign-off
-# times, with scan_en at 0. The port drivers are left to the chip.
+# reference pins in the built tree. The functional SDC is read as sign-off
+# reads it, with scan_en held at 0. The port drivers are left to the chip.
 if {$view_mode ne ""} {
     set sdc_files [dict create func $::env(FLOW_SDC) shift $shift_sdc]
     set ::omit_port_drivers 1
