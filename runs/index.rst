@@ -46,6 +46,7 @@ G1   ann_slice  gatesim      17c796d  --        --        --         --        -
 G2   ann_top    gatesim      17c796d  --        --        --         --        --   --
 T11  ann_top    route        1df785a  +14.3     0         +9.3       0         0    11,731
 F6   both       flat         e52bf1b  +11.9     0         +10.2      --        --   --
+H1   ann_top    hand-off     1ab2680  +9.1      --        +12.1      --        --   --
 ===  =========  ===========  =======  ========  ========  =========  ========  ===  ==========
 
 The records of the runs that decided something are in this folder:
@@ -89,3 +90,9 @@ made to count from the forwarded clocks at their pins, with each forwarded
 clock taken from its port registers' branch of the tree and the channels
 beside the PLL keep-out kept free of logic (port budgets from forwarded
 clocks).
+
+Run H1 is the top timed from its hand-off views alone, with the slice's
+and PLL's timing views, in both modes at SS and FF. Its worst setup and
+hold lie within 7.1 ps of sign-off's on the same layout, and each Liberty
+view of the top agrees with the netlist at its ports within 1.1 ps
+(hand-off views of the top).
