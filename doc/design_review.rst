@@ -241,6 +241,20 @@ are listed in the following table.
        what made it, and a checksum list closes the set.
      - Hand-off check (``make check-handoff``) and its five bad inputs
        (run H1)
+   * - 24
+     - The south, request and result budgets counted from the mean clock
+       arrival at the port registers, which the host cannot see, and
+       ``clk_south`` and ``clk_north`` left the tree on leaves that no
+       flow script chose, about 60 ps after those registers. Flat timing
+       only printed a note on them.
+     - Serious
+     - The budgets count from the forwarded clocks at their pins. The
+       tree stage takes each forwarded clock from its port registers'
+       branch, at the net whose arrival at the pin is nearest their mean,
+       and flat timing fails any interface whose budget misses or counts
+       from another clock.
+     - Flat timing's interface checks and the bad input
+       ``south_budget_mean`` (run F6)
 
 
 2. Findings against the records
