@@ -87,9 +87,13 @@ ci-ann_top: gds-ann_top
 # Every step runs even when an earlier one fails, and the summary lists the
 # failures. The slice goes first, because the top's sign-off asks that each
 # hardened block has passed its own whole run.
+# A release run adds SIGNOFF_FLAGS="--release --record", which fails any
+# open item and writes the figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 SIGNOFF_STEPS := \
-  "signoff run signoff/ann_slice.toml -j 8" \
-  "signoff run signoff/ann_top.toml -j 8" \
+  "signoff run signoff/ann_slice.toml -j 8 $(SIGNOFF_FLAGS)" \
+  "signoff run signoff/ann_top.toml -j 8 $(SIGNOFF_FLAGS)" \
   "$(MAKE) check-layout-ann_slice" \
   "$(MAKE) check-layout-ann_top" \
   "$(MAKE) check-vt-ann_slice" \
