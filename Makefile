@@ -4,7 +4,7 @@
 
 LEVELS := ann_slice ann_top
 
-.PHONY: all test designs ci-ann_slice ci-ann_top signoff
+.PHONY: all test designs cells-by-unit check-bad-cells-by-unit ci-ann_slice ci-ann_top signoff
 
 all: test
 
@@ -26,6 +26,38 @@ synth-ann_top: abstract-ann_slice
 designs:
 	python3 designs/generate.py
 	git diff --exit-code designs/
+
+# ---------------------------------------------------------------------------
+# Cells and flops of each unit
+# ---------------------------------------------------------------------------
+
+cells-by-unit: units-ann_slice units-ann_top
+	python3 flow/common/cells_by_unit.py \
+	  ann_slice build/ann_slice/synth_units.v build/ann_slice/synth.v \
+	  ann_top build/ann_top/synth_units.v build/ann_top/synth.v > runs/cells_by_unit.tmp
+	mv runs/cells_by_unit.tmp runs/cells_by_unit.txt
+
+# The count must stop on a netlist statement that it can't read
+check-bad-cells-by-unit:
+	@mkdir -p $(FLOW_BUILD)
+	@if python3 flow/common/cells_by_unit.py ann_top tests/cases/units_unparsed.v tests/cases/units_unparsed.v \
+	    > /dev/null 2> $(FLOW_BUILD)/cells_by_unit_bad.log; then \
+	  echo "check-bad-cells-by-unit: FAIL, the bad netlist was counted"; exit 1; \
+	fi
+	@grep 'unparsed statement in ann_top' $(FLOW_BUILD)/cells_by_unit_bad.log \
+	  || { echo "check-bad-cells-by-unit: FAIL, no unparsed statement reported"; exit 1; }
+	@echo "check-bad-cells-by-unit: PASS"
+
+# ---------------------------------------------------------------------------
+# Figure of the routed top
+# ---------------------------------------------------------------------------
+
+TOP_FIGURE := doc/figures/ann_top_final.png
+
+.PHONY: figure-ann_top
+figure-ann_top: final-ann_top
+	FLOW_BUILD=$(FLOW_BUILD)/ann_top FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_FIGURE=$(TOP_FIGURE) \
+	  QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash flow/ann_top/figure.tcl
 
 # ---------------------------------------------------------------------------
 # Tests of the RTL
@@ -56,9 +88,13 @@ ci-ann_top: gds-ann_top
 # Every step runs even when an earlier one fails, and the summary lists the
 # failures. The slice goes first, because the top's sign-off asks that each
 # hardened block has passed its own whole run.
+# A release run adds SIGNOFF_FLAGS="--release --record", which fails any
+# open item and writes the figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 SIGNOFF_STEPS := \
-  "signoff run signoff/ann_slice.toml -j 8" \
-  "signoff run signoff/ann_top.toml -j 8" \
+  "signoff run signoff/ann_slice.toml -j 8 $(SIGNOFF_FLAGS)" \
+  "signoff run signoff/ann_top.toml -j 8 $(SIGNOFF_FLAGS)" \
   "$(MAKE) check-layout-ann_slice" \
   "$(MAKE) check-layout-ann_top" \
   "$(MAKE) check-vt-ann_slice" \
@@ -67,6 +103,7 @@ SIGNOFF_STEPS := \
   "$(MAKE) equivalence-ann_slice" \
   "$(MAKE) equivalence-ann_top" \
   "$(MAKE) flat-timing" \
+  "$(MAKE) check-handoff" \
   "$(MAKE) check-clock-tree" \
   "$(MAKE) check-pll-drop" \
   "$(MAKE) sim-scan-slice" \

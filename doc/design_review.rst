@@ -15,9 +15,9 @@ budgets across the boundaries and corners, the clock and power plans, and
 the design's own hazards. Findings 1 to 15 were fixed in the design
 specification. Findings 16 to 21 came from a second review of the same
 specification and were fixed in the interface specification. Finding 22
-came from the sign-off command's mutant check of the bench and was fixed in
-the design specification and the bench. The findings are listed in the
-following table.
+came from the top's chain length check on the built layout, and finding 25
+from the sign-off command's mutant check of the bench. The findings are
+listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -218,6 +218,45 @@ following table.
      - Bench runs ``core_resets``, ``crossing_resets`` and ``pll``, each reset at its minimum length, alone and
        together, from random start states, and with a short lock dip
    * - 22
+     - The spine's 18,695 scan flops on 8 chains made chains of 2,325 to
+       2,420 flops, over the planned bound of about 2,000 and longer than
+       every slice chain (1,920 at most), so the spine set the shift time
+       of the block.
+     - Minor
+     - The top has 50 scan ports, and the spine takes 10 chains on bits 40
+       to 49. Its last chain, which the reference and APB flops open,
+       takes that many fewer core flops, so every spine chain holds 1,869
+       or 1,870.
+     - Scan target script, and the scan shift simulation of the top
+       netlist (run T11)
+   * - 23
+     - The top's hand-off held the functional SDC alone, none of its views
+       named the corner, stage or commit it came from, the slice's timing
+       views that its netlist needs were not in it, and ``make
+       gds-ann_top`` stopped on a clean checkout because the slice's GDS
+       was not built first.
+     - Minor
+     - ``make views-ann_top`` builds every file of the integration notes'
+       hand-off list (section 9.1), the SDC of both modes among them,
+       after the GDS of both levels. The first line of each view names
+       what made it, and a checksum list closes the set.
+     - Hand-off check (``make check-handoff``) and its five bad inputs
+       (run H1)
+   * - 24
+     - The south, request and result budgets counted from the mean clock
+       arrival at the port registers, which the host cannot see, and
+       ``clk_south`` and ``clk_north`` left the tree on leaves that no
+       flow script chose, about 60 ps after those registers. Flat timing
+       only printed a note on them.
+     - Serious
+     - The budgets count from the forwarded clocks at their pins. The
+       tree stage takes each forwarded clock from its port registers'
+       branch, at the net whose arrival at the pin is nearest their mean,
+       and flat timing fails any interface whose budget misses or counts
+       from another clock.
+     - Flat timing's interface checks and the bad input
+       ``south_budget_mean`` (run F6)
+   * - 25
      - Six mutants survived the bench: two lane pipeline valid bits kept
        through a reset, a lane not busy while it prepares a scan, a query
        slot freed without its release, the list's shift of place 9 on an
@@ -232,3 +271,76 @@ following table.
        outside reset.
      - Bench unit checks and their edited RTL copies, the sequencer's
        equivalence proof, and runs M5 and M6
+
+
+2. Findings against the records
+===============================
+
+Once both levels were built and signed off from a clean checkout, the
+documents were checked against the constraints and the run records. Every
+figure that no record supported, or that differed from its record, is
+listed in the following table with the run or record that now supports
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The README gave the SLVT share of runs S9 and T10 as 7.3% and
+       11.5%, but no record held either figure, and 7.3% was the slice's
+       placement figure of run S2.
+     - Minor
+     - The own SLVT check's counts of that build are recorded by level,
+       8.4% and 4.3% on the placed layouts and 7.3% and 11.5% on the
+       final ones, and the README gives both.
+     - Record of the sign-off from a clean checkout (section 2), runs S9
+       and T10
+   * - R2
+     - The per-slice budget in the specification left 302 ps after an
+       outside delay of 357 ps and 30 ps of skew. The slice constraints
+       and sign-off apply 393 ps with 36 ps of skew, which leaves 296 ps.
+     - Minor
+     - The specification derives the budget that the constraints apply,
+       and the integration notes give the flat slack across each slice
+       boundary.
+     - Slice slack check with the 393 ps port budget (run S9), flat
+       timing (run F4)
+   * - R3
+     - The specification and the integration notes gave the block's
+       power as 508.9 mW, while the top's sign-off records 508.3 mW.
+     - Minor
+     - Both give 508.3 mW with its run, and the logic row of the power
+       table 129.2 mW.
+     - Power check of run T10
+   * - R4
+     - The spine synthesizes to 52,568 cells and holds 61,605 in its final
+       layout, against the plan's 35,000, and no document showed where
+       the cells are.
+     - Minor
+     - The specification gives the cells and flops of every unit of both
+       levels. The spine's storage and the cells at its flops' data pins
+       alone exceed the estimate, so the estimate is what is off. Nothing
+       was padded or cut.
+     - Cells by unit (``make cells-by-unit``), runs S9 and T10
+   * - R5
+     - The specification had ``clk_out`` drive the core clock mux alone,
+       but the tree builder puts a ``BUFx16f`` between them.
+     - Minor
+     - The specification and the integration notes give the built
+       connection and its load, 2.88 fF at SS against the PLL's 15 fF.
+     - Capacitance check of run T10
+   * - R6
+     - The integration notes gave no test mode entry, no reset length in
+       test mode and no list of the layouts that the chip must merge.
+     - Minor
+     - They give the entry sequence that the clock muxes and reset logic
+       need, the minimum length of each reset in both modes, and the PLL
+       and SRAM cells to merge.
+     - Bench run ``apb``, which enters test mode with every reset low
+       (bench check of run T10)

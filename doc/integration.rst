@@ -61,15 +61,51 @@ the core can start.
 
 The core clock is made inside the block, so the host has no other clock that
 it could share with the south, request and result interfaces. The block
-drives it out on ``clk_south`` and ``clk_north``, taken from the balanced
-core tree next to the port registers of each edge. The host must clock the
+drives it out on ``clk_south`` and ``clk_north``. The host must clock the
 registers that face the south and request interfaces from ``clk_south``,
 and those that face the result interface from ``clk_north``.
 
-The outside budgets count from the mean arrival of the core clock at the
-block's port registers, not from the forwarded clock pins. The host's timing
-must allow for the delay between the two, which depends on the final clock
-tree and is reported with the block's timing.
+Each forwarded clock is taken from the core tree on the branch that feeds
+its own port registers. The clock tree stage moves the forwarded clock's
+buffer up that branch to the net whose arrival at the pin comes nearest
+the mean arrival at those registers, and sizes the buffer, which drives
+the wire to the port. The common part of the two clock paths is then
+credited in every check between the pin and a port register.
+
+The outside budgets of section 1 count from the rising edge of the
+forwarded clock at its pin, in both directions:
+
+- An input may change no earlier than the forwarded edge at the pin
+  (0 ps) and must be stable at the pin no later than its budget after it.
+- An output changes no earlier than the forwarded edge at the pin and is
+  stable at the pin no later than its budget before the next edge.
+
+The host's clock to output, board and package delays, setup and hold
+must fit within these windows, with the pin's edge as the reference.
+
+The following table gives, for each interface and direction, the worst
+slack of its port paths and the arrival of the forwarded clock at its pin
+against the earliest and latest clock arrival at the interface's port
+registers. Arrivals are from the PLL's output, early to late with the 5%
+derates. The figures are from flat timing of both levels with extracted
+parasitics (run F6).
+
+=========  =========  =========  ==========  ==========  ===============  ===============
+Corner     Interface  Direction  Setup (ps)  Hold (ps)   Pin (ps)         Registers (ps)
+=========  =========  =========  ==========  ==========  ===============  ===============
+SS         South      In         +30.2       +103.9      453.8 to 519.3   455.1 to 527.0
+SS         South      Out        +66.8       +175.4      453.8 to 519.3   455.5 to 525.6
+SS         Request    Out        +118.0      +98.7       453.8 to 519.3   455.0 to 525.8
+SS         Request    In         +49.1       +154.3      453.8 to 519.3   455.0 to 525.8
+SS         Results    Out        +134.7      +90.9       468.2 to 535.9   455.6 to 534.5
+SS         Results    In         +43.2       +138.4      468.2 to 535.9   455.6 to 534.5
+FF         South      In         +178.7      +52.7       278.6 to 317.9   280.6 to 325.5
+FF         South      Out        +185.2      +91.0       278.6 to 317.9   280.9 to 323.0
+FF         Request    Out        +251.6      +51.1       278.6 to 317.9   280.7 to 325.0
+FF         Request    In         +200.2      +82.8       278.6 to 317.9   280.7 to 325.0
+FF         Results    Out        +229.7      +44.8       284.8 to 325.0   277.0 to 324.6
+FF         Results    In         +178.5      +74.2       284.8 to 325.0   277.0 to 324.6
+=========  =========  =========  ==========  ==========  ===============  ===============
 
 3. Host rules
 =============
@@ -102,10 +138,13 @@ software handles it as any other core reset.
 4. Resets
 =========
 
+4.1 Reset ports
+---------------
+
 Every reset port is asserted asynchronously and released synchronously to
-its own clock inside the block, so the chip may drive them from any source.
-A reset of any domain also resets the core. The effect of each reset and
-the minimum length of each port are given in the interface specification
+its own clock inside the block, through a two-flop synchronizer, so the
+chip may drive them from any source. A reset of any domain also resets the
+core. The effect of each reset is given in the interface specification
 (Resets).
 
 At power-up the chip holds all three reset ports low while ``ref_clk`` and
@@ -122,53 +161,152 @@ vectors it has not yet sent, and software sets ``CTRL.enable`` again. The
 host also reloads the index, because the interface does not specify that
 the index survives a core reset.
 
+4.2 Minimum lengths
+-------------------
+
+Each reset port must be held low for at least the time in the following
+table. The functional figures are those of the interface specification
+(Resets, Minimum lengths). In test mode the synchronizers are bypassed,
+every domain runs on ``scan_clk`` (10 ns), and the tester holds
+``presetn`` and ``ref_rst_n`` low together with ``rst_n`` (section 4.3).
+
+=========  ==========  =====================  ==============================================
+Port       Functional  Test mode              Covers
+=========  ==========  =====================  ==============================================
+rst_n      30 ns       5 ``scan_clk`` cycles  Two ``pclk`` edges that record the event, and
+                                              one to spare. In test mode, the cleared
+                                              ``CTRL.enable`` passing its synchronizer into
+                                              the core
+presetn    30 ns       With ``rst_n``         Two ``pclk`` edges of its synchronizer, and
+                                              one to spare
+ref_rst_n  30 ns       With ``rst_n``         Two ``ref_clk`` edges of its synchronizer, and
+                                              one to spare
+=========  ==========  =====================  ==============================================
+
+4.3 Test mode entry
+-------------------
+
+``test_mode`` is static and is 0 in functional operation. Each clock mux is
+a plain AND-OR cell (``AO22x2``) with no protection against a cut pulse, so
+``test_mode`` changes only while every domain is held in reset. The tester
+enters test mode in this order:
+
+1. Drive ``rst_n``, ``presetn`` and ``ref_rst_n`` low, with ``scan_en`` at
+   0 and ``scan_clk`` held low.
+2. Set ``test_mode`` to 1. ``scan_clk`` now clocks the core, the reference
+   domain and the APB domain, and is also the PLL's reference.
+3. Run ``scan_clk`` at up to 100 MHz and keep the three resets low for at
+   least 5 of its cycles.
+4. Release the three resets together. A loss of lock no longer resets the
+   core in test mode.
+5. Set ``scan_en`` to 1 to shift and to 0 to capture (section 8).
+
+To leave test mode, the tester drives the three resets low again, stops
+``scan_clk`` low, sets ``test_mode`` to 0 and then follows the power-up
+order of section 4.1, in which the PLL locks again.
+
 5. PLL
 ======
 
-5.1 Keep-out
+5.1 Views
+---------
+
+The PLL comes with a data sheet only. Its abstract and timing views are
+written from the data sheet's figures by a script of the block
+(``views/ann_pll_views.tcl``), as the abstract ``ann_pll.lef`` and the
+Liberty views ``ann_pll_ss.lib``, ``ann_pll_tt.lib`` and ``ann_pll_ff.lib``.
+They are given in the following table.
+
+================  ========================================================
+View              Contents
+================  ========================================================
+Abstract          30 x 24 um block. Signal pins on M5 at the south edge,
+                  0.96 um apart, from ``ref_clk`` at x = 8.304 um through
+                  ``cfg[0]`` to ``cfg[11]`` and ``lock`` to ``clk_out`` at
+                  x = 21.744 um. Two supply bars of 2 um on M8 for each
+                  net across the full width, ``VDDPLL`` at y = 4 and 8 um
+                  and ``VSSPLL`` at y = 16 and 20 um. Obstructions over
+                  the whole block on M1 to M7, with M5 open at the pins
+Liberty           Setup of 150 ps and hold of 50 ps of ``cfg`` to the
+                  rising ``ref_clk``. The arc from ``ref_clk`` to
+                  ``clk_out``, with at most 15 fF on ``clk_out``. ``lock``
+                  with no arc, since it is asynchronous. Pin loads of
+                  0.8 fF on ``ref_clk`` and 0.5 fF on each ``cfg`` bit
+================  ========================================================
+
+The views hold no layout. The PLL stands in the block's GDS as an outline
+only, and its layout must be merged at the chip (section 9.1).
+
+5.2 Keep-out
 ------------
 
-The PLL is a 30 x 24 um black box at the die center with a 5 um ring
-around it, which makes a 40 x 34 um keep-out. The requirement bars cells
-from the ring and signal wiring over the PLL and its ring on M1 to M7. The
-block reads it as in the following table.
+The PLL is placed at (250.476, 228.42) um, at the die center, with a 5 um
+ring around it. This makes a keep-out of 40 x 34 um, from 245.476 to
+285.476 um in x and from 223.42 to 257.42 um in y. The requirement bars
+cells from the ring and signal wiring over the PLL and its ring on M1 to
+M7. The block reads it as in the following table.
 
-===============  ============  ====================================================
-Region           Layers        Allowed
-===============  ============  ====================================================
-PLL              M1 to M7      The PLL's own pins and its supply connections
-Ring             Cells         None
-Ring             M1 to M7      The PLL's own signal nets, straight across, south side
-PLL and ring     M8, M9        The PLL pair's own straps, core mesh cut out
-===============  ============  ====================================================
+============  ========  ===============================================================
+Region        Layers    Allowed
+============  ========  ===============================================================
+PLL           M1 to M7  The PLL's own pins and its supply connections
+Ring          Cells     None
+Ring          M1 to M7  The PLL's own signal nets, straight across the south side on M5
+PLL and ring  M8, M9    The PLL pair's own straps, core mesh cut out
+============  ========  ===============================================================
 
-The PLL's own signal nets are ``ref_clk``, ``cfg[11:0]``, ``clk_out`` and
-``lock``, 15 in all. Their pins are on the PLL's south edge, which faces the
-core clock mux just outside the ring. The configuration register stands at
-the spine's south end with the APB registers. Each net crosses the ring
-straight, at right angles to the PLL's edge, on the shortest path to its
-pin. No other net is routed over the keep-out, and
-the broadcast bus passes it in two halves through the 10 um passages on
-either side.
+The block's layout holds a placement blockage over the keep-out and routing
+blockages on M1 to M7 over the ring. On M5 the ring's south side is left
+open only in a 0.192 um slot at each of the 15 signal pins. The PLL's own
+signal nets are ``ref_clk``, ``cfg[11:0]``, ``lock`` and ``clk_out``. Each
+crosses the ring straight, at right angles to the PLL's edge, on the
+shortest path to its pin. On the placed and routed top of the build that
+run T10 signed off, the project's own layout checks find no cell in the
+keep-out, the 15 PLL nets as the only nets that cross the ring on M5, and
+no other net over the keep-out on any of M1 to M7. The broadcast bus passes the keep-out in two halves through the 10 um
+passages on either side.
 
-5.2 Supply
+5.3 Supply
 ----------
 
 The PLL has its own supply pair, ``VDDPLL`` and ``VSSPLL``, at core voltage.
-Each comes from a dedicated bump on a site of the VSS array, ``VDDPLL`` on
-the site just south of the PLL's center and ``VSSPLL`` on the one just north
-of it (section 7.1). Each runs on six M9 straps of 1.6 um from its pad to the
-PLL's M8 supply bars, and the core mesh is cut out around them. The pair
-draws 4 mW and must stay within 2.0% static drop. The chip connects the two
-bumps to its PLL supply at the core voltage.
+Each comes from a dedicated bump on a site of the VSS array, ``VDDPLL`` at
+(265.476, 215.42) um just south of the PLL's center and ``VSSPLL`` at
+(265.476, 265.42) um just north of it. Each runs on six M9 straps of
+1.6 um from its pad to the PLL's M8 supply bars, and the core mesh on M8
+and M9 is cut out around the keep-out and both pads with 2 um of clearance.
+The chip connects the two bumps to its PLL supply at the core voltage.
 
-5.3 Clock and configuration
+The pair draws 4 mW, which is 6.3 mA at 0.63 V, and must stay within 2.0%
+(12.6 mV) of static drop. In run T10 the drop is 3.35 mV (0.53%) on
+``VDDPLL`` and 7.23 mV (1.15%) on ``VSSPLL``, read by the project's own
+check from sign-off's per-net report.
+
+5.4 Clock and configuration
 ---------------------------
 
-``clk_out`` drives only the core clock mux, which keeps its load under
-15 fF. The 12 configuration inputs come from a register on ``ref_clk``,
-which holds 150 ps setup and 50 ps hold to ``ref_clk`` at the PLL pin.
-Lock is asynchronous and is synchronized inside the block.
+``clk_out`` may drive at most 15 fF. It leads only to the core clock mux,
+which is fixed just outside the ring below the pin. As built, the tree
+builder puts one ``BUFx16f`` between the two, beside the mux, and
+``clk_out`` drives that buffer's input and 0.66 fF of wire. Sign-off's capacitance check of run T10
+reads 2.88 fF at SS and 3.34 fF at FF on ``clk_out``.
+
+The 12 configuration inputs come from a register on ``ref_clk`` at the
+spine's south end, beside the APB registers. Lock is asynchronous and is
+synchronized inside the block. Its paths are bounded by one ``pclk``
+period, and have no hold check because the view gives ``lock`` no arc. Flat timing of run F4 checks every
+``cfg`` bit against the PLL's setup and hold and times the lock paths, in
+the functional mode as in the following table. In shift the ``cfg``
+figures are the same, and the 13 lock paths have at least +9,298.3 ps at
+SS.
+
+============================  ===================  =================  =================
+Check                         Limit                Worst slack at SS  Worst slack at FF
+============================  ===================  =================  =================
+``cfg`` setup to ``ref_clk``  150 ps               +9,485.6 ps        +9,644.7 ps
+``cfg`` hold to ``ref_clk``   50 ps                +148.0 ps          +56.2 ps
+``lock``, 11 paths            10 ns maximum delay  +9,385.5 ps        +9,656.3 ps
+============================  ===================  =================  =================
 
 6. Slices
 =========
@@ -182,8 +320,39 @@ mirrored image. The slice's supply pins are on M6 straps, which the top
 reaches through M7 vias.
 
 The slices carry no port of the block, and the chip never connects to them
-directly. Their per-port budgets are derived in the design specification
-(Per-slice timing budgets).
+directly. Every slice port is registered on both sides of the boundary.
+The budgets that the slice constraints and the slice's sign-off
+configuration apply are given in the following table, counted from the
+mean clock arrival at the slice's port registers. They are derived in the
+design specification (Per-slice timing budgets).
+
+==============================  =====  ========================  =====================
+Ports                           Mode   Outside delay, max / min  Left inside the slice
+==============================  =====  ========================  =====================
+Every functional and scan port  func   393 / 0 ps                296 ps
+Every port                      shift  5,036 / 0 ps              4,939 ps
+==============================  =====  ========================  =====================
+
+Flat timing of run F4 times the top with the four slice netlists and their
+parasitics in place of the slice's views. Its worst slack across each
+slice boundary is given in the following table, in ps, with setup at SS
+and hold at FF in func mode unless the column says otherwise. "In" runs
+from a spine register to a slice input register, "out" from a slice
+output register to a spine register. In shift every setup slack exceeds
+5 ns, and the hold out of each slice is as in func mode.
+
+============  ========  =========  =======  ========  ==============
+Slice         Setup in  Setup out  Hold in  Hold out  Hold in, shift
+============  ========  =========  =======  ========  ==============
+``u_slice0``  +87.2     +263.8     +72.0    +48.7     +25.3
+``u_slice1``  +122.4    +273.8     +63.9    +35.8     +14.2
+``u_slice2``  +83.3     +299.2     +67.3    +29.4     +67.3
+``u_slice3``  +78.4     +322.0     +79.3    +26.6     +79.3
+============  ========  =========  =======  ========  ==============
+
+The upper slices (2 and 3) have the least setup slack into them and the
+least hold slack out of them. No path across a slice boundary fails in
+either mode at SS or FF.
 
 7. Power
 ========
@@ -211,17 +380,32 @@ VSSPLL   1      265.476                               265.42
 
 Columns and rows are 50 um apart. The VDD array leaves out its site at
 (265.476, 240.42), over the PLL, and the VSS array leaves out the two sites
-of the PLL pair. Each bump is a pin of its net on the M9 straps under its
-pad, with 294 pin shapes for VDD, 432 for VSS and 6 for each PLL net, and
-the abstract carries them. After a build, ``build/ann_top/bumps.tsv`` lists
-every bump with its net, center (x, y) and pad size, from which the chip's
-bump map can be made.
+of the PLL pair. After a build, ``build/ann_top/bumps.tsv`` lists every
+bump with its net, center (x, y) and pad size of 16 um, from which the
+chip's bump map can be made. In the build of run T10 it lists these 208
+bumps.
+
+Each bump is a pin of its net on the M9 straps under its pad. The block
+has no other supply pins, and its abstract carries these pin shapes, as
+given in the following table.
+
+======  =====  ==========================  =======================================
+Net     Bumps  Pin shapes on M9            Shape size (um)
+======  =====  ==========================  =======================================
+VDD     98     294, three under each bump  1.5 x 16
+VSS     108    432, four under each bump   1.5 x 16, and 0.5 x 16 at the west edge
+VDDPLL  1      6                           1.6 x 16
+VSSPLL  1      6                           1.6 x 16
+======  =====  ==========================  =======================================
+
+All four nets are at core voltage, 0.63 V at SS. The chip ties ``VDDPLL``
+and ``VSSPLL`` to its PLL supply, apart from the core's.
 
 7.2 Current and drop
 --------------------
 
-The block draws 508.9 mW at SS on the workload run, which is about 0.81 A at
-0.63 V, or 8.2 mA for each VDD bump. Each slice counts with the 117 mW of
+The block draws 508.3 mW at SS on the workload run of run T10, which is
+about 0.81 A at 0.63 V, or 8.2 mA for each VDD bump. Each slice counts with the 117 mW of
 its own run, and the SRAMs and the PLL count with their stated power, so
 the figure is an estimate in that sense. It is taken at SS, where the cells
 leak several times what they leak at TT. It lies well above the estimate of
@@ -230,7 +414,8 @@ count 375 mW in it against 156 mW in the estimate.
 
 The static drop is taken at SS with an ideal supply on every bump pin shape.
 The drop in the package and the chip's own grid comes on top of it. The
-figures from sign-off are given in the following table.
+figures from sign-off are given in the following table, the slice's from
+run S9 and the top's from run T10.
 
 =============================  ======  =================
 Net                            Limit   Measured
@@ -246,7 +431,7 @@ VSSPLL                         2.0%    1.15% (7.23 mV)
 =======
 
 Every register of both levels but the reset and lock synchronizers and the
-latched reset event is on one of 48 scan chains. The chains are mapped to
+latched reset event is on one of 50 scan chains. The chains are mapped to
 the ports as in the following table.
 
 ====================  =====================  ========
@@ -256,13 +441,13 @@ Scan in               Scan out               Level
 ``scan_in[19:10]``    ``scan_out[19:10]``    Slice 1
 ``scan_in[29:20]``    ``scan_out[29:20]``    Slice 2
 ``scan_in[39:30]``    ``scan_out[39:30]``    Slice 3
-``scan_in[47:40]``    ``scan_out[47:40]``    Spine
+``scan_in[49:40]``    ``scan_out[49:40]``    Spine
 ====================  =====================  ========
 
 Chains are stitched by placement, so their order and lengths are those of
-the final netlist. Each slice chain holds 1,911 to 1,920 flops, seven spine
-chains hold 2,325 and ``scan_in[47]`` leads to one of 2,420, as given in the
-design specification (Test). In shift, ``test_mode`` and ``scan_en`` are 1.
+the final netlist. Each slice chain holds 1,911 to 1,920 flops and each
+spine chain 1,869 or 1,870, as given in the design specification (Test).
+In shift, ``test_mode`` and ``scan_en`` are 1.
 Every clock root is then switched to ``scan_clk``, the PLL is bypassed, every
 clock gate is forced on, and the reset synchronizers pass the reset ports
 straight through, so the tester controls every domain's reset from the
@@ -276,25 +461,52 @@ be 0 in functional operation.
 ---------
 
 The block is handed off as the files in the following table, all under
-``build/ann_top/``. The target ``make gds-ann_top views-ann_top`` builds them
-from the filled top.
+``build/ann_top/views/``. The target ``make views-ann_top`` builds them
+from the filled top, after the GDS of both levels.
 
-======================  ==============================================================
-File                    Contents
-======================  ==============================================================
-final.gds               Layout, with the slice's GDS and the kit's cells merged in
-views/ann_top.lef       Abstract, with the signal pins and the bump pins on M9
-views/ann_top_ss.lib    Timing view at SS, 0.63 V and 100 C
-views/ann_top_tt.lib    Timing view at TT, 0.70 V and 25 C
-views/ann_top_ff.lib    Timing view at FF, 0.77 V and 0 C
-views/ann_top.v         Netlist of the filled top
-views/ann_top.spef      Parasitics extracted from the routed top
-views/ann_top.sdc       Functional constraints, as the timer holds them
-======================  ==============================================================
+==========================  ==========================================================
+File                        Contents
+==========================  ==========================================================
+ann_top.gds                 Layout, with the slice's GDS and the kit's cells merged in
+ann_top.lef                 Abstract, with the signal pins and the bump pins on M9
+ann_top_ss.lib              Timing view at SS, 0.63 V and 100 C
+ann_top_tt.lib              Timing view at TT, 0.70 V and 25 C
+ann_top_ff.lib              Timing view at FF, 0.77 V and 0 C
+ann_top.v                   Netlist of the filled top, without fill and tap cells
+ann_top.spef                Parasitics extracted from the routed top
+ann_top_func.sdc            Functional constraints, as the timer holds them
+ann_top_shift.sdc           Scan shift constraints, as the timer holds them
+ann_slice.lef, ann_slice_*  Slice abstract and timing views at SS, TT and FF
+ann_pll.lef, ann_pll_*      PLL abstract and timing views at SS, TT and FF
+ann_top.sha256              Checksum of every file above
+==========================  ==========================================================
 
-The PLL and the slices' SRAMs have no layout in this block and stand in the
-GDS as outlines, so their layout must be merged at the chip. The timing views and
-the SDC leave out the port drivers, which the chip sets.
+The first line of each view that the block's flow writes names its kind,
+its corner or mode, the stage it was taken from, the script that wrote it
+and the commit. The chip times the block from the netlist, the parasitics
+and the SDC of each mode, with the slice's and the PLL's timing views and
+the kit's cells at the same corner. ``make check-handoff`` times it so from
+these files alone and compares the worst setup and hold of each mode at
+SS and FF with the figures of the top's sign-off run. It also times each
+Liberty view of the top at its ports against the netlist.
+
+The PLL and the slices' SRAMs have no layout in this block. Each stands in
+the GDS as a cell of its own name that holds only its outline on layer
+100/0, so the chip must merge the layouts in the following table, by cell
+name, before its DRC and LVS.
+
+===================  =====  =================================  ============
+Cell                 Count  Placed in                          Size (um)
+===================  =====  =================================  ============
+``ann_pll``          1      ``ann_top``, at (250.476, 228.42)  30 x 24
+``fakeram_256x128``  48     ``ann_slice``, 12 in each slice    16.72 x 84
+``fakeram7_64x256``  8      ``ann_slice``, 2 in each slice     33.25 x 46.8
+===================  =====  =================================  ============
+
+The timing views and the SDC leave out the port drivers, which the chip
+sets.
+The timing views are also written without the on-chip variation derate,
+which the chip puts on their arcs.
 
 9.2 Timing
 ----------
@@ -313,17 +525,16 @@ port of the block:
   ``north_valid``, which the core reset holds low, and from ``presetn`` to
   ``apb_ready``.
 
-``scan_in[47]`` also carries a check against ``ref_clk``, because its chain
+``scan_in[49]`` also carries a check against ``ref_clk``, because its chain
 opens with the reference domain's registers. It has no meaning in
 functional operation.
 
-The south, request and result ports are timed against core_clk, which
-starts at the PLL's output inside the block and reaches the chip only as
-``clk_south`` and ``clk_north``. A Liberty view can relate an arc only to a
-clock that enters at one of its pins, so these ports have no arcs in it.
-The host interface is closed instead by the outside budgets of section 1,
-which count from the mean arrival of the core clock at the block's port
-registers (section 2.2). The hand-off SDC holds them as input and output
-delays against core_clk, with a reference pin that stands for that mean
-arrival, and defines ``clk_south`` and ``clk_north`` as clocks generated
-from core_clk.
+The south, request and result ports are timed against ``clk_south`` and
+``clk_north``, which are generated inside the block from core_clk, and
+core_clk starts at the PLL's output. A Liberty view can relate an arc only
+to a clock that enters at one of its pins, so these ports have no arcs in
+it. The host interface is closed instead by the outside budgets of section
+1, which count from the forwarded clocks at their pins (section 2.2). The
+hand-off SDC holds them as input and output delays against ``clk_south``
+and ``clk_north``, defined as clocks generated from core_clk on those
+ports.

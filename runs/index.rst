@@ -44,6 +44,9 @@ M3   ann_slice  mutants      17c796d  --        --        --         --        -
 M4   ann_top    mutants      17c796d  --        --        --         --        --   --
 G1   ann_slice  gatesim      17c796d  --        --        --         --        --   --
 G2   ann_top    gatesim      17c796d  --        --        --         --        --   --
+T11  ann_top    route        1df785a  +14.3     0         +9.3       0         0    11,731
+F6   both       flat         e52bf1b  +11.9     0         +10.2      --        --   --
+H1   ann_top    hand-off     1ab2680  +9.1      --        +12.1      --        --   --
 M5   ann_slice  mutants      819d458  --        --        --         --        --   --
 M6   ann_top    mutants      819d458  --        --        --         --        --   --
 ===  =========  ===========  =======  ========  ========  =========  ========  ===  ==========
@@ -74,7 +77,27 @@ spine's own reference registers, before and after the top's setup ECO
 (flat timing, second record). Runs S9 and T10 are the whole sign-off runs
 of ``make signoff`` on a clean checkout, and M3, M4, G1 and G2 the bench's
 mutant, coverage and gate-level checks after the lane list probes were
-added (sign-off from a clean checkout).
+added (sign-off from a clean checkout). The SLVT counts of that build's
+placed and final layouts are in the same record. The cells and flops of
+each unit, from a second synthesis of each level at the same RTL that
+keeps every module, are written by ``make cells-by-unit`` to
+``cells_by_unit.txt`` in this folder.
+
+Run T11 is the top rebuilt with 10 spine chains on 50 scan ports, which
+brought every spine chain under the longest slice chain (spine scan
+chains on 10 pairs).
+
+Run F6 is flat timing after the south, request and result budgets were
+made to count from the forwarded clocks at their pins, with each forwarded
+clock taken from its port registers' branch of the tree and the channels
+beside the PLL keep-out kept free of logic (port budgets from forwarded
+clocks).
+
+Run H1 is the top timed from its hand-off views alone, with the slice's
+and PLL's timing views, in both modes at SS and FF. Its worst setup and
+hold lie within 7.1 ps of sign-off's on the same layout, and each Liberty
+view of the top agrees with the netlist at its ports within 1.1 ps
+(hand-off views of the top).
 
 Runs M5 and M6 are the mutant and coverage checks after the bench gained
 its unit checks of the query slots, the lanes and their lists, which
