@@ -97,8 +97,11 @@ The same proof on a copy that keeps ``issue_valid`` through a reset
 ==========
 
 The sign-off command's mutant and coverage checks were run once for each
-level on commit ``819d458`` with 4 threads (runs M5 and M6). The bench and
-RTL of the later commits are the same. The checks took 584 s and 1,037 s
+level on commit ``819d458`` with 4 threads (runs M5 and M6). The later
+merge of the scan ports' widening to 50 bits changed the bench and the
+top's RTL. The merged bench passed its 12 runs in the simulator and all six
+cases failed again, but the sign-off checks were not repeated on it. The
+checks took 584 s and 1,037 s
 at the slice and 632 s and 1,586 s at the top, and passed::
 
     PASS  mutants      2 of 2 items passed, 1037 s
