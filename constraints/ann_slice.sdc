@@ -90,12 +90,16 @@ set_input_delay {*}$outside -min $outside_min [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $outside_max [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min $outside_min [get_ports {scan_out[*]}]
 
+# Scan enable in the layout flow, with the outside share of shift mode
 if {$scan_enable_timed} {
-    set_input_delay {*}$outside -max $outside_max [get_ports scan_en]
+    set shift_period 10000
+    set shift_outside_max [expr {$shift_period - ($shift_period / 2.0 - $port_skew)}]
+    set_input_delay {*}$outside -max $shift_outside_max [get_ports scan_en]
     set_input_delay {*}$outside -min $outside_min [get_ports scan_en]
 
-    # scan_en changes only on the shift clock, 10 ns or 14 core periods,
-    # so its own paths get that time here as they do in shift mode
+    # scan_en changes only on the shift clock, whose 10 ns are 14 core
+    # periods, so its paths get that time less the outside share, as they
+    # do in shift mode (4 ps tighter here). Hold stays at the launch edge.
     set_multicycle_path -setup 14 -from [get_ports scan_en]
     set_multicycle_path -hold 13 -from [get_ports scan_en]
 }

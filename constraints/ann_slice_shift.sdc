@@ -38,14 +38,6 @@ if {![info exists ::omit_port_drivers] || !$::omit_port_drivers} {
 set_load 10 [all_outputs]
 
 # ---------------------------------------------------------------------------
-# Shift
-# ---------------------------------------------------------------------------
-
-# Every register shifts, and every clock gate is held open through its test
-# enable, which is scan_en.
-set_case_analysis 1 [get_ports scan_en]
-
-# ---------------------------------------------------------------------------
 # Port budgets
 # ---------------------------------------------------------------------------
 
@@ -73,3 +65,10 @@ set_input_delay {*}$outside -min $outside_min $functional_inputs
 set functional_outputs [get_ports {query_credit scan_done cand_*}]
 set_output_delay {*}$outside -max $outside_max $functional_outputs
 set_output_delay {*}$outside -min $outside_min $functional_outputs
+
+# Scan enable
+# It is 1 while the chains shift and 0 for each capture, and it is the test
+# enable of every clock gate. Timed as a port and not held, so that its tree
+# and the capture paths are checked on the shift clock too.
+set_input_delay {*}$outside -max $outside_max [get_ports scan_en]
+set_input_delay {*}$outside -min $outside_min [get_ports scan_en]

@@ -46,9 +46,9 @@ set_load 10 [all_outputs]
 # synchronizers pass their ports straight through
 set_case_analysis 1 [get_ports test_mode]
 
-# Every register shifts, and every clock gate is held open through its
-# test enable, which is scan_en
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held. It is 1 while the chains shift and 0 for each
+# capture, and it is the test enable of every clock gate, so it is timed as
+# a port below, and the capture paths are timed on the shift clock too.
 
 # ---------------------------------------------------------------------------
 # Port budgets
@@ -75,6 +75,10 @@ set_input_delay {*}$outside -max $outside_max [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min $outside_min [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $outside_max [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min $outside_min [get_ports {scan_out[*]}]
+
+# Scan enable
+set_input_delay {*}$outside -max $outside_max [get_ports scan_en]
+set_input_delay {*}$outside -min $outside_min [get_ports scan_en]
 
 # Functional ports
 # Their registers shift too, so they keep a budget on the shift clock. The
