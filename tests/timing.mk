@@ -161,7 +161,7 @@ check-pll-drop:
 # target, its make settings and the line.
 TIMING_BAD_CASES := \
   flat_missing_spef flat_swapped_corner flat_setup_tight flat_scan_in_free \
-  flat_reference_missing flat_clock_stopped flat_south_from_mean \
+  flat_reference_missing flat_clock_stopped flat_south_from_mean flat_scan_en_held \
   clock_slew_tight boundary_skew_slow pll_drop_over pll_drop_missing
 
 flat_missing_spef.case     := flat-timing TIMING_SPEF_ann_top=$(TIMING_DIR)/cases/absent.spef
@@ -171,6 +171,7 @@ flat_scan_in_free.case     := flat-timing TIMING_EXTRA_SDC=tests/cases/scan_in_f
 flat_reference_missing.case := flat-timing TIMING_REFERENCE_DIR=$(TIMING_DIR)/cases/absent TIMING_CORNERS=ss TIMING_MODES=func
 flat_clock_stopped.case    := flat-timing TIMING_EXTRA_SDC=tests/cases/core_clock_stopped.sdc TIMING_CORNERS=ss TIMING_MODES=func
 flat_south_from_mean.case  := flat-timing TIMING_EXTRA_SDC=tests/cases/south_budget_mean.sdc TIMING_CORNERS=ss TIMING_MODES=func
+flat_scan_en_held.case     := flat-timing TIMING_EXTRA_SDC=tests/cases/scan_en_held.sdc TIMING_CORNERS=ss TIMING_MODES=shift
 clock_slew_tight.case      := check-clock-tree TIMING_EXTRA_SDC=tests/cases/clock_slew_tight.sdc TIMING_CORNERS=ff TIMING_MODES=shift
 boundary_skew_slow.case    := check-clock-tree TIMING_EXTRA_SDC=tests/cases/slice_tree_slow.sdc TIMING_CORNERS=ss TIMING_MODES=func
 pll_drop_over.case         := check-pll-drop PLL_DROP_DIR=tests/cases/pll_drop_over
@@ -183,6 +184,7 @@ flat_scan_in_free.expect   := ^FAIL  unconstrained +func +1 open, [0-9]+ bounded
 flat_reference_missing.expect := ^FAIL  error +flat_timing +no reference registers in .*absent/
 flat_clock_stopped.expect  := ^FAIL  reference +core_clk +no spine register
 flat_south_from_mean.expect := ^FAIL  forwarded_(setup|hold) +south in +worst .* against core_clk
+flat_scan_en_held.expect   := ^FAIL  scan_enable +shift ss +no setup path, no hold path
 clock_slew_tight.expect    := ^FAIL  clock_slew +shift .* over
 boundary_skew_slow.expect  := ^FAIL  boundary_skew +u_slice0 (in|out)
 pll_drop_over.expect       := ^FAIL  drop +VDDPLL +1[3-9]\.[0-9]+ mV

@@ -138,6 +138,49 @@ proc endpoint_item {} {
     return $open
 }
 
+# Time of the input external delay line of a path report, which is the
+# clock's latency at the reference pin plus the port's input delay
+proc external_delay_time {text} {
+    if {![regexp -line {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+[v^]?\s*input external delay} $text -> time]} {
+        error "no input external delay in the path report"
+    }
+    return $time
+}
+
+# Setup and hold from scan_en, with the latest change before the next
+# scan_clk edge and the earliest after the last one, both at the port
+proc scan_enable_item {} {
+    set port [get_ports -quiet scan_en]
+    set clock [get_clocks -quiet scan_clk]
+    if {![llength $port] || ![llength $clock]} {
+        result 0 scan_enable $::mode "no scan_en port or no scan_clk"
+        return
+    }
+    set period [get_property $clock period]
+    set value {}
+    set passed 1
+    foreach side {max min} check {setup hold} {
+        set text [captured [list report_checks -path_delay $side -from $port -group_path_count 1 -fields {slew cap fanout} -digits 1]]
+        save_report scan_enable "# $check\n$text"
+        set slack [worst_of_report $text]
+        if {$slack eq ""} {
+            set passed 0
+            lappend value "no $check path"
+            continue
+        }
+        set start [external_delay_time $text]
+        if {$slack < 0} {
+            set passed 0
+        }
+        if {$check eq "setup"} {
+            lappend value [format "setup %.1f ps, change at least %.1f ps before the next edge" $slack [expr {$period - $start - $slack}]]
+        } else {
+            lappend value [format "hold %.1f ps, change at least %.1f ps after the last edge" $slack [expr {$start - $slack}]]
+        }
+    }
+    result $passed scan_enable "$::mode $::corner" [join $value {, }]
+}
+
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
@@ -244,6 +287,13 @@ run_check flat_timing "$::env(TIMING_MODE) $::env(TIMING_CORNER)" {
                 [format %.1f $pin_early] [format %.1f $pin_late] [format %.1f $early] [format %.1f $late]] \t]
         }
         close $table
+    }
+
+    # Scan enable in shift, from the port to every scan flop and clock gate
+    # of both levels. The worst setup path gives the time that the tester
+    # must leave between a change of scan_en and the next scan_clk edge.
+    if {$::mode eq "shift"} {
+        scan_enable_item
     }
 
     # PLL configuration: one check on every bit, with the view's setup and
