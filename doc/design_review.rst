@@ -270,7 +270,7 @@ listed in the following table.
        unit. The build flag is proven to change no output of the sequencer
        outside reset.
      - Bench unit checks and their edited RTL copies, the sequencer's
-       equivalence proof, and runs M5 and M6
+       equivalence proof, and runs M5 to M8
 
 
 2. Findings against the records

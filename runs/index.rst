@@ -49,6 +49,8 @@ F6   both       flat         e52bf1b  +11.9     0         +10.2      --        -
 H1   ann_top    hand-off     1ab2680  +9.1      --        +12.1      --        --   --
 M5   ann_slice  mutants      819d458  --        --        --         --        --   --
 M6   ann_top    mutants      819d458  --        --        --         --        --   --
+M7   ann_slice  mutants      109adfb  --        --        --         --        --   --
+M8   ann_top    mutants      109adfb  --        --        --         --        --   --
 ===  =========  ===========  =======  ========  ========  =========  ========  ===  ==========
 
 The records of the runs that decided something are in this folder:
@@ -101,4 +103,5 @@ view of the top agrees with the netlist at its ports within 1.1 ps
 
 Runs M5 and M6 are the mutant and coverage checks after the bench gained
 its unit checks of the query slots, the lanes and their lists, which
-answer the six surviving mutants (unit checks).
+answer the six surviving mutants, and M7 and M8 the same checks after the
+50-bit scan ports were merged (unit checks).

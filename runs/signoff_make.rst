@@ -165,7 +165,7 @@ top    104     ``ann_slice_sequencer.sv:159``, no reset of      The flop is read
 =====  ======  ===============================================  =============================================
 
 Each of these mutants is now answered by a unit check of the bench or by a
-proof, as the record of the unit checks gives (runs M5 and M6).
+proof, as the record of the unit checks gives (runs M5 to M8).
 
 5. Not checked
 ==============

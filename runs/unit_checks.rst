@@ -96,28 +96,29 @@ The same proof on a copy that keeps ``issue_valid`` through a reset
 3. Results
 ==========
 
-The sign-off command's mutant and coverage checks were run once for each
-level on commit ``819d458`` with 4 threads (runs M5 and M6). The later
-merge of the scan ports' widening to 50 bits changed the bench and the
-top's RTL. The merged bench passed its 12 runs in the simulator and all six
-cases failed again, but the sign-off checks were not repeated on it. The
-checks took 584 s and 1,037 s
-at the slice and 632 s and 1,586 s at the top, and passed::
+The sign-off command's mutant and coverage checks were run for each level
+with 4 threads on commit ``819d458`` (runs M5 and M6), and again after the
+merge that widened the scan ports to 50 bits, which changed the bench and
+the top's RTL, on commit ``109adfb`` (runs M7 and M8). On the merged tree
+the bench also passed its 12 runs in the simulator, and all six cases
+failed again. In runs M5 and M6 the coverage and mutant checks took 584 s
+and 1,037 s at the slice and 632 s and 1,586 s at the top, and passed::
 
     PASS  mutants      2 of 2 items passed, 1037 s
             note: survivor 24 (all): rtl/ann_lane.sv:334: 'stage_valid[stage] <= 1'b0' inverted, ...
     PASS  mutants      2 of 2 items passed, 1586 s
             note: survivor 2 (all): rtl/ann_lane_list.sv:102: u_slice1.g_lane[1].u_lane.u_list.moved[9] ...
 
-The results against runs M3 and M4 are given in the following table.
+Runs M7 and M8 gave the same figures and the same survivors. The results
+against runs M3 and M4 are given in the following table.
 
-========================================  ===========  ===========  ===========  ===========
-Figure                                    Slice M3     Slice M5     Top M4       Top M6
-========================================  ===========  ===========  ===========  ===========
-Line / branch coverage (%)                99.7 / 99.0  99.7 / 99.0  99.8 / 99.5  99.8 / 99.5
-Mutants caught, all / control (%)         93.3 / 90.0  93.3 / 90.0  96.7 / 95.0  96.7 / 95.0
-Survivors                                 4            4            2            2
-========================================  ===========  ===========  ===========  ===========
+==================================  ===========  ===========  ===========  ===========
+Figure                              Slice M3     Slice M5/M7  Top M4       Top M6/M8
+==================================  ===========  ===========  ===========  ===========
+Line / branch coverage (%)          99.7 / 99.0  99.7 / 99.0  99.8 / 99.5  99.8 / 99.5
+Mutants caught, all / control (%)   93.3 / 90.0  93.3 / 90.0  96.7 / 95.0  96.7 / 95.0
+Survivors                           4            4            2            2
+==================================  ===========  ===========  ===========  ===========
 
 The sign-off command still counts the six mutants as survivors, because
 its mutant runs build the bench on the flat mutated netlist. What each
@@ -137,7 +138,7 @@ top    104     Equivalent at the sequencer's outputs outside reset      ``prove-
 
 With the checks in place, the clean bench passed all 12 runs in the
 simulator (``make sim-bench``) and the nine runs from random start states
-(``make sim-random-start``). The coverage checks of runs M5 and M6 build
+(``make sim-random-start``). The coverage checks of runs M5 to M8 build
 the RTL bench in Verilator, with the checks inside each lane, and each
 ended all 12 runs in BENCH PASS. The code that the mutant runs build from
 holds no check.
