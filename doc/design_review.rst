@@ -15,9 +15,10 @@ budgets across the boundaries and corners, the clock and power plans, and
 the design's own hazards. Findings 1 to 15 were fixed in the design
 specification. Findings 16 to 21 came from a second review of the same
 specification and were fixed in the interface specification. Finding 22
-came from the top's chain length check on the built layout, and finding 25
-from the sign-off command's mutant check of the bench. The findings are
-listed in the following table.
+came from the top's chain length check on the built layout, finding 25
+from the sign-off command's mutant check of the bench, and finding 26 from
+a review of the sign-off constraints. The findings are listed in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -271,6 +272,22 @@ listed in the following table.
        outside reset.
      - Bench unit checks and their edited RTL copies, the sequencer's
        equivalence proof, and runs M5 to M8
+   * - 26
+     - Scan enable was never timed in sign-off. Both levels held
+       ``scan_en`` at 0 in functional mode and at 1 in shift, so its tree to
+       95,459 scan flops and 776 clock gates had bounds only in the layout
+       flow. A slow tree after hold repair or the SLVT swap would fail
+       patterns on the tester with every check passing. Timed in shift, a
+       top built without the fix missed hold from ``scan_en`` by 91.4 ps
+       at SS.
+     - Serious
+     - The shift constraints of both levels time ``scan_en`` as an input on
+       ``scan_clk`` with the outside budget of the other test ports, which
+       also times the capture paths at the shift clock. The integration
+       notes (Scan) give the tester's limits on a change of ``scan_en``.
+     - Sign-off's slack in shift mode (runs S10 and T12), and flat timing's
+       scan enable item with a bad input that holds ``scan_en`` at 1
+       (run F7)
 
 
 2. Findings against the records

@@ -447,12 +447,29 @@ Scan in               Scan out               Level
 Chains are stitched by placement, so their order and lengths are those of
 the final netlist. Each slice chain holds 1,911 to 1,920 flops and each
 spine chain 1,869 or 1,870, as given in the design specification (Test).
-In shift, ``test_mode`` and ``scan_en`` are 1.
-Every clock root is then switched to ``scan_clk``, the PLL is bypassed, every
-clock gate is forced on, and the reset synchronizers pass the reset ports
-straight through, so the tester controls every domain's reset from the
-ports and holds them high while it shifts. ``test_mode`` is static and must
-be 0 in functional operation.
+In test mode ``test_mode`` is 1. Every clock root is then switched to
+``scan_clk``, the PLL is bypassed, and the reset synchronizers pass the
+reset ports straight through, so the tester controls every domain's reset
+from the ports and holds them high while it shifts. ``scan_en`` is 1 while
+the chains shift, which also forces every clock gate on, and 0 for each
+capture. ``test_mode`` is static and must be 0 in functional operation.
+
+``scan_en`` reaches all 95,459 scan flops and 776 clock gates of both levels
+through a buffer tree in each level. Sign-off times it as an input on
+``scan_clk`` with the 4 ns outside budget of the other test ports. On the
+current layout the tester must change ``scan_en`` at least 1.2 ns before
+the next rising edge of ``scan_clk`` at the ports, and no sooner than
+0.5 ns after the last one. These limits are taken from flat timing across
+both levels (run F7), whose figures are given in the following table and
+count from a change at the port. They belong to this layout, and flat
+timing reports them again for every new one.
+
+======  ============  ==================  ==========  ==================
+Corner  Setup slack   Change before edge  Hold slack  Change after edge
+======  ============  ==================  ==========  ==================
+SS      4,210.7 ps    1,112.0 ps          105.1 ps    482.9 ps
+FF      4,965.8 ps    612.2 ps            53.3 ps     315.8 ps
+======  ============  ==================  ==========  ==================
 
 9. Hand-off views
 =================
