@@ -51,6 +51,9 @@ M5   ann_slice  mutants      819d458  --        --        --         --        -
 M6   ann_top    mutants      819d458  --        --        --         --        --   --
 M7   ann_slice  mutants      109adfb  --        --        --         --        --   --
 M8   ann_top    mutants      109adfb  --        --        --         --        --   --
+S10  ann_slice  sign-off     7532233  +29.2     0         +4.9       --        --   --
+T12  ann_top    sign-off     7532233  +37.8     0         +5.4       --        --   --
+F7   both       flat         aff4c7a  +24.4     0         +7.2       --        --   --
 ===  =========  ===========  =======  ========  ========  =========  ========  ===  ==========
 
 The records of the runs that decided something are in this folder:
@@ -105,3 +108,7 @@ Runs M5 and M6 are the mutant and coverage checks after the bench gained
 its unit checks of the query slots, the lanes and their lists, which
 answer the six surviving mutants, and M7 and M8 the same checks after the
 50-bit scan ports were merged (unit checks).
+
+Runs S10, T12 and F7 time ``scan_en`` in shift mode at both levels, on
+layouts built again with 4 threads (scan enable timed in shift mode).
+S10 and T12 are the timing checks of the sign-off command alone.
