@@ -100,6 +100,14 @@ proc endpoint_item {} {
     if {[llength $names] != $count} {
         error "check_setup counts $count unconstrained endpoints but lists [llength $names]"
     }
+
+    # Each endpoint is sorted by a path search of its own, which takes
+    # hours when a stopped clock leaves every register open
+    set sort_limit 500
+    if {$count > $sort_limit} {
+        result 0 unconstrained $::mode "$count, over $sort_limit and not sorted, first: [join [lrange $names 0 2] {, }], list in $::reports/constraints.rpt"
+        return $names
+    }
     set clock_ports {}
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] {
