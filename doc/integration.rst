@@ -88,23 +88,23 @@ slack of its port paths and the arrival of the forwarded clock at its pin
 against the earliest and latest clock arrival at the interface's port
 registers. Arrivals are from the PLL's output, early to late with the 5%
 derates. The figures are from flat timing of both levels with extracted
-parasitics (run F6).
+parasitics in the release build (run F8).
 
 =========  =========  =========  ==========  ==========  ===============  ===============
 Corner     Interface  Direction  Setup (ps)  Hold (ps)   Pin (ps)         Registers (ps)
 =========  =========  =========  ==========  ==========  ===============  ===============
-SS         South      In         +30.2       +103.9      453.8 to 519.3   455.1 to 527.0
-SS         South      Out        +66.8       +175.4      453.8 to 519.3   455.5 to 525.6
-SS         Request    Out        +118.0      +98.7       453.8 to 519.3   455.0 to 525.8
-SS         Request    In         +49.1       +154.3      453.8 to 519.3   455.0 to 525.8
-SS         Results    Out        +134.7      +90.9       468.2 to 535.9   455.6 to 534.5
-SS         Results    In         +43.2       +138.4      468.2 to 535.9   455.6 to 534.5
-FF         South      In         +178.7      +52.7       278.6 to 317.9   280.6 to 325.5
-FF         South      Out        +185.2      +91.0       278.6 to 317.9   280.9 to 323.0
-FF         Request    Out        +251.6      +51.1       278.6 to 317.9   280.7 to 325.0
-FF         Request    In         +200.2      +82.8       278.6 to 317.9   280.7 to 325.0
-FF         Results    Out        +229.7      +44.8       284.8 to 325.0   277.0 to 324.6
-FF         Results    In         +178.5      +74.2       284.8 to 325.0   277.0 to 324.6
+SS         South      In         +76.7       +88.5       462.8 to 529.1   471.9 to 548.2
+SS         South      Out        +77.3       +161.6      462.8 to 529.1   473.9 to 547.5
+SS         Request    Out        +135.0      +118.8      462.8 to 529.1   471.2 to 547.5
+SS         Request    In         +61.8       +106.9      462.8 to 529.1   471.1 to 546.1
+SS         Results    Out        +41.0       +121.8      462.2 to 528.3   458.9 to 544.7
+SS         Results    In         +100.4      +75.6       462.2 to 528.3   458.9 to 551.4
+FF         South      In         +195.5      +40.4       285.7 to 325.4   292.1 to 338.6
+FF         South      Out        +193.6      +80.8       285.7 to 325.4   293.4 to 337.9
+FF         Request    Out        +263.8      +61.1       285.7 to 325.4   292.1 to 337.9
+FF         Request    In         +202.9      +52.4       285.7 to 325.4   292.0 to 337.7
+FF         Results    Out        +201.1      +59.9       287.6 to 327.5   284.8 to 337.7
+FF         Results    In         +211.4      +36.0       287.6 to 327.5   284.8 to 341.1
 =========  =========  =========  ==========  ==========  ===============  ===============
 
 3. Host rules
