@@ -294,18 +294,18 @@ reads 2.88 fF at SS and 3.34 fF at FF on ``clk_out``.
 The 12 configuration inputs come from a register on ``ref_clk`` at the
 spine's south end, beside the APB registers. Lock is asynchronous and is
 synchronized inside the block. Its paths are bounded by one ``pclk``
-period, and have no hold check because the view gives ``lock`` no arc. Flat timing of run F4 checks every
+period, and have no hold check because the view gives ``lock`` no arc. Flat timing of run F8 checks every
 ``cfg`` bit against the PLL's setup and hold and times the lock paths, in
 the functional mode as in the following table. In shift the ``cfg``
-figures are the same, and the 13 lock paths have at least +9,298.3 ps at
+figures are the same, and the 13 lock paths have at least +9,234.6 ps at
 SS.
 
 ============================  ===================  =================  =================
 Check                         Limit                Worst slack at SS  Worst slack at FF
 ============================  ===================  =================  =================
-``cfg`` setup to ``ref_clk``  150 ps               +9,485.6 ps        +9,644.7 ps
-``cfg`` hold to ``ref_clk``   50 ps                +148.0 ps          +56.2 ps
-``lock``, 11 paths            10 ns maximum delay  +9,385.5 ps        +9,656.3 ps
+``cfg`` setup to ``ref_clk``  150 ps               +9,490.0 ps        +9,656.4 ps
+``cfg`` hold to ``ref_clk``   50 ps                +162.9 ps          +63.6 ps
+``lock``, 11 paths            10 ns maximum delay  +9,241.1 ps        +9,563.8 ps
 ============================  ===================  =================  =================
 
 6. Slices
@@ -333,25 +333,25 @@ Every functional and scan port  func   393 / 0 ps                296 ps
 Every port                      shift  5,036 / 0 ps              4,939 ps
 ==============================  =====  ========================  =====================
 
-Flat timing of run F4 times the top with the four slice netlists and their
+Flat timing of run F8 times the top with the four slice netlists and their
 parasitics in place of the slice's views. Its worst slack across each
 slice boundary is given in the following table, in ps, with setup at SS
 and hold at FF in func mode unless the column says otherwise. "In" runs
 from a spine register to a slice input register, "out" from a slice
 output register to a spine register. In shift every setup slack exceeds
-5 ns, and the hold out of each slice is as in func mode.
+4.3 ns, and the hold out of each slice is within 6 ps of func mode.
 
 ============  ========  =========  =======  ========  ==============
 Slice         Setup in  Setup out  Hold in  Hold out  Hold in, shift
 ============  ========  =========  =======  ========  ==============
-``u_slice0``  +87.2     +263.8     +72.0    +48.7     +25.3
-``u_slice1``  +122.4    +273.8     +63.9    +35.8     +14.2
-``u_slice2``  +83.3     +299.2     +67.3    +29.4     +67.3
-``u_slice3``  +78.4     +322.0     +79.3    +26.6     +79.3
+``u_slice0``  +107.2    +336.8     +68.3    +22.9     +42.3
+``u_slice1``  +120.2    +331.3     +69.0    +61.6     +31.7
+``u_slice2``  +90.4     +311.1     +84.5    +31.3     +84.5
+``u_slice3``  +99.6     +399.0     +80.4    +30.1     +80.4
 ============  ========  =========  =======  ========  ==============
 
-The upper slices (2 and 3) have the least setup slack into them and the
-least hold slack out of them. No path across a slice boundary fails in
+The upper slices (2 and 3) have the least setup slack into them, and
+slice 0 the least hold slack out of it. No path across a slice boundary fails in
 either mode at SS or FF.
 
 7. Power
