@@ -1,0 +1,182 @@
+// ===========================================================================
+// ann_unit_checks.sv  Bench checks bound into RTL units
+// ===========================================================================
+
+// Each check is bound to the module of its unit, so it stands wherever the
+// RTL hierarchy does. Flat netlists instantiate none of these modules, and
+// the checks drop out of them without a define. The sign-off bench is held
+// to the ports and reads the bench without this file, so only the
+// project's own simulator runs carry these checks.
+
+bind ann_query_buffer ann_query_slot_check u_slot_check (
+  .clk           (clk),
+  .reset_n       (reset_n),
+  .beat_valid    (beat_valid),
+  .release_valid (release_valid),
+  .release_slot  (release_slot),
+  .slot_valid    (slot_valid)
+);
+
+bind ann_lane ann_lane_state_check u_state_check (
+  .clk         (clk),
+  .reset_n     (reset_n),
+  .scan_start  (scan_start),
+  .busy        (busy),
+  .stage_valid (stage_valid)
+);
+
+bind ann_lane_list ann_lane_order_check u_order_check (
+  .clk          (clk),
+  .reset_n      (reset_n),
+  .insert_valid (insert_valid),
+  .pop          (pop),
+  .valid        (valid),
+  .score        (score)
+);
+
+// ---------------------------------------------------------------------------
+// Query slots
+// ---------------------------------------------------------------------------
+
+module ann_query_slot_check (
+  input logic       clk,
+  input logic       reset_n,
+  input logic       beat_valid,
+  input logic       release_valid,
+  input logic       release_slot,
+  input logic [1:0] slot_valid
+);
+
+  localparam int SHOWN = 4;
+
+  bit         reset_seen = 1'b0;
+  logic [1:0] beat;
+  logic       slot;
+  logic [1:0] taken;
+  logic [1:0] taken_next;
+  int         failures = 0;
+
+  always @(posedge clk) begin
+    if (reset_seen) begin
+      assert (slot_valid === taken)
+      else if (++failures <= SHOWN)
+        $error("BENCH FAIL query slots %b valid, %b taken by queries", slot_valid, taken);
+      if (reset_n === 1'b1 && beat_valid === 1'b1) begin
+        assert (!taken[slot])
+        else if (++failures <= SHOWN) $error("BENCH FAIL query beat into taken slot %0d", slot);
+      end
+      if (reset_n === 1'b1 && release_valid === 1'b1) begin
+        assert (taken[release_slot])
+        else if (++failures <= SHOWN) $error("BENCH FAIL release of free slot %0d", release_slot);
+      end
+    end
+
+    // Model: the last beat of a query takes its slot, a release frees it
+    if (reset_n === 1'b0) begin
+      reset_seen <= 1'b1;
+      beat <= 2'd0;
+      slot <= 1'b0;
+      taken <= 2'b00;
+    end else if (reset_seen) begin
+      taken_next = taken;
+      if (release_valid) begin
+        taken_next[release_slot] = 1'b0;
+      end
+      if (beat_valid) begin
+        beat <= beat + 2'd1;
+        if (beat == 2'd3) begin
+          taken_next[slot] = 1'b1;
+          slot <= !slot;
+        end
+      end
+      taken <= taken_next;
+    end
+  end
+
+endmodule
+
+// ---------------------------------------------------------------------------
+// Lane pipeline and busy
+// ---------------------------------------------------------------------------
+
+module ann_lane_state_check (
+  input logic clk,
+  input logic reset_n,
+  input logic scan_start,
+  input logic busy,
+  input logic stage_valid [1:8]
+);
+
+  localparam int SHOWN = 4;
+
+  logic       reset_edge = 1'b0;
+  logic [1:0] preparing = 2'b00;
+  logic [8:1] pipeline;
+  int         failures = 0;
+
+  always_comb begin
+    for (int stage = 1; stage <= 8; stage++) begin
+      pipeline[stage] = stage_valid[stage];
+    end
+  end
+
+  always @(posedge clk) begin
+    // One reset edge leaves the lane idle
+    if (reset_edge) begin
+      assert (pipeline === '0 && busy === 1'b0)
+      else if (++failures <= SHOWN)
+        $error("BENCH FAIL lane after a reset edge: pipeline valid %b, busy %b", pipeline, busy);
+    end
+
+    // Busy through the two preparation cycles after a scan start
+    if (preparing != 2'b00) begin
+      assert (busy === 1'b1)
+      else if (++failures <= SHOWN)
+        $error("BENCH FAIL lane not busy %0d cycles after its scan start", preparing[1] ? 2 : 1);
+    end
+
+    reset_edge <= reset_n === 1'b0;
+    preparing <= reset_n === 1'b1 ? {preparing[0], scan_start === 1'b1} : 2'b00;
+  end
+
+endmodule
+
+// ---------------------------------------------------------------------------
+// Lane list order
+// ---------------------------------------------------------------------------
+
+module ann_lane_order_check
+  import ann_pkg::*;
+(
+  input logic                  clk,
+  input logic                  reset_n,
+  input logic                  insert_valid,
+  input logic                  pop,
+  input logic [LIST_DEPTH-1:0] valid,
+  input logic [23:0]           score [LIST_DEPTH]
+);
+
+  localparam int SHOWN = 4;
+
+  bit reset_seen = 1'b0;
+  int failures = 0;
+
+  always @(posedge clk) begin
+    if (reset_seen) begin
+      // Inserts come only while the lanes scan, pops only once all are idle
+      assert (!(insert_valid === 1'b1 && pop === 1'b1))
+      else if (++failures <= SHOWN) $error("BENCH FAIL lane list insert and pop in one cycle");
+
+      for (int place = 1; place < LIST_DEPTH; place++) begin
+        if (valid[place] === 1'b1) begin
+          assert (valid[place-1] === 1'b1 && !(signed'(score[place]) > signed'(score[place-1])))
+          else if (++failures <= SHOWN)
+            $error("BENCH FAIL lane list out of order at place %0d: %0d valid %b above %0d",
+                   place, signed'(score[place]), valid[place-1], signed'(score[place-1]));
+        end
+      end
+    end
+    reset_seen <= reset_seen || reset_n === 1'b0;
+  end
+
+endmodule
