@@ -15,7 +15,7 @@ SIM_SEED      ?= 1
 SIM_RTL    := rtl/ann_pkg.sv $(filter-out rtl/ann_pkg.sv rtl/ann_pll.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS := sim/ann_pll_model.sv sim/kit_cells.sv sim/fakeram_256x128.sv sim/fakeram7_64x256.sv
 SIM_PKGS   := tb/ann_pll_control_pkg.sv tb/ann_model_pkg.sv tb/ann_tb_pkg.sv
-SIM_BENCH  := $(SIM_PKGS) tb/ann_tb.sv
+SIM_BENCH  := $(SIM_PKGS) tb/ann_tb.sv tb/ann_unit_checks.sv
 
 # Runs of the top bench, one per entry, with commas for spaces; the sign-off
 # configuration carries the same list.
