@@ -80,6 +80,16 @@ reason = "the APB bus is 32 bits wide and no register field reaches above bit 11
 # Clock-domain crossings
 # ---------------------------------------------------------------------------
 
+# In test mode the reset synchronizers pass their ports straight through,
+# so lock reaches the APB registers that watch the core's reset without
+# its synchronizer. The tester must mask what they capture (integration
+# notes, section 8).
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["u_pll.lock"]
+reason = "in test mode lock is an unsynchronized input of the capture into the APB status and control registers, which the tester masks"
+
 # The reference domain's running level follows its synchronized reset,
 # which ref_rst_n clears at once
 [[crossing]]
@@ -126,9 +136,3 @@ scheme = "qualified"
 from = ["u_core_regs.rdata"]
 to = ["u_apb_regs.apb_rdata"]
 reason = "read data held by the core until the request drops, and sampled when the synchronized acknowledge arrives"
-
-[[crossing]]
-scheme = "other"
-from = ["u_pll.clk_out"]
-to = ["clk_north", "clk_south"]
-reason = "the forwarded clock ports carry the core clock itself, timed as generated clocks on the ports"
