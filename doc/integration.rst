@@ -454,13 +454,19 @@ from the ports and holds them high while it shifts. ``scan_en`` is 1 while
 the chains shift, which also forces every clock gate on, and 0 for each
 capture. ``test_mode`` is static and must be 0 in functional operation.
 
+In test mode the PLL still runs from ``scan_clk``, and its ``lock`` output
+reaches three registers of the APB domain (``core_down``, ``ctrl_enable``
+and ``status_core_reset``) without a synchronizer, because the reset
+synchronizers are bypassed. The tester must mask the values that these
+registers capture.
+
 ``scan_en`` reaches all 95,459 scan flops and 776 clock gates of both levels
 through a buffer tree in each level. Sign-off times it as an input on
 ``scan_clk`` with the 4 ns outside budget of the other test ports. On the
 current layout the tester must change ``scan_en`` at least 1.2 ns before
 the next rising edge of ``scan_clk`` at the ports, and no sooner than
 0.5 ns after the last one. These limits are taken from flat timing across
-both levels (run F7), whose figures are given in the following table and
+both levels (runs F7 and F8, which agree), whose figures are given in the following table and
 count from a change at the port. They belong to this layout, and flat
 timing reports them again for every new one.
 
