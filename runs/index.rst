@@ -54,6 +54,10 @@ M8   ann_top    mutants      109adfb  --        --        --         --        -
 S10  ann_slice  sign-off     7532233  +29.2     0         +4.9       --        --   --
 T12  ann_top    sign-off     7532233  +37.8     0         +5.4       --        --   --
 F7   both       flat         aff4c7a  +24.4     0         +7.2       --        --   --
+S11  ann_slice  sign-off     4a3aeec  +29.2     0         +4.9       --        0    14,398
+T13  ann_top    sign-off     4a3aeec  +37.8     0         +5.4       --        0    11,612
+F8   both       flat         4a3aeec  +24.4     0         +7.2       --        --   --
+H2   ann_top    hand-off     4a3aeec  +24.4     --        --         --        --   --
 ===  =========  ===========  =======  ========  ========  =========  ========  ===  ==========
 
 The records of the runs that decided something are in this folder:
@@ -112,3 +116,8 @@ answer the six surviving mutants, and M7 and M8 the same checks after the
 Runs S10, T12 and F7 time ``scan_en`` in shift mode at both levels, on
 layouts built again with 4 threads (scan enable timed in shift mode).
 S10 and T12 are the timing checks of the sign-off command alone.
+
+Runs S11, T13, F8 and H2 are the release build (release 1.0 sign-off):
+the whole runs of the sign-off command with its release bars on both
+levels, flat timing of both levels and the hand-off check, all on one
+build of a clean clone.
