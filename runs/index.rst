@@ -54,9 +54,9 @@ M8   ann_top    mutants      109adfb  --        --        --         --        -
 S10  ann_slice  sign-off     7532233  +29.2     0         +4.9       --        --   --
 T12  ann_top    sign-off     7532233  +37.8     0         +5.4       --        --   --
 F7   both       flat         aff4c7a  +24.4     0         +7.2       --        --   --
-S11  ann_slice  sign-off     4a3aeec  +29.2     0         +4.9       --        0    14,398
+S11  ann_slice  sign-off     6fdc2c7  +29.2     0         +4.9       --        0    14,398
 T13  ann_top    sign-off     4a3aeec  +37.8     0         +5.4       --        0    11,612
-F8   both       flat         4a3aeec  +24.4     0         +7.2       --        --   --
+F8   both       flat         a9a5670  +24.4     0         +7.2       --        --   --
 H2   ann_top    hand-off     4a3aeec  +24.4     --        --         --        --   --
 ===  =========  ===========  =======  ========  ========  =========  ========  ===  ==========
 

@@ -33,7 +33,7 @@ to a bench file of their own, which only the project's own simulator runs
 compile (commits ``9ebd470`` and ``6fdc2c7``). No input of the layout
 changed, so the release clone was brought to commit ``6fdc2c7`` on the same
 build, and the whole runs were made again with the release bars, the slice
-(run S11) and then the top (run T13), with 14 cores, followed by the two
+(run S11, at commit ``6fdc2c7``) and then the top (run T13), with 14 cores, followed by the two
 own checks that had failed.
 
 The top's first whole run with the release bars failed one more check,
@@ -44,7 +44,9 @@ bypassed reset synchronizers. That crossing is now listed for the shift
 mode with its reason, and the tester masks those registers (integration
 notes, section 8). The forwarded-clock entry, which the clocks generated
 on the ports no longer need, was removed (commit ``4a3aeec``). The top's
-whole run was then made again (run T13).
+whole run was then made again at that commit (run T13). Flat timing (run
+F8) is the one of the first call, at commit ``a9a5670``, whose layout
+inputs are those of the later commits.
 
 The steps and their results are given in the following table. Every step
 ran on the one build of the clean clone.
