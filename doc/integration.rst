@@ -278,7 +278,7 @@ and M9 is cut out around the keep-out and both pads with 2 um of clearance.
 The chip connects the two bumps to its PLL supply at the core voltage.
 
 The pair draws 4 mW, which is 6.3 mA at 0.63 V, and must stay within 2.0%
-(12.6 mV) of static drop. In run T10 the drop is 3.35 mV (0.53%) on
+(12.6 mV) of static drop. In run T13 the drop is 3.35 mV (0.53%) on
 ``VDDPLL`` and 7.23 mV (1.15%) on ``VSSPLL``, read by the project's own
 check from sign-off's per-net report.
 
@@ -288,8 +288,8 @@ check from sign-off's per-net report.
 ``clk_out`` may drive at most 15 fF. It leads only to the core clock mux,
 which is fixed just outside the ring below the pin. As built, the tree
 builder puts one ``BUFx16f`` between the two, beside the mux, and
-``clk_out`` drives that buffer's input and 0.66 fF of wire. Sign-off's capacitance check of run T10
-reads 2.88 fF at SS and 3.34 fF at FF on ``clk_out``.
+``clk_out`` drives that buffer's input and 0.66 fF of wire. Sign-off's capacitance check of run T13
+reads 2.72 fF at SS and 3.18 fF at FF on ``clk_out``.
 
 The 12 configuration inputs come from a register on ``ref_clk`` at the
 spine's south end, beside the APB registers. Lock is asynchronous and is
@@ -404,8 +404,8 @@ and ``VSSPLL`` to its PLL supply, apart from the core's.
 7.2 Current and drop
 --------------------
 
-The block draws 508.3 mW at SS on the workload run of run T10, which is
-about 0.81 A at 0.63 V, or 8.2 mA for each VDD bump. Each slice counts with the 117 mW of
+The block draws 506.3 mW at SS on the workload run of run T13, which is
+about 0.80 A at 0.63 V, or 8.2 mA for each VDD bump. Each slice counts with the 116.5 mW of
 its own run, and the SRAMs and the PLL count with their stated power, so
 the figure is an estimate in that sense. It is taken at SS, where the cells
 leak several times what they leak at TT. It lies well above the estimate of
@@ -415,14 +415,14 @@ count 375 mW in it against 156 mW in the estimate.
 The static drop is taken at SS with an ideal supply on every bump pin shape.
 The drop in the package and the chip's own grid comes on top of it. The
 figures from sign-off are given in the following table, the slice's from
-run S9 and the top's from run T10.
+run S11 and the top's from run T13.
 
 =============================  ======  =================
 Net                            Limit   Measured
 =============================  ======  =================
-VDD, top                       2.5%    2.03% (12.8 mV)
-VSS, top                       2.5%    1.76% (11.1 mV)
-VDD and VSS inside a slice     0.5%    0.39% and 0.36%
+VDD, top                       2.5%    2.02% (12.7 mV)
+VSS, top                       2.5%    2.10% (13.2 mV)
+VDD and VSS inside a slice     0.5%    0.41% and 0.37%
 VDDPLL                         2.0%    0.53% (3.35 mV)
 VSSPLL                         2.0%    1.15% (7.23 mV)
 =============================  ======  =================
