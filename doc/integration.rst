@@ -405,7 +405,7 @@ and ``VSSPLL`` to its PLL supply, apart from the core's.
 --------------------
 
 The block draws 506.3 mW at SS on the workload run of run T13, which is
-about 0.80 A at 0.63 V, or 8.2 mA for each VDD bump. Each slice counts with the 116.5 mW of
+about 0.80 A at 0.63 V, or 8.1 mA for each VDD bump. Each slice counts with the 116.5 mW of
 its own run, and the SRAMs and the PLL count with their stated power, so
 the figure is an estimate in that sense. It is taken at SS, where the cells
 leak several times what they leak at TT. It lies well above the estimate of
