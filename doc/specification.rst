@@ -814,13 +814,13 @@ gives the drop measured in sign-off.
 ==============  ========  ==========  =============================  ===================
 Net             Limit     At 0.63 V   Measured                       Read from
 ==============  ========  ==========  =============================  ===================
-Core, slice     0.5%      3.2 mV      VDD 0.39%, VSS 0.36%           Slice sign-off
-Core, top       2.5%      15.8 mV     VDD 2.03%, VSS 1.76%           Top sign-off
-PLL pair        2.0%      12.6 mV     VDDPLL 0.53%, VSSPLL 1.15%     Top sign-off, per net
+Core, slice     0.5%      3.2 mV      VDD 0.41%, VSS 0.37%           Run S11
+Core, top       2.5%      15.8 mV     VDD 2.02%, VSS 2.10%           Run T13
+PLL pair        2.0%      12.6 mV     VDDPLL 0.53%, VSSPLL 1.15%     Run T13, per net
 ==============  ========  ==========  =============================  ===================
 
-The top's worst VDD drop, 12.8 mV, is near the center of slice 0, and its
-worst VSS drop, 11.1 mV, is at a clock buffer just south of the keep-out.
+The top's worst VDD drop, 12.7 mV, is near the center of slice 0, and its
+worst VSS drop, 13.2 mV, is at a clock buffer just south of the keep-out.
 The PLL draws 6.3 mA, so 12.6 mV allows about 2 ohm from each of its bumps
 to its pins, and the measured drop is 3.35 mV on ``VDDPLL`` and 7.23 mV on
 ``VSSPLL``. The drop figures rest on the stated power of the SRAMs and the
