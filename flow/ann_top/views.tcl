@@ -62,7 +62,7 @@ if {$view_mode ne ""} {
 
     # Parasitics ahead of the constraints, as sign-off reads them
     foreach corner $corners {
-        read_spef -corner $corner $build_dir/final.spef
+        read_spef -corner $corner $build_dir/extract.spef
     }
     read_sdc [dict get $sdc_files $view_mode]
     source $platform/setRC.tcl
@@ -85,11 +85,11 @@ if {$view_mode eq ""} {
     set ::omit_port_drivers 1
     set ::scan_enable_timed 0
     set ::clock_tree_built 1
-    read_spef $build_dir/final.spef
+    read_spef $build_dir/extract.spef
     read_sdc $::env(FLOW_SDC)
     source $platform/setRC.tcl
     set_propagated_clock [all_clocks]
-    read_spef $build_dir/final.spef
+    read_spef $build_dir/extract.spef
     set_timing_derate -early 1.0 -cell_delay
     set_timing_derate -late 1.0 -cell_delay
     set_timing_derate -early 1.0 -net_delay
@@ -124,11 +124,11 @@ if {$view_mode eq "" && $corner eq "ss"} {
     write_verilog -remove_cells $physical_only $netlist_file
     stamp_view $netlist_file {//} [list ann_top view=netlist {*}$from_top fill_and_taps=removed]
 
-    # The setup ECO of the final stage keeps every wire, so the routed
-    # parasitics are the final ones
+    # The router's own extraction reads about 8% more capacitance than the
+    # kit's rules, so the views are timed on the filled top's extraction
     set spef_file $view_dir/ann_top.spef
-    file copy -force $build_dir/final.spef $spef_file
-    stamp_view $spef_file {//} [list ann_top view=spef {*}$from_top source=route.spef]
+    file copy -force $build_dir/extract.spef $spef_file
+    stamp_view $spef_file {//} [list ann_top view=spef {*}$from_top source=extract.spef extracted_by=flow/common/extract.tcl]
 
     file copy -force $build_dir/final.gds $view_dir/ann_top.gds
 
