@@ -92,7 +92,7 @@ OWN_STAGES_ann_top := pdn place cts route final picture
 
 # $(call level_rules,LEVEL)
 define level_rules
-.PHONY: synth-$(1) units-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) abstract-$(1) picture-$(1)
+.PHONY: synth-$(1) units-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) extract-$(1) abstract-$(1) picture-$(1)
 
 synth-$(1):
 	$$(call run_stage,$(1),synth,$$(RTL_$(1)) $$(SDC_$(1)) tools/synth.tcl flow/$(1)/config.tcl,$$(SYNTHESIS) tools/synth.tcl)
@@ -134,6 +134,11 @@ endif
 # (or the placed one, ABSTRACT_SOURCE_LEVEL=place, as soon as it exists)
 abstract-$(1): $$(ABSTRACT_SOURCE_$(1))-$(1)
 	$$(call run_stage,$(1),abstract,$$(FLOW_BUILD)/$(1)/$$(ABSTRACT_SOURCE_$(1)).stamp $$(call FLOW_COMMON,$(1)) flow/common/abstract.tcl,$$(foreach corner,ss tt ff,FLOW_VIEW_SOURCE=$$(ABSTRACT_SOURCE_$(1)) FLOW_VIEW_CORNER=$$(corner) $$(LAYOUT_RUN) flow/common/abstract.tcl &&) true)
+
+# Parasitics of the filled level from the kit's extraction rules, which
+# the hand-off views and flat timing read
+extract-$(1): final-$(1)
+	$$(call run_stage,$(1),extract,$$(FLOW_BUILD)/$(1)/final.stamp flow/$(1)/config.tcl flow/common/extract.tcl,$$(VIEWER) -exit -no_splash flow/common/extract.tcl)
 
 # Layout picture of the level's last stage
 ifeq ($$(filter picture,$$(OWN_STAGES_$(1))),)

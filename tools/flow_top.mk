@@ -56,8 +56,9 @@ gds-ann_top: final-ann_top gds-ann_slice
 	  -rd cell_gds=$(subst $(space),$(comma),$(strip $(TOP_CELL_GDS))) \
 	  -rd black_box=ann_pll -r flow/ann_top/stream_gds.py)
 
-# Hand-off views for chip integration, from the filled top: Liberty at
-# each corner, each in a session of its own, then the SDC of each mode.
+# Hand-off views for chip integration, from the filled top and its
+# extraction: Liberty at each corner, each in a session of its own, then
+# the SDC of each mode.
 # The SS session also writes the abstract, netlist and parasitics and
 # copies the GDS and the views of the slice and the PLL. A checksum list
 # of every file closes the set.
@@ -66,8 +67,8 @@ HANDOFF_VIEWS = ann_top.gds ann_top.lef ann_top.v ann_top.spef \
                 ann_slice.lef ann_slice_ss.lib ann_slice_tt.lib ann_slice_ff.lib \
                 ann_pll.lef ann_pll_ss.lib ann_pll_tt.lib ann_pll_ff.lib
 
-views-ann_top: final-ann_top gds-ann_top
-	$(call run_stage,ann_top,views,$(FLOW_BUILD)/ann_top/final.stamp $(FLOW_BUILD)/ann_top/gds.stamp $(call FLOW_COMMON,ann_top) $(TOP_VIEWS) $(TOP_MODES) flow/ann_top/views.tcl,\
+views-ann_top: final-ann_top gds-ann_top extract-ann_top
+	$(call run_stage,ann_top,views,$(FLOW_BUILD)/ann_top/final.stamp $(FLOW_BUILD)/ann_top/gds.stamp $(FLOW_BUILD)/ann_top/extract.stamp $(call FLOW_COMMON,ann_top) $(TOP_VIEWS) $(TOP_MODES) flow/ann_top/views.tcl,\
 	  rm -rf $(FLOW_BUILD)/ann_top/views && \
 	  $(foreach corner,ss tt ff,FLOW_VIEW_CORNER=$(corner) FLOW_SLICE_VIEW_STAGE=$(ABSTRACT_SOURCE_ann_slice) $(LAYOUT_RUN) flow/ann_top/views.tcl &&) \
 	  $(foreach mode,func shift,FLOW_VIEW_MODE=$(mode) $(LAYOUT_RUN) flow/ann_top/views.tcl &&) \
