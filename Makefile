@@ -76,7 +76,7 @@ ci-ann_slice: final-ann_slice
 	signoff run signoff/ann_slice.toml -D stage=final --only placement,macros,grid,routing,constrained,slack --out build/signoff/ci_ann_slice -j 4
 	$(MAKE) check-layout-ann_slice check-vt-ann_slice equivalence-ann_slice
 
-ci-ann_top: gds-ann_top
+ci-ann_top: gds-ann_top extract-ann_slice extract-ann_top
 	signoff run signoff/ann_top.toml --early build/ann_top/place.def --out $(EARLY_OUT)/ann_top
 	signoff run signoff/ann_top.toml -D stage=final --only placement,macros,grid,routing,constrained,slack --out build/signoff/ci_ann_top -j 4
 	$(MAKE) check-layout-ann_top check-vt-ann_top check-wiring-ann_top equivalence-ann_top flat-timing
@@ -88,13 +88,15 @@ ci-ann_top: gds-ann_top
 # Every step runs even when an earlier one fails, and the summary lists the
 # failures. The slice goes first, because the top's sign-off asks that each
 # hardened block has passed its own whole run.
-# A release run adds SIGNOFF_FLAGS="--release --record", which fails any
-# open item and writes the figures to runs/signoff.csv
+# A release run adds SIGNOFF_FLAGS=--release, which fails any open item.
+# The sign-off command refuses --record in a release run, so the record's
+# figures are written beforehand by runs of its groups with --record.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 8
 
 SIGNOFF_STEPS := \
-  "signoff run signoff/ann_slice.toml -j 8 $(SIGNOFF_FLAGS)" \
-  "signoff run signoff/ann_top.toml -j 8 $(SIGNOFF_FLAGS)" \
+  "signoff run signoff/ann_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+  "signoff run signoff/ann_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
   "$(MAKE) check-layout-ann_slice" \
   "$(MAKE) check-layout-ann_top" \
   "$(MAKE) check-vt-ann_slice" \
@@ -110,7 +112,7 @@ SIGNOFF_STEPS := \
   "$(MAKE) sim-scan-top" \
   "$(MAKE) sim-xcheck"
 
-signoff: gds-ann_slice gds-ann_top views-ann_top
+signoff: gds-ann_slice gds-ann_top extract-ann_slice views-ann_top
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \

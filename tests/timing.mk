@@ -10,14 +10,15 @@ TIMING_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 TIMING_RUN  ?= sta -no_splash -exit
 NETLIST_RUN ?= openroad -no_splash -exit -threads 1
 
-# Layout of each level: the stage, its database or DEF and its extracted
-# parasitics
-TIMING_STAGE_ann_slice    ?= route
+# Layout of each level: the stage, its database or DEF and its parasitics
+# from the kit's extraction rules. The router's own extraction reads about
+# 8% more capacitance, and put the top's worst path 13 ps below sign-off.
+TIMING_STAGE_ann_slice    ?= final
 TIMING_STAGE_ann_top      ?= final
 TIMING_DATABASE_ann_slice ?= build/ann_slice/$(TIMING_STAGE_ann_slice).def
 TIMING_DATABASE_ann_top   ?= build/ann_top/$(TIMING_STAGE_ann_top).def
-TIMING_SPEF_ann_slice     ?= build/ann_slice/$(TIMING_STAGE_ann_slice).spef
-TIMING_SPEF_ann_top       ?= build/ann_top/$(TIMING_STAGE_ann_top).spef
+TIMING_SPEF_ann_slice     ?= build/ann_slice/extract.spef
+TIMING_SPEF_ann_top       ?= build/ann_top/extract.spef
 
 # Abstracts that a DEF of each level needs
 TIMING_MACRO_LEFS_ann_slice ?= $(TIMING_PLATFORM)/lef/fakeram_256x128.lef $(TIMING_PLATFORM)/lef/fakeram7_64x256.lef
@@ -168,11 +169,8 @@ HANDOFF_CORNERS   ?= ss ff
 HANDOFF_MODEL_CORNERS ?= ss tt ff
 
 # Largest difference in ps from sign-off's worst slack, and between the
-# Liberty view and the netlist at a port. The hand-off parasitics come
-# from the route stage's extraction and sign-off extracts its own, and on
-# the longest shift path (about 710 ps across the die) the two differ by
-# 5 to 7 ps.
-HANDOFF_TOLERANCE       ?= 8
+# Liberty view and the netlist at a port
+HANDOFF_TOLERANCE       ?= 3
 HANDOFF_MODEL_TOLERANCE ?= 3
 
 # Bad inputs only: files left out of the copy, and files made from
