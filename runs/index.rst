@@ -58,6 +58,10 @@ S11  ann_slice  sign-off     6fdc2c7  +29.2     0         +4.9       --        0
 T13  ann_top    sign-off     4a3aeec  +37.8     0         +5.4       --        0    11,612
 F8   both       flat         a9a5670  +24.4     0         +7.2       --        --   --
 H2   ann_top    hand-off     4a3aeec  +24.4     --        --         --        --   --
+S12  ann_slice  sign-off     a0e2309  +29.2     0         +4.9       --        0    14,398
+T14  ann_top    sign-off     a0e2309  +37.8     0         +5.4       --        0    11,612
+F9   both       flat         a0e2309  +37.5     0         +4.8       --        --   --
+H3   ann_top    hand-off     a0e2309  +37.5     --        +5.7       --        --   --
 ===  =========  ===========  =======  ========  ========  =========  ========  ===  ==========
 
 The records of the runs that decided something are in this folder:
@@ -117,7 +121,12 @@ Runs S10, T12 and F7 time ``scan_en`` in shift mode at both levels, on
 layouts built again with 4 threads (scan enable timed in shift mode).
 S10 and T12 are the timing checks of the sign-off command alone.
 
-Runs S11, T13, F8 and H2 are the release build (release 1.0 sign-off):
-the whole runs of the sign-off command with its release bars on both
-levels, flat timing of both levels and the hand-off check, all on one
-build of a clean clone.
+Runs S11, T13, F8 and H2 are the first release build (release 1.0
+sign-off, section 3): the whole runs of the sign-off command with its
+release bars on both levels, flat timing of both levels and the hand-off
+check, which failed, all on one build of a clean clone.
+
+Runs S12, T14, F9 and H3 are the release build of one ``make signoff``
+call with the release bars (release 1.0 sign-off), on the same layout as
+S11 and T13. Flat timing and the hand-off views read the extraction stage
+of each level, and the hand-off check agrees with sign-off within 1.0 ps.

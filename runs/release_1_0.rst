@@ -9,69 +9,43 @@ Release 1.0 sign-off
 1. Run
 ======
 
-``make signoff SIGNOFF_FLAGS="--release --record"`` ran on a fresh clone of
-commit ``a9a5670`` with an empty build folder and an empty home folder. It
-built both levels from synthesis to GDS, with the slice's abstract and
-timing views and the top's hand-off views, in 13 minutes, and ran the
-project's own checks on that build. Both whole runs of the sign-off command
-stopped at once, because the command refuses to write the record in a
-release run ("CI and releases compare figures with the record; write it in
-a run of your own"). The two own checks that read the top's whole run
-(``check-handoff`` and ``check-pll-drop``) failed with it.
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14`` ran once on a
+fresh clone of commit ``a0e2309``, with an empty build folder and an empty
+home folder. It built both levels from synthesis to GDS, with the slice's
+abstract and timing views, the extraction of both levels and the top's
+hand-off views, ran the whole configuration of the sign-off command on
+each level with its release bars, and then every own check of the
+project on the same build. Every step passed. The call took 77.5
+minutes, as given in the following table.
 
-The record was then written by runs of the sign-off command's groups alone
-on the same build, with ``--record``: bench, size, placement, routing,
-slack, exceptions, sdc and power on both levels, then constrained and
-clocks for the timed endpoints, and the top's power again once the slice's
-whole run had written the slice's power. The resulting
-``runs/signoff.csv`` is committed with this record.
+====================================  ===========  ===================================================
+Step                                  Time (min)   Result
+====================================  ===========  ===================================================
+Build, both levels to GDS and views   7.5          Done
+Sign-off, ``ann_slice`` (S12)         26.4         SIGNOFF PASS with the release bars, 29 passed
+Sign-off, ``ann_top`` (T14)           39.0         SIGNOFF PASS with the release bars, 30 passed
+Own checks, in the order below        4.6          All passed
+``check-layout-ann_slice``                         PASS, 53 items
+``check-layout-ann_top``                           PASS, 37 items
+``check-vt-ann_slice``                             PASS, SLVT 8.9% of the placed cells
+``check-vt-ann_top``                               PASS, SLVT 3.7% of the placed cells
+``check-wiring-ann_top``                           PASS, 9 items
+``equivalence-ann_slice``                          EQUIVALENT in 27 s
+``equivalence-ann_top``                            EQUIVALENT in 23 s
+``flat-timing``                                    PASS in both modes at SS and FF (run F9)
+``check-handoff``                                  PASS, within 1.0 ps of sign-off (run H3)
+``check-clock-tree``                               PASS at both levels, both modes, SS and FF
+``check-pll-drop``                                 PASS, 0.53% on VDDPLL and 1.15% on VSSPLL
+``sim-scan-slice``                                 BENCH PASS, 10 chains
+``sim-scan-top``                                   BENCH PASS, 50 chains
+``sim-xcheck``                                     BENCH PASS
+====================================  ===========  ===================================================
 
-The first whole run of the slice with the release bars failed one check,
-``design``: the bench's unit checks were bound into three RTL modules, and
-the sign-off command's rules keep a bench at the ports. The checks moved
-to a bench file of their own, which only the project's own simulator runs
-compile (commits ``9ebd470`` and ``6fdc2c7``). No input of the layout
-changed, so the release clone was brought to commit ``6fdc2c7`` on the same
-build, and the whole runs were made again with the release bars, the slice
-(run S11, at commit ``6fdc2c7``) and then the top (run T13), with 14 cores, followed by the two
-own checks that had failed.
-
-The top's first whole run with the release bars failed one more check,
-``crossings``, which no earlier run of the changed constraints had
-included. With ``scan_en`` now timed in shift mode, the functional paths
-are live there too, and ``lock`` reached three APB registers through the
-bypassed reset synchronizers. That crossing is now listed for the shift
-mode with its reason, and the tester masks those registers (integration
-notes, section 8). The forwarded-clock entry, which the clocks generated
-on the ports no longer need, was removed (commit ``4a3aeec``). The top's
-whole run was then made again at that commit (run T13). Flat timing (run
-F8) is the one of the first call, at commit ``a9a5670``, whose layout
-inputs are those of the later commits.
-
-The steps and their results are given in the following table. Every step
-ran on the one build of the clean clone.
-
-====================================  ===================================================
-Step                                  Result
-====================================  ===================================================
-Build, both levels to GDS and views   13 minutes
-Sign-off, ``ann_slice`` (S11)         SIGNOFF PASS with the release bars, 29 passed
-Sign-off, ``ann_top`` (T13)           SIGNOFF PASS with the release bars, 30 passed
-``check-layout-ann_slice``            PASS, 53 items
-``check-layout-ann_top``              PASS, 37 items
-``check-vt-ann_slice``                PASS, SLVT 8.9% of the placed cells (7.3% final)
-``check-vt-ann_top``                  PASS, SLVT 3.7% of the placed cells (9.7% final)
-``check-wiring-ann_top``              PASS, 50 chains, longest 1,920 flops
-``equivalence-ann_slice``             EQUIVALENT
-``equivalence-ann_top``               EQUIVALENT
-``flat-timing``                       PASS in both modes at SS and FF (run F8)
-``check-handoff``                     FAIL, func SS setup 13.4 ps and shift FF setup 8.9 ps from sign-off (run H2, listed)
-``check-clock-tree``                  PASS at both levels, both modes, SS and FF
-``check-pll-drop``                    PASS, 0.53% on VDDPLL and 1.15% on VSSPLL
-``sim-scan-slice``                    BENCH PASS
-``sim-scan-top``                      BENCH PASS, 50 chains
-``sim-xcheck``                        BENCH PASS
-====================================  ===================================================
+The sign-off command refuses ``--record`` in a release run, so the
+release call compares its figures with the record that an earlier build
+of the same layout wrote (section 3). The layout is the same: the DEF of
+both levels and their extracted parasitics are equal line for line,
+dates aside, in both builds. ``signoff/pending`` is empty.
 
 2. Figures
 ==========
@@ -81,7 +55,7 @@ both whole runs compared them with ``runs/signoff.csv`` and found every
 one within its bound.
 
 ==================================  =================  =================
-Figure                              ann_slice (S11)    ann_top (T13)
+Figure                              ann_slice (S12)    ann_top (T14)
 ==================================  =================  =================
 Setup slack, SS (ps)                +29.2              +37.8
 Hold slack, FF (ps)                 +4.9               +5.4
@@ -93,37 +67,78 @@ Cells, final layout                 87,823             61,881
 Router and DRC violations           0                  0
 ==================================  =================  =================
 
-Flat timing of both levels (run F8) reads +24.4 ps setup at SS and +7.2
-ps hold at FF in the functional mode, and every core-clock interface
-passes against its forwarded clock with at least +41.0 ps setup and
-+36.0 ps hold.
+Flat timing of both levels (run F9), on the parasitics of the extraction
+stage, is given in the following lines of its output. Every core-clock
+interface passes against its forwarded clock with at least +42.0 ps of
+setup and +38.0 ps of hold (integration notes, section 2.2).
 
-3. Hand-off check
-=================
+.. code-block:: text
 
-The hand-off check (run H2) times the top from the hand-off folder alone
-and compares its worst slack with the top's whole run. Two of its
-comparisons miss the 8 ps bound, as shown in the following lines of its
-output. The worst functional path at SS is inside the spine
-(``u_exact_scorer.fifo_fill[1]`` to ``vector_operand[111]``), across
-high-fanout nets whose parasitics the router's extraction, which the
-hand-off SPEF carries, reads 13 ps slower than sign-off's own extraction.
-Flat timing, which reads the same SPEF, gives the same +24.4 ps. The
-hand-off thus times the block more pessimistically than sign-off in
-functional mode. The miss is listed in ``signoff/pending`` and is open.
+   mode   corner    setup wns    setup tns     hold wns     hold tns
+   func   ss             37.5          0.0         28.0          0.0
+   func   ff            192.3          0.0          4.8          0.0
+   shift  ss           1137.2          0.0         28.0          0.0
+   shift  ff           1488.5          0.0          4.8          0.0
+   flat-timing: PASS
+
+3. First build and the hand-off fix
+===================================
+
+A first release build, on a clean clone of commit ``a9a5670``, gave the
+same layout. Its two whole runs stopped at once, because the call then
+asked for ``--release`` and ``--record`` together. The record was written
+by runs of the sign-off command's groups alone with ``--record`` (bench,
+size, placement, routing, slack, exceptions, sdc and power on both levels,
+then constrained and clocks, and the top's power again once the slice's
+whole run had written the slice's power), and that ``runs/signoff.csv``
+is the one the release call compared with. Two fixes followed on that
+build: the bench's unit checks moved to a file that only the project's
+own simulator runs compile (commit ``6fdc2c7``), and the top's crossing
+entries gained the lock crossing in shift mode (commit ``4a3aeec``). The
+whole runs then passed with the release bars (runs S11 and T13, with the
+figures above).
+
+One own check failed on that build. The hand-off check (run H2) timed the
+top from the hand-off files at +24.4 ps of setup in func at SS, 13.4 ps
+below sign-off's +37.8 ps, as in the following lines. The hand-off SPEF
+was then the router's own extraction, which reads about 8% more
+capacitance than the kit's extraction rules on the top's nets (101.2 pF
+against 93.0 pF in all), and flat timing, which read the same parasitics,
+gave the same +24.4 ps (run F8).
 
 .. code-block:: text
 
    FAIL  setup             func ss                       24.4 ps, sign-off 37.8 ps, -13.4 ps apart (at most 8)
    FAIL  setup             shift ff                      1553.8 ps, sign-off 1544.9 ps, +8.9 ps apart (at most 8)
 
+A new stage extracts each filled level with the kit's rules and the
+platform's via resistances, and the top's hand-off views, flat timing and
+the clock tree check read it (commits ``e1ad46a`` to ``a0e2309``). The
+hand-off check now allows 3 ps. Its results in the release call (run H3)
+are given in the following lines, and each Liberty view of the top agrees
+with the netlist at its ports within 0.4 ps.
+
+.. code-block:: text
+
+   mode   corner        setup     sign-off         hold     sign-off
+   func   ss             37.5         37.8         28.0         28.1
+   func   ff            192.3        192.2          5.7          5.7
+   shift  ss           1227.3       1227.8         26.5         27.5
+   shift  ff           1544.8       1544.9          5.7          5.4
+   check-handoff: PASS
+
+Flat timing's hold at FF moved from +7.2 ps to +4.8 ps with the new
+parasitics, inside a slice, against the slice's own sign-off figure of
++4.9 ps.
+
 4. Not checked
 ==============
 
-The first ``make signoff`` call stopped on the two whole runs, so the
-release's own checks and its whole runs were made by separate calls on
-the same build, as described above, not by one call. CI was not run at
-the release commit before it landed. The power and IR drop figures rest
-on the SRAMs' stated power and typical-only models, and the top's on the
-slice's views, so they are estimates. The crossing of ``lock`` in shift
-mode is taken on its reason and not verified by the sign-off command.
+The power and IR drop figures rest on the SRAMs' stated power and
+typical-only models, and the top's on the slice's views, so they are
+estimates. The crossing of ``lock`` in shift mode is taken on its reason
+and not verified by the sign-off command. The slice's timing views, which
+the top's sign-off and hand-off use, are still written on the router's
+own extraction of the slice. Sign-off's mutant check lists six survivors,
+which the project's unit checks and a sequential proof answer outside its
+bench (record of the unit checks).

@@ -19,12 +19,12 @@ The first detailed route left 16,600 violations, all at the pins of the two
 to the track grid, and run S4 routed with no violation and ``check_drc``
 clean.
 
-==========  =======  ========  ==========  ======
-Run         WNS ps   Hold ps   Violations  Cells
-==========  =======  ========  ==========  ======
-first route --       --        16,600      --
-S4 route    +42.3    +7.4      0           88,249
-==========  =======  ========  ==========  ======
+===========  =======  ========  ==========  ======
+Run          WNS ps   Hold ps   Violations  Cells
+===========  =======  ========  ==========  ======
+First route  --       --        16,600      --
+S4 route     +42.3    +7.4      0           88,249
+===========  =======  ========  ==========  ======
 
 Sign-off's timing, placement, macros, grid and routing checks read the
 routed slice (run S5) at +47.0 ps setup and +1.3 ps hold in both modes at

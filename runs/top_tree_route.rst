@@ -25,11 +25,11 @@ widened to the wide-metal spacing, the spine's M6 straps were stopped 1 um
 from the slices' pin edges and its M5 straps 2 um south of the ring. Run T3
 routed with no violation, and the PLL's 15 nets reach its pins on M5.
 
-==========  =======  ========  ==========
-Run         WNS ps   Hold ps   Violations
-==========  =======  ========  ==========
-T1 place    +11.3    --        --
-T2 cts      +2.7     +6.6      --
-first route --       --        138
-T3 route    +3.2     --        0
-==========  =======  ========  ==========
+===========  =======  ========  ==========
+Run          WNS ps   Hold ps   Violations
+===========  =======  ========  ==========
+T1 place     +11.3    --        --
+T2 cts       +2.7     +6.6      --
+First route  --       --        138
+T3 route     +3.2     --        0
+===========  =======  ========  ==========
