@@ -16,8 +16,9 @@ the design's own hazards. Findings 1 to 15 were fixed in the design
 specification. Findings 16 to 21 came from a second review of the same
 specification and were fixed in the interface specification. Finding 22
 came from the top's chain length check on the built layout, finding 25
-from the sign-off command's mutant check of the bench, and finding 26 from
-a review of the sign-off constraints. The findings are listed in the
+from the sign-off command's mutant check of the bench, finding 26 from
+a review of the sign-off constraints, and finding 27 from the hand-off
+check of the first release build. The findings are listed in the
 following table.
 
 .. list-table::
@@ -288,6 +289,20 @@ following table.
      - Sign-off's slack in shift mode (runs S10 and T12), and flat timing's
        scan enable item with a bad input that holds ``scan_en`` at 1
        (run F7)
+   * - 27
+     - The hand-off SPEF and flat timing took the router's own
+       extraction, which reads about 8% more capacitance than the kit's
+       extraction rules. The hand-off files timed the top at +24.4 ps of
+       setup in func at SS, 13.4 ps below sign-off's +37.8 ps, and flat
+       timing gave the same figure.
+     - Minor
+     - A stage of each level extracts the filled layout with the kit's
+       rules and the platform's via resistances. The top's hand-off
+       SPEF, Liberty views and SDC, flat timing and the clock tree check
+       read that extraction, and the hand-off check allows 3 ps instead
+       of 8.
+     - Hand-off check, which agrees with sign-off within 1.0 ps in both
+       modes at SS and FF (run H3), and flat timing (run F9)
 
 
 2. Findings against the records
@@ -332,9 +347,10 @@ it.
      - The specification and the integration notes gave the block's
        power as 508.9 mW, while the top's sign-off records 508.3 mW.
      - Minor
-     - Both give 508.3 mW with its run, and the logic row of the power
-       table 129.2 mW.
-     - Power check of run T10
+     - Both give the power of the top's latest sign-off run and name it,
+       508.3 mW in run T10 and 506.3 mW in the release run T14, and the
+       specification's power table gives the logic row of the same run.
+     - Power check of runs T10 and T14
    * - R4
      - The spine synthesizes to 52,568 cells and holds 61,605 in its final
        layout, against the plan's 35,000, and no document showed where

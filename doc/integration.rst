@@ -88,23 +88,23 @@ slack of its port paths and the arrival of the forwarded clock at its pin
 against the earliest and latest clock arrival at the interface's port
 registers. Arrivals are from the PLL's output, early to late with the 5%
 derates. The figures are from flat timing of both levels with extracted
-parasitics in the release build (run F8).
+parasitics in the release build (run F9).
 
 =========  =========  =========  ==========  ==========  ===============  ===============
 Corner     Interface  Direction  Setup (ps)  Hold (ps)   Pin (ps)         Registers (ps)
 =========  =========  =========  ==========  ==========  ===============  ===============
-SS         South      In         +76.7       +88.5       462.8 to 529.1   471.9 to 548.2
-SS         South      Out        +77.3       +161.6      462.8 to 529.1   473.9 to 547.5
-SS         Request    Out        +135.0      +118.8      462.8 to 529.1   471.2 to 547.5
-SS         Request    In         +61.8       +106.9      462.8 to 529.1   471.1 to 546.1
-SS         Results    Out        +41.0       +121.8      462.2 to 528.3   458.9 to 544.7
-SS         Results    In         +100.4      +75.6       462.2 to 528.3   458.9 to 551.4
-FF         South      In         +195.5      +40.4       285.7 to 325.4   292.1 to 338.6
-FF         South      Out        +193.6      +80.8       285.7 to 325.4   293.4 to 337.9
-FF         Request    Out        +263.8      +61.1       285.7 to 325.4   292.1 to 337.9
-FF         Request    In         +202.9      +52.4       285.7 to 325.4   292.0 to 337.7
-FF         Results    Out        +201.1      +59.9       287.6 to 327.5   284.8 to 337.7
-FF         Results    In         +211.4      +36.0       287.6 to 327.5   284.8 to 341.1
+SS         South      In         +77.4       +91.9       467.1 to 533.8   475.5 to 552.2
+SS         South      Out        +80.4       +158.6      467.1 to 533.8   477.7 to 551.5
+SS         Request    Out        +139.9      +116.9      467.1 to 533.8   474.6 to 551.5
+SS         Request    In         +61.7       +106.4      467.1 to 533.8   474.5 to 550.4
+SS         Results    Out        +42.0       +118.6      465.7 to 532.1   460.9 to 546.0
+SS         Results    In         +101.0      +76.8       465.7 to 532.1   460.9 to 553.8
+FF         South      In         +192.3      +41.0       289.7 to 329.9   295.7 to 342.6
+FF         South      Out        +194.9      +79.5       289.7 to 329.9   297.2 to 341.9
+FF         Request    Out        +266.1      +60.2       289.7 to 329.9   295.7 to 341.9
+FF         Request    In         +202.2      +52.1       289.7 to 329.9   295.6 to 341.6
+FF         Results    Out        +200.5      +58.6       290.7 to 330.9   287.1 to 339.3
+FF         Results    In         +211.1      +38.0       290.7 to 330.9   287.1 to 343.3
 =========  =========  =========  ==========  ==========  ===============  ===============
 
 3. Host rules
@@ -278,7 +278,7 @@ and M9 is cut out around the keep-out and both pads with 2 um of clearance.
 The chip connects the two bumps to its PLL supply at the core voltage.
 
 The pair draws 4 mW, which is 6.3 mA at 0.63 V, and must stay within 2.0%
-(12.6 mV) of static drop. In run T13 the drop is 3.35 mV (0.53%) on
+(12.6 mV) of static drop. In run T14 the drop is 3.35 mV (0.53%) on
 ``VDDPLL`` and 7.23 mV (1.15%) on ``VSSPLL``, read by the project's own
 check from sign-off's per-net report.
 
@@ -288,24 +288,24 @@ check from sign-off's per-net report.
 ``clk_out`` may drive at most 15 fF. It leads only to the core clock mux,
 which is fixed just outside the ring below the pin. As built, the tree
 builder puts one ``BUFx16f`` between the two, beside the mux, and
-``clk_out`` drives that buffer's input and 0.66 fF of wire. Sign-off's capacitance check of run T13
+``clk_out`` drives that buffer's input and 0.66 fF of wire. Sign-off's capacitance check of run T14
 reads 2.72 fF at SS and 3.18 fF at FF on ``clk_out``.
 
 The 12 configuration inputs come from a register on ``ref_clk`` at the
 spine's south end, beside the APB registers. Lock is asynchronous and is
 synchronized inside the block. Its paths are bounded by one ``pclk``
-period, and have no hold check because the view gives ``lock`` no arc. Flat timing of run F8 checks every
-``cfg`` bit against the PLL's setup and hold and times the lock paths, in
-the functional mode as in the following table. In shift the ``cfg``
-figures are the same, and the 13 lock paths have at least +9,234.6 ps at
-SS.
+period, and have no hold check because the view gives ``lock`` no arc.
+Flat timing of run F9 checks every ``cfg`` bit against the PLL's setup and
+hold and times the lock paths, in the functional mode as in the following
+table. In shift the ``cfg`` figures are the same, and the 13 lock paths
+have at least +9,245.3 ps at SS.
 
 ============================  ===================  =================  =================
 Check                         Limit                Worst slack at SS  Worst slack at FF
 ============================  ===================  =================  =================
-``cfg`` setup to ``ref_clk``  150 ps               +9,490.0 ps        +9,656.4 ps
-``cfg`` hold to ``ref_clk``   50 ps                +162.9 ps          +63.6 ps
-``lock``, 11 paths            10 ns maximum delay  +9,241.1 ps        +9,563.8 ps
+``cfg`` setup to ``ref_clk``  150 ps               +9,489.3 ps        +9,653.8 ps
+``cfg`` hold to ``ref_clk``   50 ps                +156.8 ps          +61.8 ps
+``lock``, 11 paths            10 ns maximum delay  +9,251.7 ps        +9,567.0 ps
 ============================  ===================  =================  =================
 
 6. Slices
@@ -333,21 +333,21 @@ Every functional and scan port  func   393 / 0 ps                296 ps
 Every port                      shift  5,036 / 0 ps              4,939 ps
 ==============================  =====  ========================  =====================
 
-Flat timing of run F8 times the top with the four slice netlists and their
+Flat timing of run F9 times the top with the four slice netlists and their
 parasitics in place of the slice's views. Its worst slack across each
 slice boundary is given in the following table, in ps, with setup at SS
 and hold at FF in func mode unless the column says otherwise. "In" runs
 from a spine register to a slice input register, "out" from a slice
 output register to a spine register. In shift every setup slack exceeds
-4.3 ns, and the hold out of each slice is within 6 ps of func mode.
+4.3 ns, and the hold out of each slice is the same as in func mode.
 
 ============  ========  =========  =======  ========  ==============
 Slice         Setup in  Setup out  Hold in  Hold out  Hold in, shift
 ============  ========  =========  =======  ========  ==============
-``u_slice0``  +107.2    +336.8     +68.3    +22.9     +42.3
-``u_slice1``  +120.2    +331.3     +69.0    +61.6     +31.7
-``u_slice2``  +90.4     +311.1     +84.5    +31.3     +84.5
-``u_slice3``  +99.6     +399.0     +80.4    +30.1     +80.4
+``u_slice0``  +116.4    +340.7     +68.2    +20.7     +38.6
+``u_slice1``  +125.2    +334.3     +68.9    +61.6     +28.1
+``u_slice2``  +107.0    +315.3     +79.2    +28.2     +79.2
+``u_slice3``  +116.3    +393.2     +80.4    +34.5     +80.4
 ============  ========  =========  =======  ========  ==============
 
 The upper slices (2 and 3) have the least setup slack into them, and
@@ -404,8 +404,8 @@ and ``VSSPLL`` to its PLL supply, apart from the core's.
 7.2 Current and drop
 --------------------
 
-The block draws 506.3 mW at SS on the workload run of run T13, which is
-about 0.80 A at 0.63 V, or 8.1 mA for each VDD bump. Each slice counts with the 116.5 mW of
+The block draws 506.3 mW at SS on the workload run of run T14, which is
+about 0.80 A at 0.63 V, or 8.2 mA for each VDD bump. Each slice counts with the 116.5 mW of
 its own run, and the SRAMs and the PLL count with their stated power, so
 the figure is an estimate in that sense. It is taken at SS, where the cells
 leak several times what they leak at TT. It lies well above the estimate of
@@ -415,7 +415,7 @@ count 375 mW in it against 156 mW in the estimate.
 The static drop is taken at SS with an ideal supply on every bump pin shape.
 The drop in the package and the chip's own grid comes on top of it. The
 figures from sign-off are given in the following table, the slice's from
-run S11 and the top's from run T13.
+run S12 and the top's from run T14.
 
 =============================  ======  =================
 Net                            Limit   Measured
@@ -466,15 +466,15 @@ through a buffer tree in each level. Sign-off times it as an input on
 current layout the tester must change ``scan_en`` at least 1.2 ns before
 the next rising edge of ``scan_clk`` at the ports, and no sooner than
 0.5 ns after the last one. These limits are taken from flat timing across
-both levels (runs F7 and F8, which agree), whose figures are given in the following table and
+both levels (run F9), whose figures are given in the following table and
 count from a change at the port. They belong to this layout, and flat
 timing reports them again for every new one.
 
 ======  ============  ==================  ==========  ==================
 Corner  Setup slack   Change before edge  Hold slack  Change after edge
 ======  ============  ==================  ==========  ==================
-SS      4,210.7 ps    1,112.0 ps          105.1 ps    482.9 ps
-FF      4,965.8 ps    612.2 ps            53.3 ps     315.8 ps
+SS      4,228.0 ps    1,086.8 ps          99.4 ps     495.6 ps
+FF      4,971.2 ps    598.5 ps            48.2 ps     325.9 ps
 ======  ============  ==================  ==========  ==================
 
 9. Hand-off views
@@ -496,7 +496,7 @@ ann_top_ss.lib              Timing view at SS, 0.63 V and 100 C
 ann_top_tt.lib              Timing view at TT, 0.70 V and 25 C
 ann_top_ff.lib              Timing view at FF, 0.77 V and 0 C
 ann_top.v                   Netlist of the filled top, without fill and tap cells
-ann_top.spef                Parasitics extracted from the routed top
+ann_top.spef                Parasitics of the filled top, from the kit's extraction rules
 ann_top_func.sdc            Functional constraints, as the timer holds them
 ann_top_shift.sdc           Scan shift constraints, as the timer holds them
 ann_slice.lef, ann_slice_*  Slice abstract and timing views at SS, TT and FF
@@ -511,7 +511,10 @@ and the SDC of each mode, with the slice's and the PLL's timing views and
 the kit's cells at the same corner. ``make check-handoff`` times it so from
 these files alone and compares the worst setup and hold of each mode at
 SS and FF with the figures of the top's sign-off run. It also times each
-Liberty view of the top at its ports against the netlist.
+Liberty view of the top at its ports against the netlist. In run H3 the
+hand-off files give sign-off's worst setup and hold within 1.0 ps in both
+modes at both corners, and each Liberty view agrees with the netlist at
+its ports within 0.4 ps.
 
 The PLL and the slices' SRAMs have no layout in this block. Each stands in
 the GDS as a cell of its own name that holds only its outline on layer

@@ -755,7 +755,7 @@ check. None is cut by a clock group.
 
 The power estimate is built up in the following table at the slow corner,
 beside the figures of the top's sign-off power check on the workload run
-(run T10, with each slice from run S9).
+(run T14, with each slice from run S12).
 
 ==========================  ======  ===========  ============  ===========
 Item                        Count   Each         Estimate      Measured
@@ -763,13 +763,13 @@ Item                        Count   Each         Estimate      Measured
 fakeram_256x128             48      3 mW         144 mW        331.5 mW
 fakeram7_64x256             8       1.5 mW       12 mW         43.6 mW
 PLL                         1       4 mW         4 mW          4.0 mW
-Logic and clock tree        --      --           About 140 mW  129.2 mW
-Block                       --      --           About 0.3 W   508.3 mW
+Logic and clock tree        --      --           About 140 mW  127.2 mW
+Block                       --      --           About 0.3 W   506.3 mW
 ==========================  ======  ===========  ============  ===========
 
 The measured figures are taken at SS, where the cells leak several times
 what they leak at TT. Leakage is still a small part, 1.3 mW in the spine and
-3.4 mW in each slice. Each slice counts with the 117 mW of its own run. An
+3.4 mW in each slice. Each slice counts with the 116.5 mW of its own run. An
 SRAM counts its Liberty power at the workload's activity plus the stated
 power in the Each column, and the PLL counts its stated 4 mW only, so the
 SRAM and PLL rows and the block's total are estimates in that sense. The
@@ -777,7 +777,7 @@ SRAMs make up the difference from the estimate (93.8 mW a slice against
 39 mW), while the logic comes close to it. The activity comes from a run
 without cell delays, so glitch power is left out.
 
-At 0.63 V the block draws about 0.81 A, or 2.0 W/mm2 over the die.
+At 0.63 V the block draws about 0.80 A, or 2.0 W/mm2 over the die.
 
 The top's grid is a mesh on M8 and M9 fed from micro-bumps of 16 um on a
 50 um pitch. The VDD and VSS arrays stand on the same 11 columns, and the
@@ -814,9 +814,9 @@ gives the drop measured in sign-off.
 ==============  ========  ==========  =============================  ===================
 Net             Limit     At 0.63 V   Measured                       Read from
 ==============  ========  ==========  =============================  ===================
-Core, slice     0.5%      3.2 mV      VDD 0.41%, VSS 0.37%           Run S11
-Core, top       2.5%      15.8 mV     VDD 2.02%, VSS 2.10%           Run T13
-PLL pair        2.0%      12.6 mV     VDDPLL 0.53%, VSSPLL 1.15%     Run T13, per net
+Core, slice     0.5%      3.2 mV      VDD 0.41%, VSS 0.37%           Run S12
+Core, top       2.5%      15.8 mV     VDD 2.02%, VSS 2.10%           Run T14
+PLL pair        2.0%      12.6 mV     VDDPLL 0.53%, VSSPLL 1.15%     Run T14, per net
 ==============  ========  ==========  =============================  ===================
 
 The top's worst VDD drop, 12.7 mV, is near the center of slice 0, and its
