@@ -137,8 +137,30 @@ parasitics, inside a slice, against the slice's own sign-off figure of
 The power and IR drop figures rest on the SRAMs' stated power and
 typical-only models, and the top's on the slice's views, so they are
 estimates. The crossing of ``lock`` in shift mode is taken on its reason
-and not verified by the sign-off command. The slice's timing views, which
-the top's sign-off and hand-off use, are still written on the router's
-own extraction of the slice. Sign-off's mutant check lists six survivors,
-which the project's unit checks and a sequential proof answer outside its
-bench (record of the unit checks).
+and not verified by the sign-off command.
+
+The slice's timing views, which the top's sign-off and hand-off use, are
+still written on the router's own extraction of the slice. Their port
+constraints differ by up to 12 ps from views written on the kit's
+extraction of the same routed slice. Such views were written once at SS
+and FF in a session outside the project's checks, and the hand-off files
+were timed with them in place of the slice's views. The top's worst setup
+and hold in both modes came out as in section 3, and its worst slack
+across the slice boundaries moved by 2.7 ps at most, as given in the
+following table (func mode, ps). Flat timing, which reads the kit's
+extraction of both levels, is not affected.
+
+======  ======  ===========  ===========  ============  ============
+Corner  Check   Into slices  Into slices  Out of        Out of
+                (views)      (kit)        slices        slices (kit)
+                                          (views)
+======  ======  ===========  ===========  ============  ============
+SS      Setup   +127.6       +130.3       +315.5        +314.9
+SS      Hold    +168.4       +167.6       +49.7         +48.9
+FF      Setup   +379.1       +381.8       +469.7        +467.7
+FF      Hold    +82.2        +80.2        +19.7         +20.4
+======  ======  ===========  ===========  ============  ============
+
+Sign-off's mutant check lists six survivors, which the project's unit
+checks and a sequential proof answer outside its bench (record of the unit
+checks).
