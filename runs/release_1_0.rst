@@ -148,7 +148,12 @@ were timed with them in place of the slice's views. The top's worst setup
 and hold in both modes came out as in section 3, and its worst slack
 across the slice boundaries moved by 2.7 ps at most, as given in the
 following table (func mode, ps). Flat timing, which reads the kit's
-extraction of both levels, is not affected.
+extraction of both levels, is not affected. A trial build of the top on
+such views, with the slice's abstract stage reading the extraction,
+gave a different top layout. Sign-off's slack check passed on it with
++14.3 ps of setup at SS and +10.4 ps of hold at FF, against +37.8 ps and
++5.4 ps here, and flat timing gave +14.3 ps. The trial was not taken into
+the release.
 
 ======  ======  ===========  ===========  ============  ============
 Corner  Check   Into slices  Into slices  Out of        Out of
