@@ -94,8 +94,9 @@ set clock_layers  M2-M6
 
 # A tree of strong buffers with its wires estimated on M5; skew bounded at
 # 5% of the period, which the port registers may stand off the mean. Hold
-# keeps 6 ps in hand for the flat timing of the top, and 12 ps on global
-# routes, since detailed routing took 5 to 10 ps of it.
+# keeps 6 ps in hand for the flat timing of the top, on the extracted
+# routes, and 12 ps on global routes, since detailed routing took 5 to 10
+# ps of it.
 set clock_root_nets   {clk}
 set clock_wire_layer  M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
@@ -111,6 +112,12 @@ set macro_clock_buffer BUFx4_ASAP7_75t_L
 # ---------------------------------------------------------------------------
 
 set route_adjustment 0.25
+
+# Repair on extracted parasitics: the setup slack to aim for and the most
+# rounds of repair and incremental routing
+set route_setup_margin  8
+set route_repair_rounds 2
+
 # Fill of every flavour, since each implant needs its own
 set fill_cells {}
 foreach flavor $cell_flavors {

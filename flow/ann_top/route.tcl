@@ -64,16 +64,14 @@ save_stage route
 # setup at the slow one is narrow. Each round repairs on the extracted
 # parasitics and routes the changed nets again.
 for {set round 0} {1} {incr round} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build_dir/route.spef
-    read_spef $build_dir/route.spef
+    read_kit_parasitics route
     set setup_slack [worst_slack -max]
     set hold_slack [worst_slack -min]
     set slew_violations [sta::max_slew_violation_count]
     puts [format "Extracted, round %d: setup %.1f ps, hold %.1f ps, %d slew violations" \
         $round $setup_slack $hold_slack $slew_violations]
     if {$round == $route_repair_rounds ||
-        ($setup_slack >= $route_setup_margin && $hold_slack >= 0 && $slew_violations == 0)} {
+        ($setup_slack >= $route_setup_margin && $hold_slack >= $hold_margin && $slew_violations == 0)} {
         break
     }
 

@@ -1,41 +1,88 @@
 # ===========================================================================
-# abstract.tcl  Abstract and timing view of a level for the level above
+# abstract.tcl  Abstract, timing views and constraints for the level above
 # ===========================================================================
 
 # One corner a session: with several loaded, every view would get the slow
-# corner's clock to output.
-set corners [list $::env(FLOW_VIEW_CORNER)]
+# corner's clock to output. A constraints session loads SS and FF, so that
+# each budget's reference pin is the register nearest the mean arrival at
+# both.
+if {[info exists ::env(FLOW_VIEW_MODE)]} {
+    set view_mode $::env(FLOW_VIEW_MODE)
+    set corners {ss ff}
+} else {
+    set view_mode ""
+    set corners [list $::env(FLOW_VIEW_CORNER)]
+}
 set corner [lindex $corners 0]
 source flow/common/read.tcl
 
 set source_stage $::env(FLOW_VIEW_SOURCE)
 read_db $build_dir/$source_stage.odb
-
-# The views are timed without the port drivers, which the level above adds
-# as its own cells, and without the on-chip variation derate, which the
-# level above puts on the view's arcs itself. The SRAMs keep their own.
-set ::omit_port_drivers 1
-if {$source_stage eq "place"} {
-    read_constraints
-    estimate_parasitics -placement
-} else {
-    set ::clock_tree_built 1
-    read_constraints
-    set_propagated_clock [all_clocks]
-    read_spef $build_dir/$source_stage.spef
-}
-set_timing_derate -early 1.0 -cell_delay
-set_timing_derate -late 1.0 -cell_delay
-set_timing_derate -early 1.0 -net_delay
-set_timing_derate -late 1.0 -net_delay
-
 file mkdir $build_dir/views
-write_timing_model -library_name ${top}_$corner $build_dir/views/${top}_$corner.lib
+
+# A routed level is timed on the kit's extraction of its final layout,
+# which is what sign-off extracts
+set spef_file $build_dir/extract.spef
+
+# ---------------------------------------------------------------------------
+# Constraints of one mode
+# ---------------------------------------------------------------------------
+
+# Written as the timer holds them, with the port budgets resolved to
+# numbers on the built tree, so that no helper is needed to read them.
+# The functional mode is written as sign-off reads it, with scan_en held
+# at 0. The port drivers are left to the level above.
+if {$view_mode ne ""} {
+    set sdc_files [dict create func $::env(FLOW_SDC) shift [string map {.sdc _shift.sdc} $::env(FLOW_SDC)]]
+    set ::omit_port_drivers 1
+    set ::scan_enable_timed 0
+    set ::clock_tree_built 1
+    foreach corner $corners {
+        read_spef -corner $corner $spef_file
+    }
+    read_sdc [dict get $sdc_files $view_mode]
+    source $platform/setRC.tcl
+    set_propagated_clock [all_clocks]
+    write_sdc -digits 4 $build_dir/views/${top}_$view_mode.sdc
+}
+
+# ---------------------------------------------------------------------------
+# Timing view of one corner
+# ---------------------------------------------------------------------------
+
+if {$view_mode eq ""} {
+    # Timed without the port drivers, which the level above adds as its own
+    # cells, and without the on-chip variation derate, which the level
+    # above puts on the view's arcs itself. The SRAMs keep their own.
+    set ::omit_port_drivers 1
+    if {$source_stage eq "place"} {
+        read_constraints
+        estimate_parasitics -placement
+    } else {
+        # Parasitics ahead of the constraints too, because the port
+        # budgets look for the mean clock arrival when they are read
+        set ::clock_tree_built 1
+        read_spef $spef_file
+        read_constraints
+        set_propagated_clock [all_clocks]
+        read_spef $spef_file
+    }
+    set_timing_derate -early 1.0 -cell_delay
+    set_timing_derate -late 1.0 -cell_delay
+    set_timing_derate -early 1.0 -net_delay
+    set_timing_derate -late 1.0 -net_delay
+
+    write_timing_model -library_name ${top}_$corner $build_dir/views/${top}_$corner.lib
+}
+
+# ---------------------------------------------------------------------------
+# Abstract and netlist
+# ---------------------------------------------------------------------------
 
 # Every layer that the level uses is closed over its whole area, so the
 # level above routes only above it. The abstract states that it may be
 # mirrored, because one view serves the placements R0 and MY.
-if {$corner eq "ss"} {
+if {$view_mode eq "" && $corner eq "ss"} {
     set lef_file $build_dir/views/$top.lef
     write_abstract_lef -bloat_occupied_layers $lef_file
     set channel [open $lef_file]
@@ -45,4 +92,17 @@ if {$corner eq "ss"} {
     set channel [open $lef_file w]
     puts -nonewline $channel $text
     close $channel
+
+    # Fill and tap cells have no timing view and carry no signal
+    if {$source_stage ne "place"} {
+        set physical_only {}
+        foreach library [[ord::get_db] getLibs] {
+            foreach master [$library getMasters] {
+                if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+                    lappend physical_only [$master getName]
+                }
+            }
+        }
+        write_verilog -remove_cells $physical_only $build_dir/views/$top.v
+    }
 }

@@ -15,7 +15,14 @@ foreach flavor $cell_flavors {
 foreach file $macro_lefs {
     read_lef $file
 }
-read_def $build_dir/final.def
+# The final DEF by default, or a routed stage's DEF during its repair
+set def_file $build_dir/final.def
+set spef_file $build_dir/extract.spef
+if {[info exists ::env(FLOW_EXTRACT_STAGE)]} {
+    set def_file $build_dir/$::env(FLOW_EXTRACT_STAGE).def
+    set spef_file $build_dir/$::env(FLOW_EXTRACT_STAGE).spef
+}
+read_def $def_file
 
 # Via resistance
 # The technology LEF gives the cuts no resistance, so they take the
@@ -40,4 +47,4 @@ if {$via_count == 0} {
 # Extraction
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/extract.spef
+write_spef $spef_file

@@ -48,20 +48,48 @@ detailed_route \
     -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer \
     -output_drc $build_dir/reports/route.drc.rpt
-
-filler_placement $fill_cells
 check_placement -verbose
-
-# ---------------------------------------------------------------------------
-# Extracted timing
-# ---------------------------------------------------------------------------
-
 save_stage route
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/route.spef
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/route.spef
+# ---------------------------------------------------------------------------
+# Extracted timing and repair
+# ---------------------------------------------------------------------------
+
+# Detailed routing takes 5 to 10 ps of the hold padding sized on global
+# routes. Each round repairs on the kit's extraction and routes the
+# changed nets again.
+for {set round 0} {1} {incr round} {
+    read_kit_parasitics route
+    set setup_slack [worst_slack -max]
+    set hold_slack [worst_slack -min]
+    set slew_violations [sta::max_slew_violation_count]
+    puts [format "Extracted, round %d: setup %.1f ps, hold %.1f ps, %d slew violations" \
+        $round $setup_slack $hold_slack $slew_violations]
+    if {$round == $route_repair_rounds ||
+        ($setup_slack >= $route_setup_margin && $hold_slack >= $hold_margin && $slew_violations == 0)} {
+        break
+    }
+
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $route_setup_margin
+    unset_dont_use $hold_delay_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_delay_cells
+    repair_design
+    detailed_placement
+    global_route -end_incremental
+    detailed_route \
+        -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer \
+        -output_drc $build_dir/reports/route.drc.rpt
+    check_placement -verbose
+    save_stage route
 }
+
+# Fill goes in last, since the repair rounds place cells
+filler_placement $fill_cells
+check_placement -verbose
+save_stage route
+
 report_checks -path_delay min -corner ff -group_path_count 20 -digits 1 > $build_dir/reports/route.hold.rpt
 report_stage route

@@ -17,6 +17,16 @@ proc save_stage {name} {
     write_def $::build_dir/$name.def
 }
 
+# Parasitics of a saved stage from the kit's extraction rules, as sign-off
+# extracts them. The router's own extraction reads about 8% more
+# capacitance, which hides hold misses at the fast corner, so the saved
+# DEF is extracted by the viewer's script and read back.
+proc read_kit_parasitics {name} {
+    exec env FLOW_EXTRACT_STAGE=$name {*}$::env(FLOW_EXTRACTOR) flow/common/extract.tcl \
+        > $::build_dir/logs/$name.extract.log 2>@1
+    read_spef $::build_dir/$name.spef
+}
+
 # Instances of the block whose master name matches a pattern, sorted by name
 proc instances_of {pattern} {
     set found {}
