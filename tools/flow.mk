@@ -37,17 +37,20 @@ RTL_ann_slice := $(RTL_PACKAGE) $(shell $(call rtl_tree,ann_slice))
 RTL_ann_top   := $(RTL_PACKAGE) $(shell $(call rtl_tree,ann_top))
 
 # Stages that the views and the picture of each level are taken from
-ABSTRACT_SOURCE_ann_slice ?= route
+ABSTRACT_SOURCE_ann_slice ?= final
 ABSTRACT_SOURCE_ann_top   ?= place
 PICTURE_STAGE_ann_slice   ?= route
 PICTURE_STAGE_ann_top     ?= place
+
+# A level whose views come from a routed stage
+abstract_routed = $(filter-out place,$(ABSTRACT_SOURCE_$(1)))
 
 # Functional constraints, which synthesis and layout read
 SDC_ann_slice := constraints/ann_slice.sdc
 SDC_ann_top   := constraints/ann_top.sdc
 
 # Scripts that every layout stage reads
-FLOW_COMMON = flow/common/read.tcl flow/common/util.tcl flow/$(1)/config.tcl $(SDC_$(1)) $(FLOW_HOOKS)
+FLOW_COMMON = flow/common/read.tcl flow/common/util.tcl flow/common/extract.tcl flow/$(1)/config.tcl $(SDC_$(1)) $(FLOW_HOOKS)
 
 # ---------------------------------------------------------------------------
 # Stage runner
@@ -69,7 +72,8 @@ define run_stage
 	  start=$$(date +%s); \
 	  if ( export FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_BUILD=$(FLOW_BUILD)/$(1) \
 	       FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(FLOW_THREADS) \
-	       FLOW_RTL="$(RTL_$(1))" FLOW_SDC=$(SDC_$(1)) FLOW_HOOKS=$(FLOW_HOOKS); \
+	       FLOW_RTL="$(RTL_$(1))" FLOW_SDC=$(SDC_$(1)) FLOW_HOOKS=$(FLOW_HOOKS) \
+	       FLOW_EXTRACTOR="$(VIEWER) -exit -no_splash"; \
 	       $(4) ) > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1; then \
 	    echo "$(1) $(2): done in $$(( $$(date +%s) - start )) s"; \
 	    echo $$hash > $$stamp; \
@@ -130,10 +134,12 @@ final-$(1): route-$(1)
 	$$(call run_stage,$(1),final,$$(FLOW_BUILD)/$(1)/route.stamp $$(call FLOW_COMMON,$(1)) flow/common/final.tcl,$$(LAYOUT_RUN) flow/common/final.tcl)
 endif
 
-# Abstract and timing views for the level above, from the routed database
-# (or the placed one, ABSTRACT_SOURCE_LEVEL=place, as soon as it exists)
-abstract-$(1): $$(ABSTRACT_SOURCE_$(1))-$(1)
-	$$(call run_stage,$(1),abstract,$$(FLOW_BUILD)/$(1)/$$(ABSTRACT_SOURCE_$(1)).stamp $$(call FLOW_COMMON,$(1)) flow/common/abstract.tcl,$$(foreach corner,ss tt ff,FLOW_VIEW_SOURCE=$$(ABSTRACT_SOURCE_$(1)) FLOW_VIEW_CORNER=$$(corner) $$(LAYOUT_RUN) flow/common/abstract.tcl &&) true)
+# Abstract and timing views for the level above, from the final database
+# and its extraction (or the placed one, ABSTRACT_SOURCE_LEVEL=place, as
+# soon as it exists). A routed level also gets the netlist without fill
+# and the SDC of each mode.
+abstract-$(1): $$(ABSTRACT_SOURCE_$(1))-$(1) $$(if $$(call abstract_routed,$(1)),extract-$(1))
+	$$(call run_stage,$(1),abstract,$$(FLOW_BUILD)/$(1)/$$(ABSTRACT_SOURCE_$(1)).stamp $$(if $$(call abstract_routed,$(1)),$$(FLOW_BUILD)/$(1)/extract.stamp) $$(call FLOW_COMMON,$(1)) flow/common/abstract.tcl,$$(if $$(call abstract_routed,$(1)),rm -rf $$(FLOW_BUILD)/$(1)/views &&) $$(foreach corner,ss tt ff,FLOW_VIEW_SOURCE=$$(ABSTRACT_SOURCE_$(1)) FLOW_VIEW_CORNER=$$(corner) $$(LAYOUT_RUN) flow/common/abstract.tcl &&) $$(if $$(call abstract_routed,$(1)),$$(foreach mode,func shift,FLOW_VIEW_SOURCE=$$(ABSTRACT_SOURCE_$(1)) FLOW_VIEW_MODE=$$(mode) $$(LAYOUT_RUN) flow/common/abstract.tcl &&)) true)
 
 # Parasitics of the filled level from the kit's extraction rules, which
 # the hand-off views and flat timing read
