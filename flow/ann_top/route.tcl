@@ -28,7 +28,7 @@ report_scenes global_route
 # way, so setup is repaired with the margin of the extracted rounds
 repair_timing -setup -setup_margin $route_setup_margin
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
 set_dont_use $hold_delay_cells
 
 # A delay cell that drives a long wire can break the slew limit
@@ -78,7 +78,7 @@ for {set round 0} {1} {incr round} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $route_setup_margin
     unset_dont_use $hold_delay_cells
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
     set_dont_use $hold_delay_cells
 
     # Delay cells on long wires can break the slew limit

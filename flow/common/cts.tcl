@@ -81,7 +81,7 @@ repair_timing -setup
 # The kit's delay cells are barred for their thin drive, but pad a hold
 # path with one cell where buffers take three or four
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use $hold_delay_cells
 
 # A delay cell that drives a long wire can break the slew limit

@@ -13,6 +13,7 @@ source flow/common/util.tcl
 
 # Options that the layout tool adds to OpenROAD's commands
 set clock_tree_options {}
+set hold_repair_options {}
 if {[info exists ::env(FLOW_HOOKS)]} {
     source $::env(FLOW_HOOKS)
 }

@@ -23,7 +23,7 @@ report_stage global_route
 
 repair_timing -setup
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
 set_dont_use $hold_delay_cells
 
 # A delay cell that drives a long wire can break the slew limit
@@ -33,7 +33,7 @@ repair_design
 # hold fix (lut_shift[0] went from +29 to -8 ps at FF), so hold is repaired
 # once more on what it left
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
 set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
@@ -73,7 +73,7 @@ for {set round 0} {1} {incr round} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $route_setup_margin
     unset_dont_use $hold_delay_cells
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
     set_dont_use $hold_delay_cells
     repair_design
     detailed_placement
