@@ -112,11 +112,28 @@ SIGNOFF_STEPS := \
   "$(MAKE) sim-scan-top" \
   "$(MAKE) sim-xcheck"
 
+# The machine's memory in use (total less available) is sampled every
+# 10 s through the steps, and the peak of each step is printed at the end.
+SIGNOFF_MEMORY = $(FLOW_BUILD)/signoff/memory.log
+
 signoff: gds-ann_slice gds-ann_top extract-ann_slice views-ann_top
-	@failed=""; \
+	@mkdir -p $(dir $(SIGNOFF_MEMORY)); : > $(SIGNOFF_MEMORY); \
+	( while sleep 10; do \
+	    awk -v time=$$(date +%s) '/^MemTotal:/ {total = $$2} /^MemAvailable:/ {free = $$2} \
+	      END {printf "%d %.2f\n", time, (total - free) / 1048576}' /proc/meminfo; \
+	  done ) >> $(SIGNOFF_MEMORY) & sampler=$$!; \
+	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
+	  start=$$(date +%s); echo "step $$start $$step" >> $(SIGNOFF_MEMORY); \
 	  sh -c "$$step" || failed="$$failed\n  $$step"; \
+	  echo "--- $$(( $$(date +%s) - start )) s"; \
 	done; \
+	kill $$sampler; \
+	echo "=== peak memory in use, GiB"; \
+	awk '$$1 == "step" {name = $$0; sub(/^step [0-9]+ /, "", name); steps[++count] = name; next} \
+	  count {if ($$2 > peak[count]) peak[count] = $$2; if ($$2 > whole) whole = $$2} \
+	  END {for (i = 1; i <= count; i++) printf "%6s  %s\n", (i in peak) ? sprintf("%.1f", peak[i]) : "--", steps[i]; \
+	    printf "%6.1f  all steps\n", whole}' $(SIGNOFF_MEMORY); \
 	if [ -n "$$failed" ]; then printf "signoff steps failed:$$failed\n"; exit 1; fi; \
 	echo "signoff steps: all passed"
