@@ -135,6 +135,22 @@ flat-timing:
 	if [ $$status -eq 0 ]; then echo "flat-timing: PASS"; else echo "flat-timing: FAIL"; fi; \
 	exit $$status
 
+# The worst setup paths of both levels as one design in the functional
+# mode at SS, with the delay of each split into cells, wire and clock
+.PHONY: worst-paths
+worst-paths:
+	@$(timing_settings); status=0; \
+	{ $(call timing_snapshot,ann_slice); } || status=1; \
+	{ $(call timing_snapshot,ann_top); } || status=1; \
+	level=ann_top; mode=func; corner=ss; \
+	reference=; rm -f $(TIMING_DIR)/port_reference/$$level-$$mode-$$corner/reference.tcl; \
+	{ $(call timing_session,port_reference); } || status=1; \
+	reference=$(TIMING_REFERENCE_DIR)/$$level-$$mode-$$corner/reference.tcl; \
+	{ $(call timing_session,worst_paths); } || status=1; \
+	if [ $$status -eq 0 ]; then echo "worst-paths: PASS, table in $(TIMING_DIR)/worst_paths/$$level-$$mode-$$corner/worst_paths.tsv"; \
+	else echo "worst-paths: FAIL"; fi; \
+	exit $$status
+
 # Insertion delay, skew and clock slew of the slice alone and of the top
 # with its slices
 check-clock-tree:
@@ -251,7 +267,7 @@ check-handoff:
 TIMING_BAD_CASES := \
   flat_missing_spef flat_swapped_corner flat_setup_tight flat_scan_in_free \
   flat_reference_missing flat_clock_stopped flat_south_from_mean flat_scan_en_held \
-  clock_slew_tight boundary_skew_slow pll_drop_over pll_drop_missing
+  clock_slew_tight boundary_skew_slow pll_drop_over pll_drop_missing worst_paths_missing_spef
 
 flat_missing_spef.case     := flat-timing TIMING_SPEF_ann_top=$(TIMING_DIR)/cases/absent.spef
 flat_swapped_corner.case   := flat-timing TIMING_VIEW_ss=views/ann_pll_ff.lib TIMING_CORNERS=ss TIMING_MODES=func
@@ -265,6 +281,7 @@ clock_slew_tight.case      := check-clock-tree TIMING_EXTRA_SDC=tests/cases/cloc
 boundary_skew_slow.case    := check-clock-tree TIMING_EXTRA_SDC=tests/cases/slice_tree_slow.sdc TIMING_CORNERS=ss TIMING_MODES=func
 pll_drop_over.case         := check-pll-drop PLL_DROP_DIR=tests/cases/pll_drop_over
 pll_drop_missing.case      := check-pll-drop PLL_DROP_DIR=tests/cases/pll_drop_missing
+worst_paths_missing_spef.case := worst-paths TIMING_SPEF_ann_slice=$(TIMING_DIR)/cases/absent.spef
 
 flat_missing_spef.expect   := ^snapshot ann_top: FAIL, no parasitics .*absent\.spef
 flat_swapped_corner.expect := ^FAIL  liberty +ss +corner needs 0\.63 V 100 C, read ann_pll_ff\.lib
@@ -278,6 +295,7 @@ clock_slew_tight.expect    := ^FAIL  clock_slew +shift .* over
 boundary_skew_slow.expect  := ^FAIL  boundary_skew +u_slice0 (in|out)
 pll_drop_over.expect       := ^FAIL  drop +VDDPLL +1[3-9]\.[0-9]+ mV
 pll_drop_missing.expect    := ^FAIL  drop +VSSPLL +no .*VSSPLL\.voltage\.csv
+worst_paths_missing_spef.expect := ^snapshot ann_slice: FAIL, no parasitics .*absent\.spef
 
 .PHONY: check-timing-bad-inputs
 
