@@ -83,17 +83,11 @@ set_input_delay {*}$outside -min $outside_min [get_ports scan_en]
 # Functional ports
 # Their registers shift too, so they keep a budget on the shift clock. The
 # resets reach the registers' synchronous resets through the bypass.
-# The tester changes these inputs no earlier than 1 ns after the edge.
-# With 0 here, their hold check counts the 5% derate on both clock paths
-# in full, because an input delay gets no reconvergence credit. The hold
-# cells that it asked for on the south inputs cost their functional setup
-# at SS, where the window is narrow.
-set functional_input_min [expr {0.1 * $period}]
 set functional_inputs [get_ports {south_valid south_kind[*] south_last south_data[*] req_ready north_ready
                                   apb_sel apb_enable apb_write apb_addr[*] apb_wdata[*]
                                   rst_n presetn ref_rst_n}]
 set_input_delay {*}$outside -max $outside_max $functional_inputs
-set_input_delay {*}$outside -min $functional_input_min $functional_inputs
+set_input_delay {*}$outside -min $outside_min $functional_inputs
 
 set functional_outputs [get_ports {south_ready req_valid req_data[*] north_valid north_last north_data[*]
                                    apb_rdata[*] apb_ready apb_slverr}]
