@@ -15,6 +15,7 @@ include $(wildcard tools/*.mk)
 -include tests/checks.mk
 -include tests/timing.mk
 -include tests/formal.mk
+-include tests/interface.mk
 
 # The top is synthesized and placed on the slice's abstract
 synth-ann_top: abstract-ann_slice
