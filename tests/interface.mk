@@ -133,7 +133,7 @@ loads_budget_tight.case     := output-loads TIMING_EXTRA_SDC=tests/cases/result_
 power_missing_activity.case := power-sources POWER_ACTIVITY_ann_top=$(TIMING_DIR)/cases/absent.tcl
 
 loads_missing_spef.expect     := ^snapshot ann_top: FAIL, no parasitics .*absent\.spef
-loads_budget_tight.expect     := ^FAIL  baseline +clk_south func ss +budgets missed at the constraints' 10 fF: setup result out -
+loads_budget_tight.expect     := ^FAIL  baseline +clk_south func ss +budgets missed at the constraints. 10 fF: setup result out -
 power_missing_activity.expect := ^FAIL  activity +ann_top +no activity file .*absent\.tcl
 
 define interface_bad_case

@@ -102,8 +102,7 @@ proc apply_activity {top_activity slice_activity minimum} {
     }
 
     # The files count transitions per second, the command per time unit.
-    # Pins of equal activity are set together, which takes seconds where
-    # one call a pin takes minutes.
+    # Pins of equal activity are set in one call.
     set scale [sta::time_ui_sta 1.0]
     foreach kind {pins ports} option {-pins -input_ports} {
         foreach figures [array names $kind] {

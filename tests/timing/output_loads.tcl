@@ -236,10 +236,10 @@ run_check output_loads "$::env(TIMING_MODE) $::env(TIMING_CORNER)" {
         }
         set reason "none up to [expr {$fixed eq "" ? $load_limit : [lindex $loads end]}] fF"
         if {$high ne ""} {
-            set reasons [dict get $::reasons "$group $high"]
-            set reason [join [lrange $reasons 0 1] {, }]
-            if {[llength $reasons] > 2} {
-                append reason ", [expr {[llength $reasons] - 2}] more"
+            set listed [dict get $::reasons "$group $high"]
+            set reason [join [lrange $listed 0 1] {, }]
+            if {[llength $listed] > 2} {
+                append reason ", [expr {[llength $listed] - 2}] more"
             }
         }
         puts $limits [join [list $::mode $::corner $group $low $slew $setup $hold $high $reason] \t]

@@ -29,26 +29,27 @@ def number(text):
     return float(text) if text not in ("", None) else None
 
 
-# Largest load of each group that met every budget in every session
+# Largest load of each group that met every budget in every session where
+# the constraints' own load met them. Sessions that missed at that load are
+# listed apart, and fail the target.
 def overall_limits(root, labels):
     limits = {}
+    missed_at_base = {group: [] for group in GROUPS}
     for label, folder in sessions(root, labels).items():
         for row in read_rows(folder, "limits.tsv"):
             largest = number(row["largest_ff"])
             if largest is None:
-                raise SystemExit(f"output-loads: FAIL, no load of {row['group']} met the budgets in {label}")
+                missed_at_base[row["group"]].append(f"{label} ({row['reason']})")
+                continue
             known = limits.get(row["group"])
             if known is None or largest < known[0]:
                 limits[row["group"]] = (largest, label, row["first_missed_ff"], row["reason"])
-    missing = [group for group in GROUPS if group not in limits]
-    if missing:
-        raise SystemExit(f"output-loads: FAIL, no limit of {', '.join(missing)}")
-    return limits
+    return limits, missed_at_base
 
 
 def print_limits(args):
-    limits = overall_limits(args.root, args.labels)
-    print(" ".join(f"{group}={limits[group][0]:g}" for group in GROUPS))
+    limits, _ = overall_limits(args.root, args.labels)
+    print(" ".join(f"{group}={limits[group][0]:g}" for group in GROUPS if group in limits))
 
 
 def print_table(args):
@@ -57,7 +58,7 @@ def print_table(args):
     sweep = {label: read_rows(folder, "loads.tsv") for label, folder in folders.items()}
     details = {label: read_rows(folder, "details.tsv") for label, folder in folders.items()}
     checked = {label: read_rows(folder, "loads.tsv") for label, folder in sessions(args.limit_root, labels).items()}
-    limits = overall_limits(args.root, labels)
+    limits, missed_at_base = overall_limits(args.root, labels)
 
     # Sweep
     print("\nWorst interface slack (ps) against the load on each group, setup / hold")
@@ -90,6 +91,11 @@ def print_table(args):
     print("-" * len(header))
     status = 0
     for group in GROUPS:
+        if missed_at_base[group]:
+            print(f"{group:<10} {'--':>8} missed at the constraints' load in {', '.join(missed_at_base[group])}")
+            status = 1
+        if group not in limits:
+            continue
         largest, label, missed, reason = limits[group]
         rows = [row for rows in checked.values() for row in rows
                 if row["group"] == group and float(row["load_ff"]) == largest]
@@ -98,9 +104,11 @@ def print_table(args):
             status = 1
             continue
         slew = max(float(row["slew_ps"]) for row in rows)
-        setup = min(float(row["setup_ps"]) for row in rows)
-        hold = min(float(row["hold_ps"]) for row in rows)
-        if any(row["verdict"] != "met" for row in rows):
+        judged = [row for row in rows if not any(entry.startswith(f"{row['mode']}-{row['corner']} ")
+                                                 for entry in missed_at_base[group])]
+        setup = min(float(row["setup_ps"]) for row in judged)
+        hold = min(float(row["hold_ps"]) for row in judged)
+        if any(row["verdict"] != "met" for row in judged):
             status = 1
         miss = f"{missed} fF in {label}: {reason}" if missed else f"none ({reason})"
         print(f"{group:<10} {largest:>8g} {slew:>8.1f} {setup:>9.1f} {hold:>8.1f}  {miss}")
