@@ -107,6 +107,59 @@ FF         Results    Out        +200.5      +58.6       290.7 to 330.9   287.1 
 FF         Results    In         +211.1      +38.0       290.7 to 330.9   287.1 to 343.3
 =========  =========  =========  ==========  ==========  ===============  ===============
 
+2.3 Output loads
+----------------
+
+The interfaces are closed with 10 fF on every output, ``clk_south`` and
+``clk_north`` included. A larger load on a forwarded clock delays its edge
+at the pin, and because the budgets count from that edge, both sides of
+every check of its interfaces move. The inputs lose setup and the outputs
+lose hold by the delay that the load adds, while the inputs gain hold and
+the outputs gain setup by the same amount. A larger load on a data output
+delays only that output's own path.
+
+``make output-loads`` times both levels flat, in both modes at SS and FF,
+with the load on one group of outputs raised and every other output left
+at 10 fF. The groups are each forwarded clock alone and the data outputs
+of the south, request and result interfaces together. The loads run from
+10 fF through 20, 40, 80 and 160 fF, doubling further while the budgets
+hold, and the step to the first miss is then halved down to 1 fF. A load
+passes when every interface check of section 2.2 is met and no port driver
+exceeds its Liberty limit of transition or capacitance.
+
+The limits of run L1, taken in the functional mode, are given in the
+following table. The transition is the slowest at the port at that load,
+which is at SS.
+
+==================  ==========  ==============  ======================================
+Outputs             Load        Transition      First miss
+==================  ==========  ==============  ======================================
+``clk_south``       72 fF       261.7 ps        Request output hold at 73 fF, SS
+``clk_north``       54 fF       198.2 ps        Result output hold at 55 fF, FF
+Data outputs        45 fF       322.0 ps        Driver transition limit at 46 fF, SS
+==================  ==========  ==============  ======================================
+
+The cost of each femtofarad above 10 fF is given in the following table,
+from the loads of 10 and 40 fF in run L1. On a forwarded clock it is the
+delay of the edge at the pin, which each losing check gives up in full.
+
+==================  ==========  ==========  ======================================
+Outputs             SS          FF          Checks that lose it
+==================  ==========  ==========  ======================================
+``clk_south``       1.57 ps/fF  0.79 ps/fF  South and request input setup,
+                                            south and request output hold
+``clk_north``       1.58 ps/fF  0.80 ps/fF  Result input setup, result output hold
+Data outputs        2.74 ps/fF  1.27 ps/fF  Output setup of the loaded port
+==================  ==========  ==========  ======================================
+
+Above about 92 fF the port drivers are beyond the loads of their Liberty
+tables, so the timer's figures there are extrapolated. The groups were
+loaded one at a time, and a load on a clock and its data together was not
+timed. In shift the forwarded clocks carry no budget, and the load changed
+no hold slack. In run L1 the shift hold of the south inputs was already
+missed at the constraints' 10 fF (39.7 ps at SS), so no shift limit is
+given from that run.
+
 3. Host rules
 =============
 
@@ -410,9 +463,12 @@ its own run, and the SRAMs and the PLL count with their stated power, so
 the figure is an estimate in that sense. It is taken at SS, where the cells
 leak several times what they leak at TT. It lies well above the estimate of
 about 0.3 W in the design specification (Power), mainly because the SRAMs
-count 375 mW in it against 156 mW in the estimate.
+count 375 mW in it against 156 mW in the estimate. Section 7.3 breaks the
+figure down by source and gives the figure on which the chip should plan
+its supply.
 
-The static drop is taken at SS with an ideal supply on every bump pin shape.
+The static drop is taken at SS, at the 506.3 mW above, with an ideal supply
+on every bump pin shape.
 The drop in the package and the chip's own grid comes on top of it. The
 figures from sign-off are given in the following table, the slice's from
 run S12 and the top's from run T14.
@@ -426,6 +482,68 @@ VDD and VSS inside a slice     0.5%    0.41% and 0.37%
 VDDPLL                         2.0%    0.53% (3.35 mV)
 VSSPLL                         2.0%    1.15% (7.23 mV)
 =============================  ======  =================
+
+7.3 Power by source
+-------------------
+
+``make power-sources`` times both levels flat at one corner and gives every
+pin the activity of sign-off's workload run, the top's run on the spine and
+the slice's run on each of the four slices, as sign-off counts them. It
+reports the timer's groups of standard cells and the Liberty power of the
+SRAMs and the PLL, and adds the stated power of each SRAM and of the PLL
+from the sign-off limits. At SS the same sum gives the 506.3 mW of run T14
+within 0.01 mW.
+
+The breakdown at TT (0.70 V, 25 C) of run P1, on the layout and the
+workload activity of run T14, is given in the following table, in mW.
+
+==================================  =====  ========  ========  ========
+Source                              Count  Dynamic   Leakage   Total
+==================================  =====  ========  ========  ========
+Standard cells, sequential          --     74.4      0.3       74.7
+Standard cells, clock tree          --     39.5      0.0       39.6
+Standard cells, combinational       --     32.6      0.6       33.2
+``fakeram_256x128``, Liberty        48     181.3     6.2       187.5
+``fakeram7_64x256``, Liberty        8      30.6      1.0       31.6
+PLL, Liberty                        1      0.0       0.0       0.0
+Liberty total                       --     358.5     8.1       366.6
+``fakeram_256x128``, stated 3 mW    48     --        --        144.0
+``fakeram7_64x256``, stated 1.5 mW  8      --        --        12.0
+PLL, stated                         1      --        --        4.0
+Block                               --     --        --        526.6
+==================================  =====  ========  ========  ========
+
+The block's power at each corner of run P1 is given in the following
+table, with the current that it draws at the corner's supply.
+
+======  ==============  ==============  =======  ========  =======
+Corner  Supply          Standard cells  Leakage  Block     Current
+======  ==============  ==============  =======  ========  =======
+SS      0.63 V, 100 C   127.1 mW        14.7 mW  506.3 mW  0.80 A
+TT      0.70 V, 25 C    147.5 mW        8.1 mW   526.6 mW  0.75 A
+FF      0.77 V, 0 C     192.3 mW        7.7 mW   571.5 mW  0.74 A
+======  ==============  ==============  =======  ========  =======
+
+The chip should plan its supply current on the SS figure of section 7.2,
+506.3 mW or 0.80 A, because the block draws the most current there and
+the static drop is taken at it. The power is largest at FF, 571.5 mW,
+because the cells' dynamic power grows with the supply while their
+leakage stays small, so the chip's power and thermal budget should take
+that figure.
+
+Some parts cannot be separated further:
+
+- The SRAM views are typical only and serve every corner, so their Liberty
+  power (219.1 mW) is the same at each. Their stated power is a single
+  figure and cannot be split into dynamic power and leakage. Both are
+  counted, as sign-off counts them.
+- The PLL's Liberty view holds no power, so the PLL counts only its stated
+  4 mW.
+- The clock tree group holds the buffers and gates of the clock network.
+  The clock pins of the registers count under sequential.
+- The breakdown does not split the spine's cells from the slices'.
+- The activity comes from a run without cell delays, so glitch power is
+  left out at every corner.
 
 8. Scan
 =======
