@@ -139,6 +139,10 @@ Outputs             Load        Transition      First miss
 Data outputs        45 fF       322.0 ps        Driver transition limit at 46 fF, SS
 ==================  ==========  ==============  ======================================
 
+The data outputs reach 322.0 ps at the port while their drivers stay
+within the 320 ps limit, because the wire to the port adds to the
+transition.
+
 The cost of each femtofarad above 10 fF is given in the following table,
 from the loads of 10 and 40 fF in run L1. On a forwarded clock it is the
 delay of the edge at the pin, which each losing check gives up in full.
