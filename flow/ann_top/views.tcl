@@ -146,4 +146,21 @@ if {$view_mode eq "" && $corner eq "ss"} {
     foreach file [concat views/ann_pll.lef [glob views/ann_pll_*.lib]] {
         file copy -force $file $view_dir/[file tail $file]
     }
+
+    # The slice's netlist, constraints and extraction, with which the chip
+    # can time the block flat
+    file copy -force $slice_view_dir/ann_slice.v $view_dir/ann_slice.v
+    stamp_view $view_dir/ann_slice.v {//} [concat [linsert $slice_words 1 view=netlist] fill_and_taps=removed]
+    foreach mode {func shift} {
+        set sdc_file $view_dir/ann_slice_$mode.sdc
+        file copy -force $slice_view_dir/ann_slice_$mode.sdc $sdc_file
+        stamp_view $sdc_file {#} [linsert $slice_words 1 view=sdc mode=$mode reference=ss+ff]
+    }
+    set slice_spef [file dirname $slice_view_dir]/extract.spef
+    file copy -force $slice_spef $view_dir/ann_slice.spef
+    stamp_view $view_dir/ann_slice.spef {//} [list ann_slice view=spef stage=final made_by=flow/common/extract.tcl source=extract.spef]
+
+    # Bump map of the power grid stage
+    file copy -force $build_dir/bumps.tsv $view_dir/ann_top_bumps.tsv
+    stamp_view $view_dir/ann_top_bumps.tsv {#} [list ann_top view=bumps stage=pdn made_by=flow/ann_top/pdn.tcl]
 }
