@@ -60,15 +60,17 @@ gds-ann_top: final-ann_top gds-ann_slice
 # extraction: Liberty at each corner, each in a session of its own, then
 # the SDC of each mode.
 # The SS session also writes the abstract, netlist and parasitics and
-# copies the GDS and the views of the slice and the PLL. A checksum list
-# of every file closes the set.
-HANDOFF_VIEWS = ann_top.gds ann_top.lef ann_top.v ann_top.spef \
+# copies the GDS, the bump map, the PLL's views and the slice's views,
+# netlist, constraints and extraction. A checksum list of every file
+# closes the set.
+HANDOFF_VIEWS = ann_top.gds ann_top.lef ann_top.v ann_top.spef ann_top_bumps.tsv \
                 ann_top_ss.lib ann_top_tt.lib ann_top_ff.lib ann_top_func.sdc ann_top_shift.sdc \
                 ann_slice.lef ann_slice_ss.lib ann_slice_tt.lib ann_slice_ff.lib \
+                ann_slice.v ann_slice.spef ann_slice_func.sdc ann_slice_shift.sdc \
                 ann_pll.lef ann_pll_ss.lib ann_pll_tt.lib ann_pll_ff.lib
 
-views-ann_top: final-ann_top gds-ann_top extract-ann_top
-	$(call run_stage,ann_top,views,$(FLOW_BUILD)/ann_top/final.stamp $(FLOW_BUILD)/ann_top/gds.stamp $(FLOW_BUILD)/ann_top/extract.stamp $(call FLOW_COMMON,ann_top) $(TOP_VIEWS) $(TOP_MODES) flow/ann_top/views.tcl,\
+views-ann_top: final-ann_top gds-ann_top extract-ann_top extract-ann_slice
+	$(call run_stage,ann_top,views,$(FLOW_BUILD)/ann_top/final.stamp $(FLOW_BUILD)/ann_top/gds.stamp $(FLOW_BUILD)/ann_top/extract.stamp $(FLOW_BUILD)/ann_slice/extract.stamp $(call FLOW_COMMON,ann_top) $(TOP_VIEWS) $(TOP_MODES) flow/ann_top/views.tcl,\
 	  rm -rf $(FLOW_BUILD)/ann_top/views && \
 	  $(foreach corner,ss tt ff,FLOW_VIEW_CORNER=$(corner) FLOW_SLICE_VIEW_STAGE=$(ABSTRACT_SOURCE_ann_slice) $(LAYOUT_RUN) flow/ann_top/views.tcl &&) \
 	  $(foreach mode,func shift,FLOW_VIEW_MODE=$(mode) $(LAYOUT_RUN) flow/ann_top/views.tcl &&) \
