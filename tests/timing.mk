@@ -173,19 +173,20 @@ check-pll-drop:
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-# The top's hand-off folder, the sign-off report whose figures the views
-# must give again, and the port driver that sign-off's environment puts
-# on every input
+# The top's hand-off folder, the sign-off report and flat timing reports
+# whose figures the views must give again, and the port driver that
+# sign-off's environment puts on every input
 HANDOFF_DIR       ?= build/ann_top/views
 HANDOFF_OUT       ?= $(TIMING_DIR)/handoff
 HANDOFF_SIGNOFF   ?= build/signoff/ann_top/report.json
+HANDOFF_FLAT      ?= $(TIMING_DIR)/flat_timing
 HANDOFF_DRIVER    ?= BUFx2_ASAP7_75t_L Y
 HANDOFF_MODES     ?= func shift
 HANDOFF_CORNERS   ?= ss ff
 HANDOFF_MODEL_CORNERS ?= ss tt ff
 
-# Largest difference in ps from sign-off's worst slack, and between the
-# Liberty view and the netlist at a port
+# Largest difference in ps from sign-off's and flat timing's worst slack,
+# and between the Liberty view and the netlist at a port
 HANDOFF_TOLERANCE       ?= 3
 HANDOFF_MODEL_TOLERANCE ?= 3
 
@@ -201,7 +202,7 @@ HANDOFF_EDIT ?=
 define handoff_session
 mkdir -p $(2); \
 HANDOFF_INPUTS=$(HANDOFF_OUT)/inputs HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SIDE=$$side \
-  HANDOFF_REPORTS=$(2) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) HANDOFF_DRIVER="$(HANDOFF_DRIVER)" \
+  HANDOFF_REPORTS=$(2) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) HANDOFF_FLAT=$(HANDOFF_FLAT) HANDOFF_DRIVER="$(HANDOFF_DRIVER)" \
   HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) HANDOFF_MODEL_TOLERANCE=$(HANDOFF_MODEL_TOLERANCE) \
   TIMING_PLATFORM=$(TIMING_PLATFORM) $(TIMING_RUN) tests/timing/$(1).tcl > $(3) 2>&1; code=$$?; \
 if grep -q '^$(1) ' $(3); then \
@@ -214,17 +215,27 @@ endef
 
 .PHONY: check-handoff
 
-# The checksum list must match the hand-off folder. The files are then
-# copied, so that a rebuild during the sessions can't mix two versions,
-# and each mode and corner is timed from the copy alone. The Liberty view
-# of each corner is then timed at its ports against the netlist.
+# The checksum list must match the hand-off folder and hold every file in
+# it. The files are then copied, so that a rebuild during the sessions
+# can't mix two versions, and each mode and corner is timed from the copy
+# alone, first on the slice's views against sign-off, then flat with the
+# slice's netlist and parasitics against flat timing. The Liberty view of
+# each corner is then timed at its ports against the netlist.
 check-handoff:
 	@status=0; inputs=$(HANDOFF_OUT)/inputs; rm -rf $$inputs; mkdir -p $$inputs; \
-	rm -f $(HANDOFF_OUT)/handoff_timing/*/summary.tsv; \
+	rm -f $(HANDOFF_OUT)/handoff_timing/*/summary.tsv $(HANDOFF_OUT)/handoff_flat/*/summary.tsv; \
 	if [ ! -f $(HANDOFF_DIR)/ann_top.sha256 ]; then \
 	  echo "handoff inputs: FAIL, no checksum list $(HANDOFF_DIR)/ann_top.sha256"; status=1; \
-	elif ! ( cd $(HANDOFF_DIR) && sha256sum --check --quiet ann_top.sha256 ); then \
-	  echo "handoff inputs: FAIL, $(HANDOFF_DIR) differs from its checksum list"; status=1; \
+	else \
+	  if ! ( cd $(HANDOFF_DIR) && sha256sum --check --quiet ann_top.sha256 ); then \
+	    echo "handoff inputs: FAIL, $(HANDOFF_DIR) differs from its checksum list"; status=1; \
+	  fi; \
+	  for file in $$(ls $(HANDOFF_DIR)); do \
+	    [ $$file = ann_top.sha256 ] && continue; \
+	    if ! awk -v name="$$file" '$$2 == name || $$2 == "*" name { found = 1 } END { exit !found }' $(HANDOFF_DIR)/ann_top.sha256; then \
+	      echo "handoff inputs: FAIL, $$file is not in the checksum list"; status=1; \
+	    fi; \
+	  done; \
 	fi; \
 	for file in $$(ls $(HANDOFF_DIR) | grep -v '\.gds$$'); do \
 	  case " $(HANDOFF_DROP) " in *" $$file "*) continue ;; esac; \
@@ -240,20 +251,27 @@ check-handoff:
 	  label=$$mode-$$corner; \
 	  { $(call handoff_session,handoff_timing,$(HANDOFF_OUT)/handoff_timing/$$label,$(HANDOFF_OUT)/handoff_timing/$$label.log); } || status=1; \
 	done; done; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  label=$$mode-$$corner; \
+	  { $(call handoff_session,handoff_flat,$(HANDOFF_OUT)/handoff_flat/$$label,$(HANDOFF_OUT)/handoff_flat/$$label.log); } || status=1; \
+	done; done; \
 	mode=func; \
 	for corner in $(HANDOFF_MODEL_CORNERS); do for side in netlist model; do \
 	  label=$$side-$$corner; \
 	  { $(call handoff_session,handoff_model,$(HANDOFF_OUT)/handoff_model/$$corner,$(HANDOFF_OUT)/handoff_model/$$label.log); } || status=1; \
 	done; done; \
-	printf '\n%-6s %-6s %12s %12s %12s %12s\n' mode corner "setup" "sign-off" "hold" "sign-off"; \
-	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  summary=$(HANDOFF_OUT)/handoff_timing/$$mode-$$corner/summary.tsv; \
-	  if [ -f $$summary ]; then \
-	    awk -F'\t' '{ printf "%-6s %-6s %12.1f %12.1f %12.1f %12.1f\n", $$1, $$2, $$3, $$4, $$5, $$6 }' $$summary; \
-	  else \
-	    printf '%-6s %-6s %12s\n' $$mode $$corner "not timed"; status=1; \
-	  fi; \
-	done; done; \
+	for part in handoff_timing:sign-off handoff_flat:flat; do \
+	  script=$${part%%:*}; against=$${part#*:}; \
+	  printf '\n%-6s %-6s %12s %12s %12s %12s\n' mode corner "setup" "$$against" "hold" "$$against"; \
+	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    summary=$(HANDOFF_OUT)/$$script/$$mode-$$corner/summary.tsv; \
+	    if [ -f $$summary ]; then \
+	      awk -F'\t' '{ printf "%-6s %-6s %12.1f %12.1f %12.1f %12.1f\n", $$1, $$2, $$3, $$4, $$5, $$6 }' $$summary; \
+	    else \
+	      printf '%-6s %-6s %12s\n' $$mode $$corner "not timed"; status=1; \
+	    fi; \
+	  done; done; \
+	done; \
 	if [ $$status -eq 0 ]; then echo "check-handoff: PASS"; else echo "check-handoff: FAIL"; fi; \
 	exit $$status
 
@@ -315,23 +333,45 @@ endef
 $(foreach name,$(TIMING_BAD_CASES),$(eval $(call timing_bad_case,$(name),$($(name).case),$($(name).expect))))
 
 # Hand-off views: a missing file, a view of the wrong corner in two ways,
-# a constraints file of the other mode, and no sign-off figures
+# a constraints file of the other mode, and no sign-off figures. Flat from
+# the hand-off files: the slice's extraction missing, flat timing's figures
+# of another corner, without a figure or absent, and a constraints file
+# that sources the sign-off helper. Last, a folder with a file that its
+# checksum list leaves out.
 HANDOFF_BAD_CASES := \
-  handoff_missing_spef handoff_slow_as_fast handoff_slice_slow handoff_sdc_swapped handoff_no_signoff
+  handoff_missing_spef handoff_slow_as_fast handoff_slice_slow handoff_sdc_swapped handoff_no_signoff \
+  handoff_flat_missing_spef handoff_flat_other_corner handoff_flat_unparsed handoff_flat_absent handoff_sdc_helper \
+  handoff_unlisted
 
-HANDOFF_ONE := HANDOFF_MODES=func HANDOFF_CORNERS=ff HANDOFF_MODEL_CORNERS=ff
+# Each case reads the flat timing figures of the build, not of its own
+# folder, so that only its bad input fails
+HANDOFF_ONE       := HANDOFF_MODES=func HANDOFF_CORNERS=ff HANDOFF_MODEL_CORNERS=ff HANDOFF_FLAT=$(HANDOFF_FLAT)
+HANDOFF_FLAT_CASE := HANDOFF_MODEL_CORNERS= HANDOFF_FLAT=$(HANDOFF_FLAT)
+FLAT_SUMMARIES    := tests/cases/flat_summaries
 
 handoff_missing_spef.case := check-handoff $(HANDOFF_ONE) HANDOFF_DROP=ann_top.spef
 handoff_slow_as_fast.case := check-handoff $(HANDOFF_ONE) HANDOFF_EDIT="ann_top_ff.lib ann_top_ss.lib tests/cases/liberty_slow_as_fast.awk"
 handoff_slice_slow.case   := check-handoff $(HANDOFF_ONE) HANDOFF_EDIT="ann_slice_ff.lib ann_slice_ss.lib -"
-handoff_sdc_swapped.case  := check-handoff HANDOFF_MODES=shift HANDOFF_CORNERS=ss HANDOFF_MODEL_CORNERS= HANDOFF_EDIT="ann_top_shift.sdc ann_top_func.sdc -"
-handoff_no_signoff.case   := check-handoff HANDOFF_MODES=func HANDOFF_CORNERS=ss HANDOFF_MODEL_CORNERS= HANDOFF_SIGNOFF=$(TIMING_DIR)/cases/absent.json
+handoff_sdc_swapped.case  := check-handoff HANDOFF_MODES=shift HANDOFF_CORNERS=ss $(HANDOFF_FLAT_CASE) HANDOFF_EDIT="ann_top_shift.sdc ann_top_func.sdc -"
+handoff_no_signoff.case   := check-handoff HANDOFF_MODES=func HANDOFF_CORNERS=ss $(HANDOFF_FLAT_CASE) HANDOFF_SIGNOFF=$(TIMING_DIR)/cases/absent.json
+handoff_flat_missing_spef.case := check-handoff HANDOFF_MODES=func HANDOFF_CORNERS=ff $(HANDOFF_FLAT_CASE) HANDOFF_DROP=ann_slice.spef
+handoff_flat_other_corner.case := check-handoff HANDOFF_MODES=func HANDOFF_CORNERS=ff HANDOFF_MODEL_CORNERS= HANDOFF_FLAT=$(FLAT_SUMMARIES)
+handoff_flat_unparsed.case     := check-handoff HANDOFF_MODES=shift HANDOFF_CORNERS=ff HANDOFF_MODEL_CORNERS= HANDOFF_FLAT=$(FLAT_SUMMARIES)
+handoff_flat_absent.case       := check-handoff HANDOFF_MODES=shift HANDOFF_CORNERS=ss HANDOFF_MODEL_CORNERS= HANDOFF_FLAT=$(FLAT_SUMMARIES)
+handoff_sdc_helper.case        := check-handoff HANDOFF_MODES=func HANDOFF_CORNERS=ss $(HANDOFF_FLAT_CASE) HANDOFF_EDIT="ann_top_func.sdc ann_top_func.sdc tests/cases/sdc_sources_helper.awk"
+handoff_unlisted.case          := check-handoff HANDOFF_DIR=tests/cases/handoff_unlisted HANDOFF_MODES= HANDOFF_CORNERS= HANDOFF_MODEL_CORNERS=
 
 handoff_missing_spef.expect := ^FAIL  input +ann_top\.spef +missing from
 handoff_slow_as_fast.expect := ^FAIL  model +ff +[0-9]+ port checks, largest difference
 handoff_slice_slow.expect   := ^FAIL  header +ann_slice_ff\.lib +corner=ss, not ff
 handoff_sdc_swapped.expect  := ^FAIL  header +ann_top_shift\.sdc +mode=func, not shift
 handoff_no_signoff.expect   := ^FAIL  error +handoff_timing +no sign-off report .*absent\.json
+handoff_flat_missing_spef.expect := ^FAIL  input +ann_slice\.spef +missing from
+handoff_flat_other_corner.expect := ^FAIL  error +handoff_flat +.*ann_top-func-ff/summary\.tsv is of func ss, not func ff
+handoff_flat_unparsed.expect     := ^FAIL  error +handoff_flat +no setup figure in .*ann_top-shift-ff/summary\.tsv
+handoff_flat_absent.expect       := ^FAIL  error +handoff_flat +no flat timing summary .*ann_top-shift-ss/summary\.tsv
+handoff_sdc_helper.expect        := ^FAIL  sdc +ann_top_func\.sdc +needs another file in 1 of [0-9]+ lines, first: line 2 runs source
+handoff_unlisted.expect          := ^handoff inputs: FAIL, ann_slice\.spef is not in the checksum list
 
 .PHONY: check-handoff-bad-inputs
 $(foreach name,$(HANDOFF_BAD_CASES),$(eval $(call timing_bad_case,$(name),$($(name).case),$($(name).expect))))
