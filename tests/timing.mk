@@ -357,7 +357,7 @@ handoff_no_signoff.case   := check-handoff HANDOFF_MODES=func HANDOFF_CORNERS=ss
 handoff_flat_missing_spef.case := check-handoff HANDOFF_MODES=func HANDOFF_CORNERS=ff $(HANDOFF_FLAT_CASE) HANDOFF_DROP=ann_slice.spef
 handoff_flat_other_corner.case := check-handoff HANDOFF_MODES=func HANDOFF_CORNERS=ff HANDOFF_MODEL_CORNERS= HANDOFF_FLAT=$(FLAT_SUMMARIES)
 handoff_flat_unparsed.case     := check-handoff HANDOFF_MODES=shift HANDOFF_CORNERS=ff HANDOFF_MODEL_CORNERS= HANDOFF_FLAT=$(FLAT_SUMMARIES)
-handoff_flat_absent.case       := check-handoff HANDOFF_MODES=shift HANDOFF_CORNERS=ss HANDOFF_MODEL_CORNERS= HANDOFF_FLAT=$(FLAT_SUMMARIES)
+handoff_flat_absent.case       := check-handoff HANDOFF_MODES=func HANDOFF_CORNERS=ss HANDOFF_MODEL_CORNERS= HANDOFF_FLAT=$(FLAT_SUMMARIES)
 handoff_sdc_helper.case        := check-handoff HANDOFF_MODES=func HANDOFF_CORNERS=ss $(HANDOFF_FLAT_CASE) HANDOFF_EDIT="ann_top_func.sdc ann_top_func.sdc tests/cases/sdc_sources_helper.awk"
 handoff_unlisted.case          := check-handoff HANDOFF_DIR=tests/cases/handoff_unlisted HANDOFF_MODES= HANDOFF_CORNERS= HANDOFF_MODEL_CORNERS=
 
@@ -369,7 +369,7 @@ handoff_no_signoff.expect   := ^FAIL  error +handoff_timing +no sign-off report 
 handoff_flat_missing_spef.expect := ^FAIL  input +ann_slice\.spef +missing from
 handoff_flat_other_corner.expect := ^FAIL  error +handoff_flat +.*ann_top-func-ff/summary\.tsv is of func ss, not func ff
 handoff_flat_unparsed.expect     := ^FAIL  error +handoff_flat +no setup figure in .*ann_top-shift-ff/summary\.tsv
-handoff_flat_absent.expect       := ^FAIL  error +handoff_flat +no flat timing summary .*ann_top-shift-ss/summary\.tsv
+handoff_flat_absent.expect       := ^FAIL  error +handoff_flat +no flat timing summary .*ann_top-func-ss/summary\.tsv
 handoff_sdc_helper.expect        := ^FAIL  sdc +ann_top_func\.sdc +needs another file in 1 of [0-9]+ lines, first: line 2 runs source
 handoff_unlisted.expect          := ^handoff inputs: FAIL, ann_slice\.spef is not in the checksum list
 
