@@ -485,36 +485,56 @@ FF      4,971.2 ps    598.5 ps            48.2 ps     325.9 ps
 
 The block is handed off as the files in the following table, all under
 ``build/ann_top/views/``. The target ``make views-ann_top`` builds them
-from the filled top, after the GDS of both levels.
+from the filled top, after the GDS and the extraction of both levels.
 
-==========================  ==========================================================
-File                        Contents
-==========================  ==========================================================
-ann_top.gds                 Layout, with the slice's GDS and the kit's cells merged in
-ann_top.lef                 Abstract, with the signal pins and the bump pins on M9
-ann_top_ss.lib              Timing view at SS, 0.63 V and 100 C
-ann_top_tt.lib              Timing view at TT, 0.70 V and 25 C
-ann_top_ff.lib              Timing view at FF, 0.77 V and 0 C
-ann_top.v                   Netlist of the filled top, without fill and tap cells
-ann_top.spef                Parasitics of the filled top, from the kit's extraction rules
-ann_top_func.sdc            Functional constraints, as the timer holds them
-ann_top_shift.sdc           Scan shift constraints, as the timer holds them
-ann_slice.lef, ann_slice_*  Slice abstract and timing views at SS, TT and FF
-ann_pll.lef, ann_pll_*      PLL abstract and timing views at SS, TT and FF
-ann_top.sha256              Checksum of every file above
-==========================  ==========================================================
+=======================  ==========================================================
+File                     Contents
+=======================  ==========================================================
+ann_top.gds              Layout, with the slice's GDS and the kit's cells merged in
+ann_top.lef              Abstract, with the signal pins and the bump pins on M9
+ann_top_ss.lib           Timing view at SS, 0.63 V and 100 C
+ann_top_tt.lib           Timing view at TT, 0.70 V and 25 C
+ann_top_ff.lib           Timing view at FF, 0.77 V and 0 C
+ann_top.v                Netlist of the filled top, without fill and tap cells
+ann_top.spef             Parasitics of the filled top, from the kit's extraction rules
+ann_top_func.sdc         Functional constraints, as the timer holds them
+ann_top_shift.sdc        Scan shift constraints, as the timer holds them
+ann_top_bumps.tsv        Bump map, one line for each bump
+ann_slice.lef            Slice abstract
+ann_slice_ss.lib         Slice timing view at SS
+ann_slice_tt.lib         Slice timing view at TT
+ann_slice_ff.lib         Slice timing view at FF
+ann_slice.v              Netlist of the final slice, without fill and tap cells
+ann_slice.spef           Parasitics of the filled slice, from the kit's extraction rules
+ann_slice_func.sdc       Slice functional constraints, as the timer holds them
+ann_slice_shift.sdc      Slice scan shift constraints, as the timer holds them
+ann_pll.lef, ann_pll_*   PLL abstract and timing views at SS, TT and FF
+ann_top.sha256           Checksum of every file above
+=======================  ==========================================================
 
-The first line of each view that the block's flow writes names its kind,
+The first line of each file that the block's flow writes names its kind,
 its corner or mode, the stage it was taken from, the script that wrote it
-and the commit. The chip times the block from the netlist, the parasitics
-and the SDC of each mode, with the slice's and the PLL's timing views and
-the kit's cells at the same corner. ``make check-handoff`` times it so from
-these files alone and compares the worst setup and hold of each mode at
-SS and FF with the figures of the top's sign-off run. It also times each
-Liberty view of the top at its ports against the netlist. In run H3 the
-hand-off files give sign-off's worst setup and hold within 1.0 ps in both
-modes at both corners, and each Liberty view agrees with the netlist at
-its ports within 0.4 ps.
+and the commit, as a comment of the file's format. The PLL's views carry
+the line of their own generator instead.
+
+Every SDC of the set is written by the timer from the constraints as it
+holds them, with each port budget resolved to a number and a reference
+pin. The SDC files read no other file and need no helper. The project's
+own constraints, which find the mean clock arrival through a helper of the
+sign-off installation, are not part of the set.
+
+The bump map is a tab-separated file. Its first line is the header
+described above, its second line names the columns, and each further line
+gives one bump. The columns are given in the following table.
+
+=======  =====  ===============================================================
+Column   Unit   Contents
+=======  =====  ===============================================================
+net      --     Supply net of the bump: VDD, VSS, VDDPLL or VSSPLL
+x_um     um     Pad center in x, from the block's lower left corner
+y_um     um     Pad center in y, from the block's lower left corner
+size_um  um     Side of the square pad on M9
+=======  =====  ===============================================================
 
 The PLL and the slices' SRAMs have no layout in this block. Each stands in
 the GDS as a cell of its own name that holds only its outline on layer
@@ -564,3 +584,69 @@ it. The host interface is closed instead by the outside budgets of section
 hand-off SDC holds them as input and output delays against ``clk_south``
 and ``clk_north``, defined as clocks generated from core_clk on those
 ports.
+
+9.3 Check of the set
+--------------------
+
+The chip can time the block in two ways. It can time the top's netlist,
+parasitics and SDC of each mode with the slice's and the PLL's timing
+views, or it can time the block flat, with the slice's netlist and
+parasitics under each of the four slice instances in place of the slice's
+views. Both ways take the kit's cells at the corner, and the flat way also
+takes the SRAMs' derate from the slice's SDC of the same mode, because the
+SRAMs have typical views only.
+
+``make check-handoff`` checks the set against its checksum list, which must
+list every file of the folder, and then times the block from a copy of the
+set alone, in both modes at SS and FF. It adds a ``BUFx2_ASAP7_75t_L``
+driver on every input, as sign-off and flat timing do. It makes the
+comparisons in the following table, each within 3 ps
+(``HANDOFF_TOLERANCE``, and ``HANDOFF_MODEL_TOLERANCE`` at the Liberty
+views' ports). It also checks each file's header, the supply and
+temperature of each Liberty view, and that no SDC of the set reads another
+file.
+
+==========================  ====================================  ================================
+Part                        Block timed from                      Compared with
+==========================  ====================================  ================================
+Top on the slice's views    ann_top.v, ann_top.spef, the SDC of   Worst setup and hold of the
+                            the mode, the slice's and the PLL's   top's sign-off run
+                            Liberty views
+Flat                        ann_top.v, ann_top.spef, ann_slice.v  Worst setup and hold of
+                            and ann_slice.spef under each slice,  ``make flat-timing``, which
+                            the SDC of the mode, the PLL's        reads the layout databases and
+                            Liberty view                          extractions of both levels
+Liberty view at its ports   Each of ann_top_ss.lib, _tt and _ff   ann_top.v and ann_top.spef at
+                                                                  the same corner
+==========================  ====================================  ================================
+
+The worst slack of run H4 is given in the following table, in ps, with
+the figures that each part is compared with.
+
+=====  ======  ===========  ========  ==========  ========  ===========  ========  ==========  ========
+Mode   Corner  Setup,       Sign-off  Setup,      Flat      Hold,        Sign-off  Hold,       Flat
+               views                  flat        timing    views                  flat        timing
+=====  ======  ===========  ========  ==========  ========  ===========  ========  ==========  ========
+func   SS      +28.5        +28.5     +28.5       +28.5     +24.2        +24.3     +24.2       +24.2
+func   FF      +209.2       +210.0    +209.2      +209.2    +6.4         +6.4      +6.4        +6.4
+shift  SS      +1,339.6     +1,349.8  +1,251.2    +1,251.5  +24.2        +24.3     +24.2       +24.2
+shift  FF      +1,630.6     +1,631.0  +1,578.2    +1,578.0  +6.4         +6.4      +6.4        +6.4
+=====  ======  ===========  ========  ==========  ========  ===========  ========  ==========  ========
+
+The flat part agrees with flat timing within 0.3 ps everywhere. The part
+on the slice's views agrees with sign-off within 0.8 ps, except setup in
+shift mode at SS, which lies 10.1 ps below sign-off and fails the check.
+Each Liberty view agrees with the netlist at its ports within 0.4 ps.
+
+The failing path runs from ``rst_n`` to ``north_valid``, and both its
+budgets count from the reference pin of ``scan_clk``. The hand-off SDC
+names one register for both corners, the one nearest the mean arrival at
+SS and FF (``u_cand_merge.entry[2][16]``). Sign-off picks its own at each
+corner and timed the same path from ``u_cand_merge.entry[2][369]`` at SS.
+The part on the slice's views gives the path the spread of late and early
+arrival at the SDC's pin (88.4 ps) as clock reconvergence credit, as
+sign-off's timer does and the project's timer does not. The flat part and
+flat timing both leave the credit out, so their shift figures lie lower.
+Flat timing also takes its own register at each corner, which in run H4
+moved the same path by 0.3 ps only. The path has more than 1.2 ns of slack
+in every case.
