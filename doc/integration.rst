@@ -619,8 +619,10 @@ ann_top_tt.lib           Timing view at TT, 0.70 V and 25 C
 ann_top_ff.lib           Timing view at FF, 0.77 V and 0 C
 ann_top.v                Netlist of the filled top, without fill and tap cells
 ann_top.spef             Parasitics of the filled top, from the kit's extraction rules
-ann_top_func.sdc         Functional constraints, as the timer holds them
-ann_top_shift.sdc        Scan shift constraints, as the timer holds them
+ann_top_func_ss.sdc      Functional constraints at SS, as the timer holds them
+ann_top_func_ff.sdc      Functional constraints at FF, as the timer holds them
+ann_top_shift_ss.sdc     Scan shift constraints at SS, as the timer holds them
+ann_top_shift_ff.sdc     Scan shift constraints at FF, as the timer holds them
 ann_top_bumps.tsv        Bump map, one line for each bump
 ann_slice.lef            Slice abstract
 ann_slice_ss.lib         Slice timing view at SS
@@ -628,8 +630,8 @@ ann_slice_tt.lib         Slice timing view at TT
 ann_slice_ff.lib         Slice timing view at FF
 ann_slice.v              Netlist of the final slice, without fill and tap cells
 ann_slice.spef           Parasitics of the filled slice, from the kit's extraction rules
-ann_slice_func.sdc       Slice functional constraints, as the timer holds them
-ann_slice_shift.sdc      Slice scan shift constraints, as the timer holds them
+ann_slice_func_ss.sdc    Slice functional constraints at SS, and at FF in _ff
+ann_slice_shift_ss.sdc   Slice scan shift constraints at SS, and at FF in _ff
 ann_pll.lef, ann_pll_*   PLL abstract and timing views at SS, TT and FF
 ann_top.sha256           Checksum of every file above
 =======================  ==========================================================
@@ -641,7 +643,10 @@ the line of their own generator instead.
 
 Every SDC of the set is written by the timer from the constraints as it
 holds them, with each port budget resolved to a number and a reference
-pin. The SDC files read no other file and need no helper. The project's
+pin. Each corner has its own file, because the reference pin of a
+budget is the register nearest the mean clock arrival at that corner, as
+sign-off takes it. The SDC files read no other file and need no helper.
+The project's
 own constraints, which find the mean clock arrival through a helper of the
 sign-off installation, are not part of the set.
 
@@ -711,8 +716,8 @@ ports.
 --------------------
 
 The chip can time the block in two ways. It can time the top's netlist,
-parasitics and SDC of each mode with the slice's and the PLL's timing
-views, or it can time the block flat, with the slice's netlist and
+parasitics and the SDC of each mode and corner with the slice's and the
+PLL's timing views, or it can time the block flat, with the slice's netlist and
 parasitics under each of the four slice instances in place of the slice's
 views. Both ways take the kit's cells at the corner, and the flat way also
 takes the SRAMs' derate from the slice's SDC of the same mode, because the
@@ -732,12 +737,12 @@ file.
 Part                        Block timed from                      Compared with
 ==========================  ====================================  ================================
 Top on the slice's views    ann_top.v, ann_top.spef, the SDC of   Worst setup and hold of the
-                            the mode, the slice's and the PLL's   top's sign-off run
-                            Liberty views
+                            the mode and corner, the slice's and  top's sign-off run
+                            the PLL's Liberty views
 Flat                        ann_top.v, ann_top.spef, ann_slice.v  Worst setup and hold of
                             and ann_slice.spef under each slice,  ``make flat-timing``, which
-                            the SDC of the mode, the PLL's        reads the layout databases and
-                            Liberty view                          extractions of both levels
+                            the SDC of the mode and corner, the   reads the layout databases and
+                            PLL's Liberty view                    extractions of both levels
 Liberty view at its ports   Each of ann_top_ss.lib, _tt and _ff   ann_top.v and ann_top.spef at
                                                                   the same corner
 ==========================  ====================================  ================================

@@ -352,25 +352,25 @@ FLAT_SUMMARIES    := tests/cases/flat_summaries
 handoff_missing_spef.case := check-handoff $(HANDOFF_ONE) HANDOFF_DROP=ann_top.spef
 handoff_slow_as_fast.case := check-handoff $(HANDOFF_ONE) HANDOFF_EDIT="ann_top_ff.lib ann_top_ss.lib tests/cases/liberty_slow_as_fast.awk"
 handoff_slice_slow.case   := check-handoff $(HANDOFF_ONE) HANDOFF_EDIT="ann_slice_ff.lib ann_slice_ss.lib -"
-handoff_sdc_swapped.case  := check-handoff HANDOFF_MODES=shift HANDOFF_CORNERS=ss $(HANDOFF_FLAT_CASE) HANDOFF_EDIT="ann_top_shift.sdc ann_top_func.sdc -"
+handoff_sdc_swapped.case  := check-handoff HANDOFF_MODES=shift HANDOFF_CORNERS=ss $(HANDOFF_FLAT_CASE) HANDOFF_EDIT="ann_top_shift_ss.sdc ann_top_func_ss.sdc -"
 handoff_no_signoff.case   := check-handoff HANDOFF_MODES=func HANDOFF_CORNERS=ss $(HANDOFF_FLAT_CASE) HANDOFF_SIGNOFF=$(TIMING_DIR)/cases/absent.json
 handoff_flat_missing_spef.case := check-handoff HANDOFF_MODES=func HANDOFF_CORNERS=ff $(HANDOFF_FLAT_CASE) HANDOFF_DROP=ann_slice.spef
 handoff_flat_other_corner.case := check-handoff HANDOFF_MODES=func HANDOFF_CORNERS=ff HANDOFF_MODEL_CORNERS= HANDOFF_FLAT=$(FLAT_SUMMARIES)
 handoff_flat_unparsed.case     := check-handoff HANDOFF_MODES=shift HANDOFF_CORNERS=ff HANDOFF_MODEL_CORNERS= HANDOFF_FLAT=$(FLAT_SUMMARIES)
 handoff_flat_absent.case       := check-handoff HANDOFF_MODES=func HANDOFF_CORNERS=ss HANDOFF_MODEL_CORNERS= HANDOFF_FLAT=$(FLAT_SUMMARIES)
-handoff_sdc_helper.case        := check-handoff HANDOFF_MODES=func HANDOFF_CORNERS=ss $(HANDOFF_FLAT_CASE) HANDOFF_EDIT="ann_top_func.sdc ann_top_func.sdc tests/cases/sdc_sources_helper.awk"
+handoff_sdc_helper.case        := check-handoff HANDOFF_MODES=func HANDOFF_CORNERS=ss $(HANDOFF_FLAT_CASE) HANDOFF_EDIT="ann_top_func_ss.sdc ann_top_func_ss.sdc tests/cases/sdc_sources_helper.awk"
 handoff_unlisted.case          := check-handoff HANDOFF_DIR=tests/cases/handoff_unlisted HANDOFF_MODES= HANDOFF_CORNERS= HANDOFF_MODEL_CORNERS=
 
 handoff_missing_spef.expect := ^FAIL  input +ann_top\.spef +missing from
 handoff_slow_as_fast.expect := ^FAIL  model +ff +[0-9]+ port checks, largest difference
 handoff_slice_slow.expect   := ^FAIL  header +ann_slice_ff\.lib +corner=ss, not ff
-handoff_sdc_swapped.expect  := ^FAIL  header +ann_top_shift\.sdc +mode=func, not shift
+handoff_sdc_swapped.expect  := ^FAIL  header +ann_top_shift_ss\.sdc +mode=func, not shift
 handoff_no_signoff.expect   := ^FAIL  error +handoff_timing +no sign-off report .*absent\.json
 handoff_flat_missing_spef.expect := ^FAIL  input +ann_slice\.spef +missing from
 handoff_flat_other_corner.expect := ^FAIL  error +handoff_flat +.*ann_top-func-ff/summary\.tsv is of func ss, not func ff
 handoff_flat_unparsed.expect     := ^FAIL  error +handoff_flat +no setup figure in .*ann_top-shift-ff/summary\.tsv
 handoff_flat_absent.expect       := ^FAIL  error +handoff_flat +no flat timing summary .*ann_top-func-ss/summary\.tsv
-handoff_sdc_helper.expect        := ^FAIL  sdc +ann_top_func\.sdc +needs another file in 1 of [0-9]+ lines, first: line 2 runs source
+handoff_sdc_helper.expect        := ^FAIL  sdc +ann_top_func_ss\.sdc +needs another file in 1 of [0-9]+ lines, first: line 2 runs source
 handoff_unlisted.expect          := ^handoff inputs: FAIL, ann_slice\.spef is not in the checksum list
 
 .PHONY: check-handoff-bad-inputs

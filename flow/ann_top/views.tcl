@@ -2,17 +2,12 @@
 # views.tcl  Hand-off views of the top, one corner or mode a session
 # ===========================================================================
 
-# A Liberty session loads its own corner alone: with several loaded, the
-# fast view would get the slow corner's clock to output. An SDC session
-# loads SS and FF, so that each reference pin of the port budgets is the
-# register nearest the mean arrival at both.
-if {[info exists ::env(FLOW_VIEW_MODE)]} {
-    set view_mode $::env(FLOW_VIEW_MODE)
-    set corners {ss ff}
-} else {
-    set view_mode ""
-    set corners [list $::env(FLOW_VIEW_CORNER)]
-}
+# Every session loads its own corner alone. With several loaded, the fast
+# Liberty view would get the slow corner's clock to output, and each port
+# budget's reference pin would be the register nearest the mean arrival
+# at both corners, where sign-off takes the nearest at each.
+set view_mode [expr {[info exists ::env(FLOW_VIEW_MODE)] ? $::env(FLOW_VIEW_MODE) : ""}]
+set corners [list $::env(FLOW_VIEW_CORNER)]
 source flow/common/read.tcl
 
 read_db $build_dir/final.odb
@@ -61,17 +56,15 @@ if {$view_mode ne ""} {
     set ::clock_tree_built 1
 
     # Parasitics ahead of the constraints, as sign-off reads them
-    foreach corner $corners {
-        read_spef -corner $corner $build_dir/extract.spef
-    }
+    read_spef $build_dir/extract.spef
     read_sdc [dict get $sdc_files $view_mode]
     source $platform/setRC.tcl
     set_propagated_clock [all_clocks]
 
-    set sdc_file $view_dir/ann_top_$view_mode.sdc
+    set sdc_file $view_dir/ann_top_${view_mode}_[lindex $corners 0].sdc
     write_sdc -digits 4 $sdc_file
     stamp_view $sdc_file {#} [list ann_top view=sdc mode=$view_mode {*}$from_top \
-        source=[dict get $sdc_files $view_mode] reference=[join $corners +]]
+        source=[dict get $sdc_files $view_mode] corner=[lindex $corners 0]]
 }
 
 # ---------------------------------------------------------------------------
@@ -152,9 +145,11 @@ if {$view_mode eq "" && $corner eq "ss"} {
     file copy -force $slice_view_dir/ann_slice.v $view_dir/ann_slice.v
     stamp_view $view_dir/ann_slice.v {//} [concat [linsert $slice_words 1 view=netlist] fill_and_taps=removed]
     foreach mode {func shift} {
-        set sdc_file $view_dir/ann_slice_$mode.sdc
-        file copy -force $slice_view_dir/ann_slice_$mode.sdc $sdc_file
-        stamp_view $sdc_file {#} [linsert $slice_words 1 view=sdc mode=$mode reference=ss+ff]
+        foreach corner {ss ff} {
+            set sdc_file $view_dir/ann_slice_${mode}_$corner.sdc
+            file copy -force $slice_view_dir/ann_slice_${mode}_$corner.sdc $sdc_file
+            stamp_view $sdc_file {#} [linsert $slice_words 1 view=sdc mode=$mode corner=$corner]
+        }
     }
     set slice_spef [file dirname $slice_view_dir]/extract.spef
     file copy -force $slice_spef $view_dir/ann_slice.spef

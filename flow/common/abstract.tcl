@@ -3,16 +3,11 @@
 # ===========================================================================
 
 # One corner a session: with several loaded, every view would get the slow
-# corner's clock to output. A constraints session loads SS and FF, so that
-# each budget's reference pin is the register nearest the mean arrival at
-# both.
-if {[info exists ::env(FLOW_VIEW_MODE)]} {
-    set view_mode $::env(FLOW_VIEW_MODE)
-    set corners {ss ff}
-} else {
-    set view_mode ""
-    set corners [list $::env(FLOW_VIEW_CORNER)]
-}
+# corner's clock to output, and each port budget's reference pin would be
+# the register nearest the mean arrival at both corners, where sign-off
+# takes the nearest at each.
+set view_mode [expr {[info exists ::env(FLOW_VIEW_MODE)] ? $::env(FLOW_VIEW_MODE) : ""}]
+set corners [list $::env(FLOW_VIEW_CORNER)]
 set corner [lindex $corners 0]
 source flow/common/read.tcl
 
@@ -28,8 +23,9 @@ set spef_file $build_dir/extract.spef
 # Constraints of one mode
 # ---------------------------------------------------------------------------
 
-# Written as the timer holds them, with the port budgets resolved to
-# numbers on the built tree, so that no helper is needed to read them.
+# Written as the timer holds them, one corner a file, with the port
+# budgets resolved to numbers on the built tree, so that no helper is
+# needed to read them.
 # The functional mode is written as sign-off reads it, with scan_en held
 # at 0. The port drivers are left to the level above.
 if {$view_mode ne ""} {
@@ -37,13 +33,11 @@ if {$view_mode ne ""} {
     set ::omit_port_drivers 1
     set ::scan_enable_timed 0
     set ::clock_tree_built 1
-    foreach corner $corners {
-        read_spef -corner $corner $spef_file
-    }
+    read_spef $spef_file
     read_sdc [dict get $sdc_files $view_mode]
     source $platform/setRC.tcl
     set_propagated_clock [all_clocks]
-    write_sdc -digits 4 $build_dir/views/${top}_$view_mode.sdc
+    write_sdc -digits 4 $build_dir/views/${top}_${view_mode}_$corner.sdc
 }
 
 # ---------------------------------------------------------------------------

@@ -127,16 +127,16 @@ run_check handoff_flat "$::env(HANDOFF_MODE) $::env(HANDOFF_CORNER)" {
     file delete {*}[glob -nocomplain $::reports/*.rpt $::reports/*.tsv]
 
     # Files and their headers
-    set top_sdc ann_top_$::mode.sdc
-    set slice_sdc ann_slice_$::mode.sdc
+    set top_sdc ann_top_${::mode}_$::corner.sdc
+    set slice_sdc ann_slice_${::mode}_$::corner.sdc
     set files [handoff_files [list ann_top.v ann_top.spef ann_slice.v ann_slice.spef \
                                    $top_sdc $slice_sdc ann_pll_$::corner.lib]]
     check_header [dict get $files ann_top.v] {view netlist}
     check_header [dict get $files ann_top.spef] {view spef}
     check_header [dict get $files ann_slice.v] {view netlist}
     check_header [dict get $files ann_slice.spef] {view spef}
-    check_header [dict get $files $top_sdc] [list view sdc mode $::mode]
-    check_header [dict get $files $slice_sdc] [list view sdc mode $::mode]
+    check_header [dict get $files $top_sdc] [list view sdc mode $::mode corner $::corner]
+    check_header [dict get $files $slice_sdc] [list view sdc mode $::mode corner $::corner]
     check_sdc_alone [dict get $files $top_sdc]
     check_sdc_alone [dict get $files $slice_sdc]
 

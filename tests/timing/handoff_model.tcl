@@ -90,7 +90,7 @@ run_check handoff_model "$::env(HANDOFF_SIDE) $::env(HANDOFF_CORNER)" {
     set platform   [setting TIMING_PLATFORM]
     file mkdir $::reports
 
-    set files [handoff_files [list ann_top.v ann_top.spef ann_top_func.sdc ann_top.lef ann_slice.lef ann_pll.lef \
+    set files [handoff_files [list ann_top.v ann_top.spef ann_top_func_$::corner.sdc ann_top.lef ann_slice.lef ann_pll.lef \
                                    ann_top_$::corner.lib ann_slice_$::corner.lib ann_pll_$::corner.lib]]
     set pins [lef_pins [dict get $files ann_top.lef] ann_top]
     set table $::reports/netlist_ports.tsv
@@ -101,7 +101,7 @@ run_check handoff_model "$::env(HANDOFF_SIDE) $::env(HANDOFF_CORNER)" {
         read_abstracts $platform [list [dict get $files ann_slice.lef] [dict get $files ann_pll.lef]]
         read_verilog [dict get $files ann_top.v]
         link_design ann_top
-        set ports [port_constraints [dict get $files ann_top_func.sdc]]
+        set ports [port_constraints [dict get $files ann_top_func_$::corner.sdc]]
         read_spef [dict get $files ann_top.spef]
         annotation
         set slacks [port_slacks $pins $ports]
@@ -142,7 +142,7 @@ run_check handoff_model "$::env(HANDOFF_SIDE) $::env(HANDOFF_CORNER)" {
         read_abstracts $platform [list [dict get $files ann_top.lef]]
         read_verilog $wrapper
         link_design handoff_model
-        set ports [port_constraints [dict get $files ann_top_func.sdc]]
+        set ports [port_constraints [dict get $files ann_top_func_$::corner.sdc]]
         set slacks [port_slacks $pins $ports]
 
         # Every port check of either side against the other's

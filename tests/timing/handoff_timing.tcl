@@ -95,11 +95,11 @@ run_check handoff_timing "$::env(HANDOFF_MODE) $::env(HANDOFF_CORNER)" {
     file delete {*}[glob -nocomplain $::reports/*.rpt $::reports/*.tsv]
 
     # Files and their headers
-    set files [handoff_files [list ann_top.v ann_top.spef ann_top_$::mode.sdc ann_top.lef ann_slice.lef ann_pll.lef \
+    set files [handoff_files [list ann_top.v ann_top.spef ann_top_${::mode}_$::corner.sdc ann_top.lef ann_slice.lef ann_pll.lef \
                                    ann_top_$::corner.lib ann_slice_$::corner.lib ann_pll_$::corner.lib]]
     check_header [dict get $files ann_top.v] {view netlist}
     check_header [dict get $files ann_top.spef] {view spef}
-    check_header [dict get $files ann_top_$::mode.sdc] [list view sdc mode $::mode]
+    check_header [dict get $files ann_top_${::mode}_$::corner.sdc] [list view sdc mode $::mode corner $::corner]
     check_header [dict get $files ann_top.lef] {view lef}
     check_header [dict get $files ann_slice.lef] {view lef}
     check_header [dict get $files ann_top_$::corner.lib] [list view liberty corner $::corner]
@@ -126,7 +126,7 @@ run_check handoff_timing "$::env(HANDOFF_MODE) $::env(HANDOFF_CORNER)" {
     # Constraints, then the port drivers that sign-off's environment puts
     # on every input and the hand-off SDC leaves to the chip, then the
     # parasitics, which a load set after them would leave stale
-    read_sdc [dict get $files ann_top_$::mode.sdc]
+    read_sdc [dict get $files ann_top_${::mode}_$::corner.sdc]
     lassign [setting HANDOFF_DRIVER] driver_cell driver_pin
     set_driving_cell -lib_cell $driver_cell -pin $driver_pin [all_inputs]
     set_propagated_clock [all_clocks]
@@ -135,7 +135,7 @@ run_check handoff_timing "$::env(HANDOFF_MODE) $::env(HANDOFF_CORNER)" {
 
     # Worst slack against sign-off's
     set signoff_file [setting HANDOFF_SIGNOFF]
-    set references [output_references [dict get $files ann_top_$::mode.sdc]]
+    set references [output_references [dict get $files ann_top_${::mode}_$::corner.sdc]]
     set figures {}
     foreach side {max min} item {setup hold} {
         set slack [worst_slack_ps $side $references $item]
