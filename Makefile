@@ -111,7 +111,10 @@ SIGNOFF_STEPS := \
   "$(MAKE) check-pll-drop" \
   "$(MAKE) sim-scan-slice" \
   "$(MAKE) sim-scan-top" \
-  "$(MAKE) sim-xcheck"
+  "$(MAKE) sim-xcheck" \
+  "$(MAKE) worst-paths" \
+  "$(MAKE) output-loads" \
+  "$(MAKE) power-sources"
 
 # The machine's memory in use (total less available) is sampled every
 # 10 s through the steps, and the peak of each step is printed at the end.
