@@ -8,9 +8,19 @@
 # at both corners, where sign-off takes the nearest at each.
 set view_mode [expr {[info exists ::env(FLOW_VIEW_MODE)] ? $::env(FLOW_VIEW_MODE) : ""}]
 set corners [list $::env(FLOW_VIEW_CORNER)]
+
+# The constraint sessions run in the viewer on the final DEF, whose timer
+# is sign-off's, so that each budget's reference register is the one that
+# sign-off finds nearest the mean arrival. The layout tool's timer picked
+# other registers, 8.7 ps apart in shift setup at SS.
+set read_from_def [expr {$view_mode ne ""}]
 source flow/common/read.tcl
 
-read_db $build_dir/final.odb
+if {$read_from_def} {
+    read_def $build_dir/final.def
+} else {
+    read_db $build_dir/final.odb
+}
 set view_dir $build_dir/views
 file mkdir $view_dir
 
@@ -145,7 +155,7 @@ if {$view_mode eq "" && $corner eq "ss"} {
     file copy -force $slice_view_dir/ann_slice.v $view_dir/ann_slice.v
     stamp_view $view_dir/ann_slice.v {//} [concat [linsert $slice_words 1 view=netlist] fill_and_taps=removed]
     foreach mode {func shift} {
-        foreach corner {ss ff} {
+        foreach corner {ss tt ff} {
             set sdc_file $view_dir/ann_slice_${mode}_$corner.sdc
             file copy -force $slice_view_dir/ann_slice_${mode}_$corner.sdc $sdc_file
             stamp_view $sdc_file {#} [linsert $slice_words 1 view=sdc mode=$mode corner=$corner]

@@ -9,10 +9,19 @@
 set view_mode [expr {[info exists ::env(FLOW_VIEW_MODE)] ? $::env(FLOW_VIEW_MODE) : ""}]
 set corners [list $::env(FLOW_VIEW_CORNER)]
 set corner [lindex $corners 0]
+
+# The constraint sessions run in the viewer on the DEF, whose timer is
+# sign-off's, so that each budget's reference register is the one that
+# sign-off finds nearest the mean arrival
+set read_from_def [expr {$view_mode ne ""}]
 source flow/common/read.tcl
 
 set source_stage $::env(FLOW_VIEW_SOURCE)
-read_db $build_dir/$source_stage.odb
+if {$read_from_def} {
+    read_def $build_dir/$source_stage.def
+} else {
+    read_db $build_dir/$source_stage.odb
+}
 file mkdir $build_dir/views
 
 # A routed level is timed on the kit's extraction of its final layout,

@@ -57,4 +57,8 @@ foreach corner $corners {
     }
 }
 
-set_dont_use $dont_use_cells
+# A session that reads a DEF in the viewer has no linked design yet, which
+# the list needs there, and changes no cell
+if {![info exists read_from_def] || !$read_from_def} {
+    set_dont_use $dont_use_cells
+}
