@@ -139,7 +139,7 @@ endif
 # soon as it exists). A routed level also gets the netlist without fill
 # and the SDC of each mode and corner.
 abstract-$(1): $$(ABSTRACT_SOURCE_$(1))-$(1) $$(if $$(call abstract_routed,$(1)),extract-$(1))
-	$$(call run_stage,$(1),abstract,$$(FLOW_BUILD)/$(1)/$$(ABSTRACT_SOURCE_$(1)).stamp $$(if $$(call abstract_routed,$(1)),$$(FLOW_BUILD)/$(1)/extract.stamp) $$(call FLOW_COMMON,$(1)) flow/common/abstract.tcl,$$(if $$(call abstract_routed,$(1)),rm -rf $$(FLOW_BUILD)/$(1)/views &&) $$(foreach corner,ss tt ff,FLOW_VIEW_SOURCE=$$(ABSTRACT_SOURCE_$(1)) FLOW_VIEW_CORNER=$$(corner) $$(LAYOUT_RUN) flow/common/abstract.tcl &&) $$(if $$(call abstract_routed,$(1)),$$(foreach mode,func shift,$$(foreach corner,ss ff,FLOW_VIEW_SOURCE=$$(ABSTRACT_SOURCE_$(1)) FLOW_VIEW_MODE=$$(mode) FLOW_VIEW_CORNER=$$(corner) $$(LAYOUT_RUN) flow/common/abstract.tcl &&))) true)
+	$$(call run_stage,$(1),abstract,$$(FLOW_BUILD)/$(1)/$$(ABSTRACT_SOURCE_$(1)).stamp $$(if $$(call abstract_routed,$(1)),$$(FLOW_BUILD)/$(1)/extract.stamp) $$(call FLOW_COMMON,$(1)) flow/common/abstract.tcl,$$(if $$(call abstract_routed,$(1)),rm -rf $$(FLOW_BUILD)/$(1)/views &&) $$(foreach corner,ss tt ff,FLOW_VIEW_SOURCE=$$(ABSTRACT_SOURCE_$(1)) FLOW_VIEW_CORNER=$$(corner) $$(LAYOUT_RUN) flow/common/abstract.tcl &&) $$(if $$(call abstract_routed,$(1)),$$(foreach mode,func shift,$$(foreach corner,ss tt ff,FLOW_VIEW_SOURCE=$$(ABSTRACT_SOURCE_$(1)) FLOW_VIEW_MODE=$$(mode) FLOW_VIEW_CORNER=$$(corner) $$(VIEWER) -exit -no_splash flow/common/abstract.tcl &&))) true)
 
 # Parasitics of the filled level from the kit's extraction rules, which
 # the hand-off views and flat timing read

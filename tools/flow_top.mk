@@ -65,17 +65,19 @@ gds-ann_top: final-ann_top gds-ann_slice
 # closes the set.
 HANDOFF_VIEWS = ann_top.gds ann_top.lef ann_top.v ann_top.spef ann_top_bumps.tsv \
                 ann_top_ss.lib ann_top_tt.lib ann_top_ff.lib \
-                ann_top_func_ss.sdc ann_top_func_ff.sdc ann_top_shift_ss.sdc ann_top_shift_ff.sdc \
+                ann_top_func_ss.sdc ann_top_func_tt.sdc ann_top_func_ff.sdc \
+                ann_top_shift_ss.sdc ann_top_shift_tt.sdc ann_top_shift_ff.sdc \
                 ann_slice.lef ann_slice_ss.lib ann_slice_tt.lib ann_slice_ff.lib \
                 ann_slice.v ann_slice.spef \
-                ann_slice_func_ss.sdc ann_slice_func_ff.sdc ann_slice_shift_ss.sdc ann_slice_shift_ff.sdc \
+                ann_slice_func_ss.sdc ann_slice_func_tt.sdc ann_slice_func_ff.sdc \
+                ann_slice_shift_ss.sdc ann_slice_shift_tt.sdc ann_slice_shift_ff.sdc \
                 ann_pll.lef ann_pll_ss.lib ann_pll_tt.lib ann_pll_ff.lib
 
 views-ann_top: final-ann_top gds-ann_top extract-ann_top extract-ann_slice
 	$(call run_stage,ann_top,views,$(FLOW_BUILD)/ann_top/final.stamp $(FLOW_BUILD)/ann_top/gds.stamp $(FLOW_BUILD)/ann_top/extract.stamp $(FLOW_BUILD)/ann_slice/extract.stamp $(call FLOW_COMMON,ann_top) $(TOP_VIEWS) $(TOP_MODES) flow/ann_top/views.tcl,\
 	  rm -rf $(FLOW_BUILD)/ann_top/views && \
 	  $(foreach corner,ss tt ff,FLOW_VIEW_CORNER=$(corner) FLOW_SLICE_VIEW_STAGE=$(ABSTRACT_SOURCE_ann_slice) $(LAYOUT_RUN) flow/ann_top/views.tcl &&) \
-	  $(foreach mode,func shift,$(foreach corner,ss ff,FLOW_VIEW_MODE=$(mode) FLOW_VIEW_CORNER=$(corner) $(LAYOUT_RUN) flow/ann_top/views.tcl &&)) \
+	  $(foreach mode,func shift,$(foreach corner,ss tt ff,FLOW_VIEW_MODE=$(mode) FLOW_VIEW_CORNER=$(corner) $(VIEWER) -exit -no_splash flow/ann_top/views.tcl &&)) \
 	  cd $(FLOW_BUILD)/ann_top/views && sha256sum $(HANDOFF_VIEWS) > ann_top.sha256)
 
 # Layout picture of the routed top, whole and around the PLL
