@@ -82,8 +82,8 @@ jitter, and hold uncertainty is 8 ps on every clock. Cells and nets carry
 The PLL's output leads only to ``u_core_clk_mux``, which is placed at the
 edge of the PLL's ring to keep the load on ``clk_out`` under 15 fF. As
 built, the tree builder puts one ``BUFx16f`` between the two, beside the
-mux, so in run T10 ``clk_out`` drives that buffer and its wire, 2.88 fF at
-SS and 3.34 fF at FF. The core tree starts at the mux, at the die center,
+mux, so in run T22 ``clk_out`` drives that buffer and its wire, 2.80 fF at
+SS and 3.25 fF at FF. The core tree starts at the mux, at the die center,
 and reaches the four slice clock pins and the spine's registers. The top
 balances its tree against the insertion delay of each slice as given by
 the slice's timing view. ``clk_south`` and
@@ -482,7 +482,7 @@ at 62%, so the top's sizes below move with it.
 Synthesis gave 13,446 um2 of logic, with every flop counted as its scan
 twin, against the 11,250 um2 above. At 62% this makes a core of 232.2 um,
 and with margins of 1.08 um the built slice is 234.36 um square. The final
-slice of run S9 holds 88,519 cells without taps and fill, 19,191 of them
+slice of run S14 holds 88,069 cells without taps and fill, 19,191 of them
 flops.
 
 .. figure:: figures/ann_slice_route.png
@@ -550,10 +550,10 @@ Die                                         500 x 450 um    530.928 x 480.87 um
 The lower slices stand at y = 1.152 um and the upper ones at
 y = 245.376 um. The PLL is placed at (250.476, 228.42) um, so its keep-out
 spans 245.476 to 285.476 um in x and 223.42 to 257.42 um in y, and its
-center lies within 0.02 um of the die's. The final spine of run T10 holds
-61,605 cells without taps and fill, 18,709 of them flops, against the
+center lies within 0.02 um of the die's. The final spine of run T22 holds
+60,257 cells without taps and fill, 18,709 of them flops, against the
 estimate of 35,000 cells in section 2.1 (section 6.4 gives where they are).
-Their 11,571 um2 of cell area fill about 42% of the column's 27,400 um2
+Their 11,476 um2 of cell area fill about 42% of the column's 27,400 um2
 outside the keep-out.
 
 All functional ports except the results are on the south edge of the
@@ -597,13 +597,13 @@ Spine scan chains   ``scan_in`` and ``scan_out`` of ``ann_top``   The top's chai
 
 Section 2.1 estimates 75,000 cells for a slice, with about 15,500 flops
 (section 6.1), and 35,000 cells for the spine. The frozen RTL
-synthesizes to 78,229 cells and 19,191 flops in the slice and to 52,568
-cells and 18,709 flops in the spine, the netlists of runs S9 and T10. The
+synthesizes to 78,229 cells and 19,191 flops in the slice and to 52,351
+cells and 18,709 flops in the spine, the netlists of runs S14 and T22. The
 flat synthesis reports no count by module, so each level is synthesized a
 second time with every module kept, while logic is still optimized over
 their borders, and a script counts the cells and flops below each instance
 of the level's top (``make cells-by-unit``). That synthesis gives 74,572
-cells in the slice and 52,603 in the spine, 4.7% below and 0.1% above the
+cells in the slice and 52,355 in the spine, 4.7% below and 0.01% above the
 flat one, with the same flops. Its counts for the slice are given in the
 following table.
 
@@ -633,24 +633,24 @@ The counts for the spine are given in the following table.
 =================  ===================================  ======  ======
 Unit               Instance                             Cells   Flops
 =================  ===================================  ======  ======
-Exact scorer       ``u_exact_scorer``                   14,559  3,706
-Merge              ``u_cand_merge``                     10,907  3,813
-Identity store     ``u_cand_queue``                     10,224  2,931
-Results            ``u_results``                        4,167   1,098
+Exact scorer       ``u_exact_scorer``                   14,458  3,706
+Merge              ``u_cand_merge``                     10,826  3,813
+Identity store     ``u_cand_queue``                     10,175  2,931
+Results            ``u_results``                        4,178   1,098
 Query store        ``u_query_store``                    4,141   4,096
-Ingress            ``u_ingress``                        2,019   1,090
-Top-10             ``u_top10``                          1,479   537
-Broadcast          ``u_broadcast``                      1,361   813
+Ingress            ``u_ingress``                        2,015   1,090
+Top-10             ``u_top10``                          1,478   537
+Broadcast          ``u_broadcast``                      1,365   813
 Return             ``u_return``                         666     333
-Core registers     ``u_core_regs``                      255     71
-Request port       ``u_request_out``                    197     66
-APB registers      ``u_apb_regs``                       165     47
+Core registers     ``u_core_regs``                      251     71
+Request port       ``u_request_out``                    195     66
+APB registers      ``u_apb_regs``                       164     47
 PLL control        ``u_pll_ctrl``                       111     44
 Identity pipeline  ``u_identity_pipe``                  86      44
 Reset control      ``u_reset_ctrl``, ``u_enable_sync``  28      20
 Clock muxes        three of ``ann_clock_mux``           6       0
-Spine top module   ``ann_top``                          2,232   0
-Spine                                                   52,603  18,709
+Spine top module   ``ann_top``                          2,212   0
+Spine                                                   52,355  18,709
 =================  ===================================  ======  ======
 
 The spine is where the estimate is off. The storage of its units comes to
@@ -658,10 +658,10 @@ The spine is where the estimate is off. The storage of its units comes to
 3,456, the identity store's 2,688, the candidate FIFO's 2,048 and the
 result buffers' 920. The kit's plain flop (``DFFHQNx1``) has only an
 inverted output and no enable pin, and synthesis keeps every register's
-polarity. In the flat netlist 8,102 of the spine's flops have an inverter
-at their data pin, and 8,919 an ``AO32`` or ``OAI22`` gate, the form that
+polarity. In the flat netlist 8,008 of the spine's flops have an inverter
+at their data pin, and 8,988 an ``AO32`` or ``OAI22`` gate, the form that
 a load enable or a synchronous reset takes in front of such a flop. The
-flops and these cells alone come to 35,730, more than the whole estimate.
+flops and these cells alone come to 35,705, more than the whole estimate.
 
 The three largest units hold two thirds of the spine's cells. The exact
 scorer holds the candidate FIFO of 8 beats of 256 bits and forms its 32
@@ -673,7 +673,7 @@ entries of 36 bits, and loads the next head of each slice from that
 slice's 24 entries. The identity store keeps 192 request identities of 14
 bits in flops and reads its head through 12 banks of 16 entries.
 
-The final layout of run T10 holds 61,605 spine cells, 9,037 more than
+The final layout of run T22 holds 60,257 spine cells, 7,906 more than
 synthesis. They are buffers of the timing repairs, hold buffers and the
 clock tree. Nothing in the design was padded or cut to reach either
 figure.
@@ -707,9 +707,9 @@ delay of 10,000 - (5,000 - 36) = 5,036 ps. A register's clock to output or
 setup and a few tens of um of wire use a small part of 296 ps.
 
 The hold across the boundary depends on both clock trees and is checked by
-flat timing. In run F4 every path across a slice boundary has at least
-78.4 ps of setup slack at SS and 26.6 ps of hold slack at FF in func
-mode, and 14.2 ps of hold slack at FF in shift. The integration notes
+flat timing. In run F10 every path across a slice boundary has at least
+106.0 ps of setup slack at SS and 21.9 ps of hold slack at FF in func
+mode, and 21.9 ps of hold slack at FF in shift. The integration notes
 (Slices) give the slack of each slice.
 
 8. Timing plan
