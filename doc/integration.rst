@@ -88,23 +88,23 @@ slack of its port paths and the arrival of the forwarded clock at its pin
 against the earliest and latest clock arrival at the interface's port
 registers. Arrivals are from the PLL's output, early to late with the 5%
 derates. The figures are from flat timing of both levels with extracted
-parasitics in the release build (run F9).
+parasitics in the release build (run F10).
 
 =========  =========  =========  ==========  ==========  ===============  ===============
 Corner     Interface  Direction  Setup (ps)  Hold (ps)   Pin (ps)         Registers (ps)
 =========  =========  =========  ==========  ==========  ===============  ===============
-SS         South      In         +77.4       +91.9       467.1 to 533.8   475.5 to 552.2
-SS         South      Out        +80.4       +158.6      467.1 to 533.8   477.7 to 551.5
-SS         Request    Out        +139.9      +116.9      467.1 to 533.8   474.6 to 551.5
-SS         Request    In         +61.7       +106.4      467.1 to 533.8   474.5 to 550.4
-SS         Results    Out        +42.0       +118.6      465.7 to 532.1   460.9 to 546.0
-SS         Results    In         +101.0      +76.8       465.7 to 532.1   460.9 to 553.8
-FF         South      In         +192.3      +41.0       289.7 to 329.9   295.7 to 342.6
-FF         South      Out        +194.9      +79.5       289.7 to 329.9   297.2 to 341.9
-FF         Request    Out        +266.1      +60.2       289.7 to 329.9   295.7 to 341.9
-FF         Request    In         +202.2      +52.1       289.7 to 329.9   295.6 to 341.6
-FF         Results    Out        +200.5      +58.6       290.7 to 330.9   287.1 to 339.3
-FF         Results    In         +211.1      +38.0       290.7 to 330.9   287.1 to 343.3
+SS         South      In              +73.0       +96.3  462.0 to 528.9   461.7 to 536.1
+SS         South      Out             +87.6      +158.0  462.0 to 528.9   462.1 to 532.9
+SS         Request    Out            +161.9       +97.8  462.0 to 528.9   462.0 to 534.4
+SS         Request    In              +72.2      +126.3  462.0 to 528.9   462.0 to 534.4
+SS         Results    Out             +93.4       +76.0  478.1 to 546.7   462.3 to 541.0
+SS         Results    In              +35.5      +142.1  478.1 to 546.7   463.3 to 541.0
+FF         South      In             +191.6       +46.5  286.0 to 326.3   286.3 to 332.7
+FF         South      Out            +202.0       +76.8  286.0 to 326.3   286.6 to 329.6
+FF         Request    Out            +271.7       +49.5  286.0 to 326.3   287.3 to 331.5
+FF         Request    In             +210.4       +62.3  286.0 to 326.3   287.3 to 331.5
+FF         Results    Out            +217.8       +35.3  299.4 to 341.2   289.9 to 336.1
+FF         Results    In             +177.7       +71.0  299.4 to 341.2   290.0 to 336.8
 =========  =========  =========  ==========  ==========  ===============  ===============
 
 2.3 Output loads
@@ -318,7 +318,7 @@ open only in a 0.192 um slot at each of the 15 signal pins. The PLL's own
 signal nets are ``ref_clk``, ``cfg[11:0]``, ``lock`` and ``clk_out``. Each
 crosses the ring straight, at right angles to the PLL's edge, on the
 shortest path to its pin. On the placed and routed top of the build that
-run T10 signed off, the project's own layout checks find no cell in the
+run T22 signed off, the project's own layout checks find no cell in the
 keep-out, the 15 PLL nets as the only nets that cross the ring on M5, and
 no other net over the keep-out on any of M1 to M7. The broadcast bus passes the keep-out in two halves through the 10 um
 passages on either side.
@@ -345,24 +345,25 @@ check from sign-off's per-net report.
 ``clk_out`` may drive at most 15 fF. It leads only to the core clock mux,
 which is fixed just outside the ring below the pin. As built, the tree
 builder puts one ``BUFx16f`` between the two, beside the mux, and
-``clk_out`` drives that buffer's input and 0.66 fF of wire. Sign-off's capacitance check of run T14
-reads 2.72 fF at SS and 3.18 fF at FF on ``clk_out``.
+``clk_out`` drives that buffer's input and 0.54 fF of wire. Sign-off's
+capacitance check of run T22 reads 2.80 fF at SS and 3.25 fF at FF on
+``clk_out``.
 
 The 12 configuration inputs come from a register on ``ref_clk`` at the
 spine's south end, beside the APB registers. Lock is asynchronous and is
 synchronized inside the block. Its paths are bounded by one ``pclk``
 period, and have no hold check because the view gives ``lock`` no arc.
-Flat timing of run F9 checks every ``cfg`` bit against the PLL's setup and
+Flat timing of run F10 checks every ``cfg`` bit against the PLL's setup and
 hold and times the lock paths, in the functional mode as in the following
 table. In shift the ``cfg`` figures are the same, and the 13 lock paths
-have at least +9,245.3 ps at SS.
+have at least +8,920.6 ps at SS.
 
 ============================  ===================  =================  =================
 Check                         Limit                Worst slack at SS  Worst slack at FF
 ============================  ===================  =================  =================
-``cfg`` setup to ``ref_clk``  150 ps               +9,489.3 ps        +9,653.8 ps
-``cfg`` hold to ``ref_clk``   50 ps                +156.8 ps          +61.8 ps
-``lock``, 11 paths            10 ns maximum delay  +9,251.7 ps        +9,567.0 ps
+``cfg`` setup to ``ref_clk``  150 ps               +9,491.8 ps        +9,655.2 ps
+``cfg`` hold to ``ref_clk``   50 ps                +140.8 ps          +53.3 ps
+``lock``, 11 paths            10 ns maximum delay  +8,943.8 ps        +9,422.5 ps
 ============================  ===================  =================  =================
 
 6. Slices
@@ -390,25 +391,25 @@ Every functional and scan port  func   393 / 0 ps                296 ps
 Every port                      shift  5,036 / 0 ps              4,939 ps
 ==============================  =====  ========================  =====================
 
-Flat timing of run F9 times the top with the four slice netlists and their
+Flat timing of run F10 times the top with the four slice netlists and their
 parasitics in place of the slice's views. Its worst slack across each
 slice boundary is given in the following table, in ps, with setup at SS
 and hold at FF in func mode unless the column says otherwise. "In" runs
 from a spine register to a slice input register, "out" from a slice
 output register to a spine register. In shift every setup slack exceeds
-4.3 ns, and the hold out of each slice is the same as in func mode.
+4.6 ns, and the hold out of each slice is the same as in func mode.
 
 ============  ========  =========  =======  ========  ==============
 Slice         Setup in  Setup out  Hold in  Hold out  Hold in, shift
 ============  ========  =========  =======  ========  ==============
-``u_slice0``  +116.4    +340.7     +68.2    +20.7     +38.6
-``u_slice1``  +125.2    +334.3     +68.9    +61.6     +28.1
-``u_slice2``  +107.0    +315.3     +79.2    +28.2     +79.2
-``u_slice3``  +116.3    +393.2     +80.4    +34.5     +80.4
+``u_slice0``    +106.0     +421.9    +82.8     +22.3           +40.9
+``u_slice1``    +127.1     +418.0    +84.6     +21.9           +32.3
+``u_slice2``    +129.6     +376.5    +85.8     +27.6           +85.8
+``u_slice3``    +129.6     +374.0    +89.2     +30.2           +89.2
 ============  ========  =========  =======  ========  ==============
 
-The upper slices (2 and 3) have the least setup slack into them, and
-slice 0 the least hold slack out of it. No path across a slice boundary fails in
+Slice 0 has the least setup slack into it, and slice 1 the least hold
+slack out of it. No path across a slice boundary fails in
 either mode at SS or FF.
 
 7. Power
@@ -439,8 +440,9 @@ Columns and rows are 50 um apart. The VDD array leaves out its site at
 (265.476, 240.42), over the PLL, and the VSS array leaves out the two sites
 of the PLL pair. After a build, ``build/ann_top/bumps.tsv`` lists every
 bump with its net, center (x, y) and pad size of 16 um, from which the
-chip's bump map can be made. In the build of run T10 it lists these 208
-bumps.
+chip's bump map can be made. In the build of run T22 it lists these 208
+bumps. The hand-off set carries the same file as ``ann_top_bumps.tsv``
+(section 9.1).
 
 Each bump is a pin of its net on the M9 straps under its pad. The block
 has no other supply pins, and its abstract carries these pin shapes, as
@@ -585,18 +587,18 @@ registers capture.
 ``scan_en`` reaches all 95,459 scan flops and 776 clock gates of both levels
 through a buffer tree in each level. Sign-off times it as an input on
 ``scan_clk`` with the 4 ns outside budget of the other test ports. On the
-current layout the tester must change ``scan_en`` at least 1.2 ns before
+current layout the tester must change ``scan_en`` at least 0.7 ns before
 the next rising edge of ``scan_clk`` at the ports, and no sooner than
-0.5 ns after the last one. These limits are taken from flat timing across
-both levels (run F9), whose figures are given in the following table and
+0.6 ns after the last one. These limits are taken from flat timing across
+both levels (run F10), whose figures are given in the following table and
 count from a change at the port. They belong to this layout, and flat
 timing reports them again for every new one.
 
 ======  ============  ==================  ==========  ==================
 Corner  Setup slack   Change before edge  Hold slack  Change after edge
 ======  ============  ==================  ==========  ==================
-SS      4,228.0 ps    1,086.8 ps          99.4 ps     495.6 ps
-FF      4,971.2 ps    598.5 ps            48.2 ps     325.9 ps
+SS      4,620.3 ps    670.0 ps            13.7 ps     595.3 ps
+FF      5,180.0 ps    375.4 ps            9.7 ps      376.6 ps
 ======  ============  ==================  ==========  ==================
 
 9. Hand-off views
