@@ -99,7 +99,7 @@ define level_rules
 .PHONY: synth-$(1) units-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) extract-$(1) abstract-$(1) picture-$(1)
 
 synth-$(1):
-	$$(call run_stage,$(1),synth,$$(RTL_$(1)) $$(SDC_$(1)) tools/synth.tcl flow/$(1)/config.tcl,$$(SYNTHESIS) tools/synth.tcl)
+	$$(call run_stage,$(1),synth,$$(RTL_$(1)) $$(SDC_$(1)) tools/synth.tcl flow/$(1)/config.tcl $$(SYNTH_VIEWS_$(1)),$$(SYNTHESIS) tools/synth.tcl)
 
 # Synthesis that keeps every module, for the cells of each unit. It reads
 # the same views as the level's own synthesis.

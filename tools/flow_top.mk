@@ -10,6 +10,10 @@
 
 TOP_VIEWS = $(sort $(wildcard build/ann_slice/views/*.lef build/ann_slice/views/*.lib)) views/ann_pll.lef $(wildcard views/ann_pll_*.lib)
 
+# Synthesis reads the slice's views too, so a new slice abstract
+# synthesizes the top again
+SYNTH_VIEWS_ann_top = $(TOP_VIEWS)
+
 # From the clock tree on, both modes are timed in one session
 TOP_MODES = flow/ann_top/modes.tcl constraints/ann_top_shift.sdc
 
