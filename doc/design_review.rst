@@ -303,6 +303,129 @@ following table.
        of 8.
      - Hand-off check, which agrees with sign-off within 1.0 ps in both
        modes at SS and FF (run H3), and flat timing (run F9)
+   * - 28
+     - The slice's timing views were written on the router's own
+       extraction of the slice, while sign-off and flat timing extract it
+       with the kit's rules. Their port constraints differed by up to
+       12 ps, so the chip's timing of the slice instances would not be
+       the block's.
+     - Serious
+     - The slice's abstract stage reads its final database and its
+       extract stage, one corner a session, without the port drivers.
+       The top is built on those views.
+     - Hand-off check on the slice's views and flat (run H4), sign-off of
+       the top built on them (run T22)
+   * - 29
+     - The top's worst setup at SS depended on the build: +37.8 ps in
+       release 1.0 and +14.3 ps on slice views that differ by 12 ps at
+       most. The hold repair kept slack in hand beyond its margin and, in
+       the second build, put it on the south inputs, whose window between
+       hold at FF and setup at SS is narrow (up to 7 hold cells, +96.9 ps
+       of hold left on the worst path).
+     - Serious
+     - The top's hold repairs pad to their margin alone. The 20 worst
+       setup paths of each build are read by ``make worst-paths``, and
+       two builds that differ only in the slice views' extraction now lie
+       1.0 ps apart. The release build signs off at +32.9 ps.
+     - Runs T14, T15 and T18 to T21 (run record Top setup margin across
+       builds), sign-off of run T22
+   * - 30
+     - The slice repaired hold only on global routes, which detailed
+       routing then cut by 5 to 10 ps, and signed off at +4.9 ps of hold
+       at FF with one RC set from the kit.
+     - Minor
+     - The slice has the top's repair rounds after detailed routing, on
+       the kit's extraction of the saved DEF, with the same 6 ps margin.
+       Its extracted hold went from +3.0 to +12.1 ps at an unchanged
+       +30.8 ps of setup, and it signs off at +12.1 ps of hold against
+       +4.9 ps in release 1.0. Flat timing's worst hold went from +4.8 ps,
+       inside a slice, to +6.5 ps, in the spine.
+     - Slice sign-off (runs S13 and S14), flat timing (run F10)
+   * - 31
+     - The hand-off set had no slice constraints, netlist or parasitics
+       and no bump map, and the project's SDC finds the mean arrival
+       through a helper of the sign-off installation. A set written with
+       both corners loaded chose other reference registers than sign-off
+       and timed shift setup at SS 10.1 ps below it.
+     - Serious
+     - The set holds the slice's netlist, extraction and the SDC of each
+       mode and corner of both levels, as the timer holds them, and the
+       bump map, all in the checksum list. The hand-off check also times
+       the block flat from the set alone and fails any SDC that reads
+       another file.
+     - Hand-off check and its bad inputs, among them
+       ``handoff_sdc_helper`` and ``handoff_unlisted`` (run H4)
+   * - 32
+     - The interfaces were closed with 10 fF on every output, the
+       forwarded clocks included, and the integration notes gave no limit
+       on the load that the chip may add.
+     - Minor
+     - ``make output-loads`` sweeps the load of each forwarded clock and
+       of the data outputs, and the integration notes give the largest
+       load, the slowest transition and the cost of each femtofarad.
+     - Run L1 and the bad inputs of ``check-interface-bad-inputs``
+   * - 33
+     - The sign-off power adds the SRAMs' stated power to their Liberty
+       power at an activity from a run without cell delays, and the notes
+       gave no breakdown for supply planning.
+     - Minor
+     - ``make power-sources`` gives the power by source at each corner,
+       and the integration notes name the figure to plan on.
+     - Run P1
+   * - 34
+     - The SLVT check judged the placed DEF, while the cap applies to the
+       signed-off layout. The top went from 3.7% placed to 9.7% final in
+       release 1.0.
+     - Minor
+     - The check judges the final DEF and reports the placed one. A bad
+       input leaves the placed share within the cap and puts the final
+       one over it.
+     - ``check-vt`` and the case ``top_slvt_over_cap``, release 1.1
+       sign-off
+   * - 35
+     - The README's release call ran the sign-off command with 14 jobs.
+       On a machine of 48 GiB the top's whole run was killed for memory,
+       and a whole run of the slice beside other work was killed here as
+       well.
+     - Serious
+     - ``make signoff`` runs 8 jobs by default and samples the machine's
+       memory in use through every step. The README gives the call, its
+       time (141 minutes) and its measured peak (34.2 GiB).
+     - Release 1.1 sign-off
+   * - 36
+     - The specification and the integration notes gave figures of
+       layouts that were no longer built (runs T10, F4 and others), and
+       commit messages of earlier releases named tools by their names.
+     - Minor
+     - Every figure of the README, the specification and the integration
+       notes names a run of the 1.1 build. Commit messages name tools by
+       their role. Earlier commits are not rewritten.
+     - Release 1.1 sign-off
+   * - 37
+     - The hand-off check times the set with the project's own timer and
+       compares it with sign-off, which uses another. On the release
+       build the two differ by 3.3 ps of setup in the functional mode at
+       SS on one path of the exact scorer (2.2 ps of delay, 1.1 ps of
+       reconvergence credit), and the check fails at its 3 ps bound. On
+       the layout of run T20 they differed by 4.6 ps at FF on the
+       ``north_ready`` paths and by up to 8.7 ps in shift at SS.
+     - Minor
+     - Not fixed in release 1.1. In a trial on the layout of run T20, the
+       part on the slice's views timed by sign-off's open timer agreed
+       with sign-off exactly in the functional mode at SS and FF, but
+       that timer stopped with a segmentation fault in the check's
+       shift-mode sessions, so the check was not changed.
+     - Hand-off check of the release build (run H4)
+   * - 38
+     - The top's synthesis stage did not take the slice's views as inputs,
+       so a build kept a top netlist synthesized on earlier slice views.
+       The record written on such a build held another top layout, and
+       the release's whole run of the top failed its record check on
+       2,880 excepted endpoints against 2,882.
+     - Serious
+     - The stage takes the slice's abstract and Liberty views as inputs.
+       The record was written again from the release build.
+     - Release 1.1 sign-off (run T22), commit ``c9907e0``
 
 
 2. Findings against the records

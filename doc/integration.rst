@@ -93,18 +93,18 @@ parasitics in the release build (run F10).
 =========  =========  =========  ==========  ==========  ===============  ===============
 Corner     Interface  Direction  Setup (ps)  Hold (ps)   Pin (ps)         Registers (ps)
 =========  =========  =========  ==========  ==========  ===============  ===============
-SS         South      In              +73.0       +96.3  462.0 to 528.9   461.7 to 536.1
-SS         South      Out             +87.6      +158.0  462.0 to 528.9   462.1 to 532.9
-SS         Request    Out            +161.9       +97.8  462.0 to 528.9   462.0 to 534.4
-SS         Request    In              +72.2      +126.3  462.0 to 528.9   462.0 to 534.4
-SS         Results    Out             +93.4       +76.0  478.1 to 546.7   462.3 to 541.0
-SS         Results    In              +35.5      +142.1  478.1 to 546.7   463.3 to 541.0
-FF         South      In             +191.6       +46.5  286.0 to 326.3   286.3 to 332.7
-FF         South      Out            +202.0       +76.8  286.0 to 326.3   286.6 to 329.6
-FF         Request    Out            +271.7       +49.5  286.0 to 326.3   287.3 to 331.5
-FF         Request    In             +210.4       +62.3  286.0 to 326.3   287.3 to 331.5
-FF         Results    Out            +217.8       +35.3  299.4 to 341.2   289.9 to 336.1
-FF         Results    In             +177.7       +71.0  299.4 to 341.2   290.0 to 336.8
+SS         South      In              +52.6      +123.9  481.3 to 550.8   457.8 to 530.7
+SS         South      Out            +111.9      +117.9  481.3 to 550.8   459.3 to 528.9
+SS         Request    Out            +207.6       +65.9  481.3 to 550.8   458.3 to 530.3
+SS         Request    In              +78.2      +133.2  481.3 to 550.8   458.3 to 530.3
+SS         Results    Out             +69.6      +118.5  445.9 to 508.6   461.2 to 534.6
+SS         Results    In              +40.5      +141.0  445.9 to 508.6   461.2 to 534.6
+FF         South      In             +182.2       +67.2  293.9 to 335.2   280.6 to 326.7
+FF         South      Out            +213.2       +55.2  293.9 to 335.2   282.3 to 325.7
+FF         Request    Out            +297.4       +30.3  293.9 to 335.2   280.9 to 325.8
+FF         Request    In             +226.6       +66.3  293.9 to 335.2   280.9 to 325.8
+FF         Results    Out            +187.6       +61.0  276.3 to 314.6   286.2 to 331.5
+FF         Results    In             +189.7       +65.1  276.3 to 314.6   286.2 to 331.5
 =========  =========  =========  ==========  ==========  ===============  ===============
 
 2.3 Output loads
@@ -127,19 +127,19 @@ hold, and the step to the first miss is then halved down to 1 fF. A load
 passes when every interface check of section 2.2 is met and no port driver
 exceeds its Liberty limit of transition or capacitance.
 
-The limits of run L1, taken in the functional mode, are given in the
-following table. The transition is the slowest at the port at that load,
-which is at SS.
+The limits of run L1, on the release build, are given in the following
+table. Every limit was set by the functional mode, at SS. The transition
+is the slowest at the port at that load.
 
 ==================  ==========  ==============  ======================================
 Outputs             Load        Transition      First miss
 ==================  ==========  ==============  ======================================
-``clk_south``       72 fF       261.7 ps        Request output hold at 73 fF, SS
-``clk_north``       54 fF       198.2 ps        Result output hold at 55 fF, FF
-Data outputs        45 fF       322.0 ps        Driver transition limit at 46 fF, SS
+``clk_south``       43 fF       158.0 ps        South input setup at 44 fF, SS
+``clk_north``       35 fF       128.2 ps        Result input setup at 36 fF, SS
+Data outputs        49 fF       322.2 ps        Driver transition limit at 50 fF, SS
 ==================  ==========  ==============  ======================================
 
-The data outputs reach 322.0 ps at the port while their drivers stay
+The data outputs reach 322.2 ps at the port while their drivers stay
 within the 320 ps limit, because the wire to the port adds to the
 transition.
 
@@ -152,7 +152,7 @@ Outputs             SS          FF          Checks that lose it
 ==================  ==========  ==========  ======================================
 ``clk_south``       1.57 ps/fF  0.79 ps/fF  South and request input setup,
                                             south and request output hold
-``clk_north``       1.58 ps/fF  0.80 ps/fF  Result input setup, result output hold
+``clk_north``       1.56 ps/fF  0.78 ps/fF  Result input setup, result output hold
 Data outputs        2.74 ps/fF  1.27 ps/fF  Output setup of the loaded port
 ==================  ==========  ==========  ======================================
 
@@ -160,9 +160,8 @@ Above about 92 fF the port drivers are beyond the loads of their Liberty
 tables, so the timer's figures there are extrapolated. The groups were
 loaded one at a time, and a load on a clock and its data together was not
 timed. In shift the forwarded clocks carry no budget, and the load changed
-no hold slack. In run L1 the shift hold of the south inputs was already
-missed at the constraints' 10 fF (39.7 ps at SS), so no shift limit is
-given from that run.
+no hold slack. In shift the budgets held up to 160 fF, so the limits
+above come from the functional mode.
 
 3. Host rules
 =============
@@ -335,7 +334,7 @@ and M9 is cut out around the keep-out and both pads with 2 um of clearance.
 The chip connects the two bumps to its PLL supply at the core voltage.
 
 The pair draws 4 mW, which is 6.3 mA at 0.63 V, and must stay within 2.0%
-(12.6 mV) of static drop. In run T14 the drop is 3.35 mV (0.53%) on
+(12.6 mV) of static drop. In run T22 the drop is 3.35 mV (0.53%) on
 ``VDDPLL`` and 7.23 mV (1.15%) on ``VSSPLL``, read by the project's own
 check from sign-off's per-net report.
 
@@ -345,8 +344,8 @@ check from sign-off's per-net report.
 ``clk_out`` may drive at most 15 fF. It leads only to the core clock mux,
 which is fixed just outside the ring below the pin. As built, the tree
 builder puts one ``BUFx16f`` between the two, beside the mux, and
-``clk_out`` drives that buffer's input and 0.54 fF of wire. Sign-off's
-capacitance check of run T22 reads 2.80 fF at SS and 3.25 fF at FF on
+``clk_out`` drives that buffer's input and 0.46 fF of wire. Sign-off's
+capacitance check of run T22 reads 2.71 fF at SS and 3.17 fF at FF on
 ``clk_out``.
 
 The 12 configuration inputs come from a register on ``ref_clk`` at the
@@ -356,14 +355,14 @@ period, and have no hold check because the view gives ``lock`` no arc.
 Flat timing of run F10 checks every ``cfg`` bit against the PLL's setup and
 hold and times the lock paths, in the functional mode as in the following
 table. In shift the ``cfg`` figures are the same, and the 13 lock paths
-have at least +8,920.6 ps at SS.
+have at least +9,331.0 ps at SS.
 
 ============================  ===================  =================  =================
 Check                         Limit                Worst slack at SS  Worst slack at FF
 ============================  ===================  =================  =================
-``cfg`` setup to ``ref_clk``  150 ps               +9,491.8 ps        +9,655.2 ps
-``cfg`` hold to ``ref_clk``   50 ps                +140.8 ps          +53.3 ps
-``lock``, 11 paths            10 ns maximum delay  +8,943.8 ps        +9,422.5 ps
+``cfg`` setup to ``ref_clk``  150 ps               +9,498.4 ps        +9,657.8 ps
+``cfg`` hold to ``ref_clk``   50 ps                +143.0 ps          +55.2 ps
+``lock``, 11 paths            10 ns maximum delay  +9,428.2 ps        +9,678.0 ps
 ============================  ===================  =================  =================
 
 6. Slices
@@ -397,19 +396,19 @@ slice boundary is given in the following table, in ps, with setup at SS
 and hold at FF in func mode unless the column says otherwise. "In" runs
 from a spine register to a slice input register, "out" from a slice
 output register to a spine register. In shift every setup slack exceeds
-4.6 ns, and the hold out of each slice is the same as in func mode.
+3.9 ns, and the hold out of each slice is the same as in func mode.
 
 ============  ========  =========  =======  ========  ==============
 Slice         Setup in  Setup out  Hold in  Hold out  Hold in, shift
 ============  ========  =========  =======  ========  ==============
-``u_slice0``    +106.0     +421.9    +82.8     +22.3           +40.9
-``u_slice1``    +127.1     +418.0    +84.6     +21.9           +32.3
-``u_slice2``    +129.6     +376.5    +85.8     +27.6           +85.8
-``u_slice3``    +129.6     +374.0    +89.2     +30.2           +89.2
+``u_slice0``    +121.7     +412.7    +77.4     +16.2           +39.5
+``u_slice1``    +122.3     +422.0    +79.1     +17.2           +24.7
+``u_slice2``    +122.1     +360.1    +76.2     +36.3           +76.2
+``u_slice3``    +127.1     +369.2    +75.8     +30.2           +75.8
 ============  ========  =========  =======  ========  ==============
 
-Slice 0 has the least setup slack into it, and slice 1 the least hold
-slack out of it. No path across a slice boundary fails in
+Slice 0 has the least setup slack into it and the least hold slack out
+of it. No path across a slice boundary fails in
 either mode at SS or FF.
 
 7. Power
@@ -463,7 +462,7 @@ and ``VSSPLL`` to its PLL supply, apart from the core's.
 7.2 Current and drop
 --------------------
 
-The block draws 506.3 mW at SS on the workload run of run T14, which is
+The block draws 505.8 mW at SS on the workload run of run T22, which is
 about 0.80 A at 0.63 V, or 8.2 mA for each VDD bump. Each slice counts with the 116.5 mW of
 its own run, and the SRAMs and the PLL count with their stated power, so
 the figure is an estimate in that sense. It is taken at SS, where the cells
@@ -473,17 +472,17 @@ count 375 mW in it against 156 mW in the estimate. Section 7.3 breaks the
 figure down by source and gives the figure on which the chip should plan
 its supply.
 
-The static drop is taken at SS, at the 506.3 mW above, with an ideal supply
+The static drop is taken at SS, at the 505.8 mW above, with an ideal supply
 on every bump pin shape.
 The drop in the package and the chip's own grid comes on top of it. The
 figures from sign-off are given in the following table, the slice's from
-run S12 and the top's from run T14.
+run S14 and the top's from run T22.
 
 =============================  ======  =================
 Net                            Limit   Measured
 =============================  ======  =================
 VDD, top                       2.5%    2.02% (12.7 mV)
-VSS, top                       2.5%    2.10% (13.2 mV)
+VSS, top                       2.5%    1.99% (12.5 mV)
 VDD and VSS inside a slice     0.5%    0.41% and 0.37%
 VDDPLL                         2.0%    0.53% (3.35 mV)
 VSSPLL                         2.0%    1.15% (7.23 mV)
@@ -497,26 +496,28 @@ pin the activity of sign-off's workload run, the top's run on the spine and
 the slice's run on each of the four slices, as sign-off counts them. It
 reports the timer's groups of standard cells and the Liberty power of the
 SRAMs and the PLL, and adds the stated power of each SRAM and of the PLL
-from the sign-off limits. At SS the same sum gives the 506.3 mW of run T14
+from the sign-off limits. At SS the same sum gives the 505.8 mW of run T22
 within 0.01 mW.
 
-The breakdown at TT (0.70 V, 25 C) of run P1, on the layout and the
-workload activity of run T14, is given in the following table, in mW.
+Run P1 is ``make power-sources`` at SS, TT and FF on the release build,
+after the release call, whose own step gave the same TT figures. Its
+breakdown at TT (0.70 V, 25 C), on the layout and the workload activity of
+run T22, is given in the following table, in mW.
 
 ==================================  =====  ========  ========  ========
 Source                              Count  Dynamic   Leakage   Total
 ==================================  =====  ========  ========  ========
 Standard cells, sequential          --     74.4      0.3       74.7
-Standard cells, clock tree          --     39.5      0.0       39.6
+Standard cells, clock tree          --     39.0      0.0       39.0
 Standard cells, combinational       --     32.6      0.6       33.2
 ``fakeram_256x128``, Liberty        48     181.3     6.2       187.5
 ``fakeram7_64x256``, Liberty        8      30.6      1.0       31.6
 PLL, Liberty                        1      0.0       0.0       0.0
-Liberty total                       --     358.5     8.1       366.6
+Liberty total                       --     357.9     8.1       366.0
 ``fakeram_256x128``, stated 3 mW    48     --        --        144.0
 ``fakeram7_64x256``, stated 1.5 mW  8      --        --        12.0
 PLL, stated                         1      --        --        4.0
-Block                               --     --        --        526.6
+Block                               --     --        --        526.0
 ==================================  =====  ========  ========  ========
 
 The block's power at each corner of run P1 is given in the following
@@ -525,14 +526,14 @@ table, with the current that it draws at the corner's supply.
 ======  ==============  ==============  =======  ========  =======
 Corner  Supply          Standard cells  Leakage  Block     Current
 ======  ==============  ==============  =======  ========  =======
-SS      0.63 V, 100 C   127.1 mW        14.7 mW  506.3 mW  0.80 A
-TT      0.70 V, 25 C    147.5 mW        8.1 mW   526.6 mW  0.75 A
-FF      0.77 V, 0 C     192.3 mW        7.7 mW   571.5 mW  0.74 A
+SS      0.63 V, 100 C   126.7 mW        14.7 mW  505.8 mW  0.80 A
+TT      0.70 V, 25 C    146.9 mW        8.1 mW   526.0 mW  0.75 A
+FF      0.77 V, 0 C     191.5 mW        7.7 mW   570.7 mW  0.74 A
 ======  ==============  ==============  =======  ========  =======
 
 The chip should plan its supply current on the SS figure of section 7.2,
-506.3 mW or 0.80 A, because the block draws the most current there and
-the static drop is taken at it. The power is largest at FF, 571.5 mW,
+505.8 mW or 0.80 A, because the block draws the most current there and
+the static drop is taken at it. The power is largest at FF, 570.7 mW,
 because the cells' dynamic power grows with the supply while their
 leakage stays small, so the chip's power and thermal budget should take
 that figure.
@@ -587,7 +588,7 @@ registers capture.
 ``scan_en`` reaches all 95,459 scan flops and 776 clock gates of both levels
 through a buffer tree in each level. Sign-off times it as an input on
 ``scan_clk`` with the 4 ns outside budget of the other test ports. On the
-current layout the tester must change ``scan_en`` at least 0.7 ns before
+current layout the tester must change ``scan_en`` at least 1.5 ns before
 the next rising edge of ``scan_clk`` at the ports, and no sooner than
 0.6 ns after the last one. These limits are taken from flat timing across
 both levels (run F10), whose figures are given in the following table and
@@ -597,8 +598,8 @@ timing reports them again for every new one.
 ======  ============  ==================  ==========  ==================
 Corner  Setup slack   Change before edge  Hold slack  Change after edge
 ======  ============  ==================  ==========  ==================
-SS      4,620.3 ps    670.0 ps            13.7 ps     595.3 ps
-FF      5,180.0 ps    375.4 ps            9.7 ps      376.6 ps
+SS      3,860.3 ps    1,440.5 ps          102.1 ps    507.1 ps
+FF      4,788.5 ps    774.2 ps            45.2 ps     338.0 ps
 ======  ============  ==================  ==========  ==================
 
 9. Hand-off views
@@ -621,10 +622,10 @@ ann_top_tt.lib           Timing view at TT, 0.70 V and 25 C
 ann_top_ff.lib           Timing view at FF, 0.77 V and 0 C
 ann_top.v                Netlist of the filled top, without fill and tap cells
 ann_top.spef             Parasitics of the filled top, from the kit's extraction rules
-ann_top_func_ss.sdc      Functional constraints at SS, as the timer holds them
-ann_top_func_ff.sdc      Functional constraints at FF, as the timer holds them
-ann_top_shift_ss.sdc     Scan shift constraints at SS, as the timer holds them
-ann_top_shift_ff.sdc     Scan shift constraints at FF, as the timer holds them
+ann_top_func_ss.sdc      Functional constraints at SS, as the timer holds them,
+                         and at TT and FF in ``_tt`` and ``_ff``
+ann_top_shift_ss.sdc     Scan shift constraints at SS, as the timer holds them,
+                         and at TT and FF in ``_tt`` and ``_ff``
 ann_top_bumps.tsv        Bump map, one line for each bump
 ann_slice.lef            Slice abstract
 ann_slice_ss.lib         Slice timing view at SS
@@ -632,8 +633,8 @@ ann_slice_tt.lib         Slice timing view at TT
 ann_slice_ff.lib         Slice timing view at FF
 ann_slice.v              Netlist of the final slice, without fill and tap cells
 ann_slice.spef           Parasitics of the filled slice, from the kit's extraction rules
-ann_slice_func_ss.sdc    Slice functional constraints at SS, and at FF in _ff
-ann_slice_shift_ss.sdc   Slice scan shift constraints at SS, and at FF in _ff
+ann_slice_func_ss.sdc    Slice functional constraints at SS, and at TT and FF
+ann_slice_shift_ss.sdc   Slice scan shift constraints at SS, and at TT and FF
 ann_pll.lef, ann_pll_*   PLL abstract and timing views at SS, TT and FF
 ann_top.sha256           Checksum of every file above
 =======================  ==========================================================
@@ -749,33 +750,28 @@ Liberty view at its ports   Each of ann_top_ss.lib, _tt and _ff   ann_top.v and 
                                                                   the same corner
 ==========================  ====================================  ================================
 
-The worst slack of run H4 is given in the following table, in ps, with
-the figures that each part is compared with.
+The worst slack of run H4, on the release build, is given in the
+following table, in ps, with the figures that each part is compared with.
 
 =====  ======  ===========  ========  ==========  ========  ===========  ========  ==========  ========
 Mode   Corner  Setup,       Sign-off  Setup,      Flat      Hold,        Sign-off  Hold,       Flat
                views                  flat        timing    views                  flat        timing
 =====  ======  ===========  ========  ==========  ========  ===========  ========  ==========  ========
-func   SS      +28.5        +28.5     +28.5       +28.5     +24.2        +24.3     +24.2       +24.2
-func   FF      +209.2       +210.0    +209.2      +209.2    +6.4         +6.4      +6.4        +6.4
-shift  SS      +1,339.6     +1,349.8  +1,251.2    +1,251.5  +24.2        +24.3     +24.2       +24.2
-shift  FF      +1,630.6     +1,631.0  +1,578.2    +1,578.0  +6.4         +6.4      +6.4        +6.4
+func   SS      +29.6        +32.9     +29.6       +29.6     +15.1        +15.1     +15.1       +15.1
+func   FF      +182.2       +182.1    +182.2      +182.2    +6.5         +6.5      +6.5        +6.5
+shift  SS      +1,240.1     +1,240.3  +1,149.0    +1,150.1  +15.1        +15.1     +15.1       +15.1
+shift  FF      +1,592.2     +1,592.3  +1,538.5    +1,538.1  +6.5         +6.5      +6.5        +6.5
 =====  ======  ===========  ========  ==========  ========  ===========  ========  ==========  ========
 
-The flat part agrees with flat timing within 0.3 ps everywhere. The part
-on the slice's views agrees with sign-off within 0.8 ps, except setup in
-shift mode at SS, which lies 10.1 ps below sign-off and fails the check.
-Each Liberty view agrees with the netlist at its ports within 0.4 ps.
-
-The failing path runs from ``rst_n`` to ``north_valid``, and both its
-budgets count from the reference pin of ``scan_clk``. The hand-off SDC
-names one register for both corners, the one nearest the mean arrival at
-SS and FF (``u_cand_merge.entry[2][16]``). Sign-off picks its own at each
-corner and timed the same path from ``u_cand_merge.entry[2][369]`` at SS.
-The part on the slice's views gives the path the spread of late and early
-arrival at the SDC's pin (88.4 ps) as clock reconvergence credit, as
-sign-off's timer does and the project's timer does not. The flat part and
-flat timing both leave the credit out, so their shift figures lie lower.
-Flat timing also takes its own register at each corner, which in run H4
-moved the same path by 0.3 ps only. The path has more than 1.2 ns of slack
-in every case.
+The flat part agrees with flat timing within 1.1 ps everywhere, and the
+part on the slice's views agrees with sign-off within 0.2 ps except for
+setup in the functional mode at SS, which lies 3.3 ps below sign-off and
+fails the check. The path is the same in both, from
+``u_exact_scorer.query_operand[10]`` to ``low_product[1][10]``. The
+project's timer gives it 2.2 ps more delay and 1.1 ps less reconvergence
+credit than sign-off's timer, on the same netlist and parasitics. The
+shift figures of the flat part lie lower because sign-off's timer credits
+an input-to-output path the spread of late and early arrival at its
+budgets' reference pin, and the project's timer, which flat timing also
+uses, does not. The constraint files name the reference registers that
+sign-off's timer finds, one set for each corner.

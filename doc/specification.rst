@@ -82,8 +82,8 @@ jitter, and hold uncertainty is 8 ps on every clock. Cells and nets carry
 The PLL's output leads only to ``u_core_clk_mux``, which is placed at the
 edge of the PLL's ring to keep the load on ``clk_out`` under 15 fF. As
 built, the tree builder puts one ``BUFx16f`` between the two, beside the
-mux, so in run T22 ``clk_out`` drives that buffer and its wire, 2.80 fF at
-SS and 3.25 fF at FF. The core tree starts at the mux, at the die center,
+mux, so in run T22 ``clk_out`` drives that buffer and its wire, 2.71 fF at
+SS and 3.17 fF at FF. The core tree starts at the mux, at the die center,
 and reaches the four slice clock pins and the spine's registers. The top
 balances its tree against the insertion delay of each slice as given by
 the slice's timing view. ``clk_south`` and
@@ -488,7 +488,7 @@ flops.
 .. figure:: figures/ann_slice_route.png
    :width: 400
 
-   The routed slice of run S4. The twelve code banks stand in facing lane
+   The routed slice of run S14. The twelve code banks stand in facing lane
    pairs on the north and south edges, and the centroid and codebook
    memories at the east edge, which faces the spine.
 
@@ -551,9 +551,9 @@ The lower slices stand at y = 1.152 um and the upper ones at
 y = 245.376 um. The PLL is placed at (250.476, 228.42) um, so its keep-out
 spans 245.476 to 285.476 um in x and 223.42 to 257.42 um in y, and its
 center lies within 0.02 um of the die's. The final spine of run T22 holds
-60,257 cells without taps and fill, 18,709 of them flops, against the
+60,437 cells without taps and fill, 18,709 of them flops, against the
 estimate of 35,000 cells in section 2.1 (section 6.4 gives where they are).
-Their 11,476 um2 of cell area fill about 42% of the column's 27,400 um2
+Their 11,516 um2 of cell area fill about 42% of the column's 27,400 um2
 outside the keep-out.
 
 All functional ports except the results are on the south edge of the
@@ -597,13 +597,13 @@ Spine scan chains   ``scan_in`` and ``scan_out`` of ``ann_top``   The top's chai
 
 Section 2.1 estimates 75,000 cells for a slice, with about 15,500 flops
 (section 6.1), and 35,000 cells for the spine. The frozen RTL
-synthesizes to 78,229 cells and 19,191 flops in the slice and to 52,351
+synthesizes to 78,229 cells and 19,191 flops in the slice and to 52,312
 cells and 18,709 flops in the spine, the netlists of runs S14 and T22. The
 flat synthesis reports no count by module, so each level is synthesized a
 second time with every module kept, while logic is still optimized over
 their borders, and a script counts the cells and flops below each instance
 of the level's top (``make cells-by-unit``). That synthesis gives 74,572
-cells in the slice and 52,355 in the spine, 4.7% below and 0.01% above the
+cells in the slice and 52,355 in the spine, 4.7% below and 0.1% above the
 flat one, with the same flops. Its counts for the slice are given in the
 following table.
 
@@ -673,7 +673,7 @@ entries of 36 bits, and loads the next head of each slice from that
 slice's 24 entries. The identity store keeps 192 request identities of 14
 bits in flops and reads its head through 12 banks of 16 entries.
 
-The final layout of run T22 holds 60,257 spine cells, 7,906 more than
+The final layout of run T22 holds 60,437 spine cells, 8,125 more than
 synthesis. They are buffers of the timing repairs, hold buffers and the
 clock tree. Nothing in the design was padded or cut to reach either
 figure.
@@ -708,8 +708,8 @@ setup and a few tens of um of wire use a small part of 296 ps.
 
 The hold across the boundary depends on both clock trees and is checked by
 flat timing. In run F10 every path across a slice boundary has at least
-106.0 ps of setup slack at SS and 21.9 ps of hold slack at FF in func
-mode, and 21.9 ps of hold slack at FF in shift. The integration notes
+121.7 ps of setup slack at SS and 16.2 ps of hold slack at FF in func
+mode, and 16.2 ps of hold slack at FF in shift. The integration notes
 (Slices) give the slack of each slice.
 
 8. Timing plan
@@ -755,7 +755,7 @@ check. None is cut by a clock group.
 
 The power estimate is built up in the following table at the slow corner,
 beside the figures of the top's sign-off power check on the workload run
-(run T14, with each slice from run S12).
+(run T22, with each slice from run S14).
 
 ==========================  ======  ===========  ============  ===========
 Item                        Count   Each         Estimate      Measured
@@ -763,8 +763,8 @@ Item                        Count   Each         Estimate      Measured
 fakeram_256x128             48      3 mW         144 mW        331.5 mW
 fakeram7_64x256             8       1.5 mW       12 mW         43.6 mW
 PLL                         1       4 mW         4 mW          4.0 mW
-Logic and clock tree        --      --           About 140 mW  127.2 mW
-Block                       --      --           About 0.3 W   506.3 mW
+Logic and clock tree        --      --           About 140 mW  126.7 mW
+Block                       --      --           About 0.3 W   505.8 mW
 ==========================  ======  ===========  ============  ===========
 
 The measured figures are taken at SS, where the cells leak several times
@@ -814,13 +814,14 @@ gives the drop measured in sign-off.
 ==============  ========  ==========  =============================  ===================
 Net             Limit     At 0.63 V   Measured                       Read from
 ==============  ========  ==========  =============================  ===================
-Core, slice     0.5%      3.2 mV      VDD 0.41%, VSS 0.37%           Run S12
-Core, top       2.5%      15.8 mV     VDD 2.02%, VSS 2.10%           Run T14
-PLL pair        2.0%      12.6 mV     VDDPLL 0.53%, VSSPLL 1.15%     Run T14, per net
+Core, slice     0.5%      3.2 mV      VDD 0.41%, VSS 0.37%           Run S14
+Core, top       2.5%      15.8 mV     VDD 2.02%, VSS 1.99%           Run T22
+PLL pair        2.0%      12.6 mV     VDDPLL 0.53%, VSSPLL 1.15%     Run T22, per net
 ==============  ========  ==========  =============================  ===================
 
 The top's worst VDD drop, 12.7 mV, is near the center of slice 0, and its
-worst VSS drop, 13.2 mV, is at a clock buffer just south of the keep-out.
+worst VSS drop, 12.5 mV, is at the core clock mux just south of the
+keep-out.
 The PLL draws 6.3 mA, so 12.6 mV allows about 2 ohm from each of its bumps
 to its pins, and the measured drop is 3.35 mV on ``VDDPLL`` and 7.23 mV on
 ``VSSPLL``. The drop figures rest on the stated power of the SRAMs and the

@@ -62,6 +62,20 @@ S12  ann_slice  sign-off     a0e2309  +29.2     0         +4.9       --        0
 T14  ann_top    sign-off     a0e2309  +37.8     0         +5.4       --        0    11,612
 F9   both       flat         a0e2309  +37.5     0         +4.8       --        --   --
 H3   ann_top    hand-off     a0e2309  +37.5     --        +5.7       --        --   --
+T15  ann_top    flat         ff0babe  +14.3     0         --         --        --   --
+T16  ann_top    route        5c34319  +10.9     0         +9.2       0         --   --
+T17  ann_top    route        5c34319  +13.2     0         +9.4       0         --   --
+T18  ann_top    flat         7e8ea64  +28.5     0         +6.4       --        --   --
+T19  ann_top    flat         7e8ea64  +25.5     0         +6.7       --        --   --
+T20  ann_top    flat         8f57e1f  +35.5     0         +6.2       --        --   11,635
+T21  ann_top    flat         8f57e1f  +36.5     0         +6.2       --        --   --
+S13  ann_slice  sign-off     8f57e1f  +28.7     0         +12.1      --        0    14,412
+S14  ann_slice  sign-off     91d46e0  +28.7     0         +12.1      --        0    14,412
+T22  ann_top    sign-off     91d46e0  +32.9     0         +6.5       --        0    11,516
+F10  both       flat         91d46e0  +29.6     0         +6.5       --        --   --
+H4   ann_top    hand-off     91d46e0  +29.6     --        +6.5       --        --   --
+L1   ann_top    output load  91d46e0  --        --        --         --        --   --
+P1   ann_top    power        91d46e0  --        --        --         --        --   --
 ===  =========  ===========  =======  ========  ========  =========  ========  ===  ==========
 
 The records of the runs that decided something are in this folder:
@@ -130,3 +144,20 @@ Runs S12, T14, F9 and H3 are the release build of one ``make signoff``
 call with the release bars (release 1.0 sign-off), on the same layout as
 S11 and T13. Flat timing and the hand-off views read the extraction stage
 of each level, and the hand-off check agrees with sign-off within 1.0 ps.
+
+Runs T15 to T21 are the top built twice for each step of the setup margin
+work, once on slice views from the kit's extraction and once, in T17, T19
+and T21, on views from the router's own extraction of the same slice
+(top setup margin across builds). T15 is the trial top of release 1.0's
+layout flow on the kit's views. Hold in T19 and T21 is the flow's
+extracted figure. The top of T20 was synthesized on earlier slice views,
+because the synthesis stage did not yet take them as inputs, so its
+layout is not the release's. Run S13 is the slice's whole sign-off run
+with ``--record`` on the layout of T20.
+
+Runs S14, T22, F10, H4 and L1 are the release build of one ``make
+signoff`` call with the release bars (release 1.1 sign-off). S14 passed,
+T22 failed only its record check, and H4 failed by 0.3 ps on one
+comparison. Run P1 is the power by source at SS, TT and FF on the same
+build. The top's figures in ``signoff.csv`` were then written again by
+runs of its groups with ``--record`` on that build.
