@@ -17,16 +17,16 @@ ann_slice,wire_length_um,869926
 ann_top,bench_cycles,15101
 ann_top,bench_query_interval_cycles,256
 ann_top,bench_result_latency_cycles,11
-ann_top,cell_area_um2,11476.1
+ann_top,cell_area_um2,11515.9
 ann_top,core_area_um2,28202.7
 ann_top,die_area_um2,255307
-ann_top,excepted_endpoints,2882
+ann_top,excepted_endpoints,2880
 ann_top,exceptions,18
-ann_top,hold_slack_ns,0.006127
+ann_top,hold_slack_ns,0.006458
 ann_top,max_delays_ns,15.714
 ann_top,period_ns,10
-ann_top,power_mw,505.665
-ann_top,setup_slack_ns,0.036071
-ann_top,synth_cells,52351
-ann_top,timed_endpoints,96166
-ann_top,wire_length_um,581973
+ann_top,power_mw,505.833
+ann_top,setup_slack_ns,0.032924
+ann_top,synth_cells,52312
+ann_top,timed_endpoints,96165
+ann_top,wire_length_um,574012
