@@ -425,7 +425,8 @@ following table.
      - Serious
      - The stage takes the slice's abstract and Liberty views as inputs.
        The record was written again from the release build.
-     - Release 1.1 sign-off (run T22), commit ``c9907e0``
+     - Release 1.1 sign-off (run T22 failed, run T23 passed on the same
+       build against the new record), commit ``c9907e0``
 
 
 2. Findings against the records

@@ -76,6 +76,7 @@ F10  both       flat         91d46e0  +29.6     0         +6.5       --        -
 H4   ann_top    hand-off     91d46e0  +29.6     --        +6.5       --        --   --
 L1   ann_top    output load  91d46e0  --        --        --         --        --   --
 P1   ann_top    power        91d46e0  --        --        --         --        --   --
+T23  ann_top    sign-off     91d46e0  +32.9     0         +6.5       --        0    11,516
 ===  =========  ===========  =======  ========  ========  =========  ========  ===  ==========
 
 The records of the runs that decided something are in this folder:
@@ -160,4 +161,6 @@ signoff`` call with the release bars (release 1.1 sign-off). S14 passed,
 T22 failed only its record check, and H4 failed by 0.3 ps on one
 comparison. Run P1 is the power by source at SS, TT and FF on the same
 build. The top's figures in ``signoff.csv`` were then written again by
-runs of its groups with ``--record`` on that build.
+runs of its groups with ``--record`` on that build, and run T23 is the
+top's whole run with the release bars on the same build against that
+record, which ended in SIGNOFF PASS.

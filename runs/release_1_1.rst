@@ -62,8 +62,8 @@ stamp did not cover the slice's views, so the top's netlist (52,351 cells)
 and layout differed from those of the clean build (52,312 cells). The
 stage now takes the slice's views as inputs (commit ``c9907e0``). The
 record was then written again by runs of the top's groups with
-``--record`` on the release build itself (section 3). The top's whole run
-was not repeated against it.
+``--record`` on the release build itself (section 3), and the top's whole
+run was repeated against it (section 4).
 
 2. Figures
 ==========
@@ -127,12 +127,23 @@ Power (mW)              505.665     505.833
 Wire length (um)        581,973     574,012
 ======================  ==========  ==========
 
-4. Not checked
+4. Top's whole run again
+========================
+
+The top's whole run with the release bars was then repeated on the release
+build, against the new record, with 8 jobs (run T23). It passed every
+check in 59 minutes::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ann_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+5. Not checked
 ==============
 
-The top's whole run was not repeated after the record was written again,
-so the top is not signed off in this release. The hand-off check's miss
-is a difference between two timers, and the check was not changed. The
+The release call itself did not pass: the top passed only in the repeated
+run, and no single call has yet passed both levels and every own check.
+The hand-off check's miss is a difference between two timers, and the
+check was not changed. The
 power and IR drop figures rest on the SRAMs' stated power and
 typical-only models, and the top's on the slice's views, so they are
 estimates. The crossing of ``lock`` in shift mode is taken on its reason.
