@@ -185,6 +185,10 @@ HANDOFF_MODES     ?= func shift
 HANDOFF_CORNERS   ?= ss ff
 HANDOFF_MODEL_CORNERS ?= ss tt ff
 
+# The comparison with sign-off runs in sign-off's own timer, so that a
+# difference is the views' and not the timers'
+HANDOFF_SIGNOFF_RUN ?= openroad -exit -no_splash -threads 4
+
 # Largest difference in ps from sign-off's and flat timing's worst slack,
 # and between the Liberty view and the netlist at a port
 HANDOFF_TOLERANCE       ?= 3
@@ -198,13 +202,13 @@ HANDOFF_EDIT ?=
 
 # One session of a script. The shell variables label, mode, corner and
 # side are set by the caller.
-# $(call handoff_session,SCRIPT,REPORTS,LOG)
+# $(call handoff_session,SCRIPT,REPORTS,LOG,TIMER)
 define handoff_session
 mkdir -p $(2); \
 HANDOFF_INPUTS=$(HANDOFF_OUT)/inputs HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SIDE=$$side \
   HANDOFF_REPORTS=$(2) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) HANDOFF_FLAT=$(HANDOFF_FLAT) HANDOFF_DRIVER="$(HANDOFF_DRIVER)" \
   HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) HANDOFF_MODEL_TOLERANCE=$(HANDOFF_MODEL_TOLERANCE) \
-  TIMING_PLATFORM=$(TIMING_PLATFORM) $(TIMING_RUN) tests/timing/$(1).tcl > $(3) 2>&1; code=$$?; \
+  TIMING_PLATFORM=$(TIMING_PLATFORM) $(4) tests/timing/$(1).tcl > $(3) 2>&1; code=$$?; \
 if grep -q '^$(1) ' $(3); then \
   grep -E '^(FAIL|NOTE)  |^$(1) ' $(3); \
 else \
@@ -249,16 +253,16 @@ check-handoff:
 	side=; \
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  label=$$mode-$$corner; \
-	  { $(call handoff_session,handoff_timing,$(HANDOFF_OUT)/handoff_timing/$$label,$(HANDOFF_OUT)/handoff_timing/$$label.log); } || status=1; \
+	  { $(call handoff_session,handoff_timing,$(HANDOFF_OUT)/handoff_timing/$$label,$(HANDOFF_OUT)/handoff_timing/$$label.log,$(HANDOFF_SIGNOFF_RUN)); } || status=1; \
 	done; done; \
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  label=$$mode-$$corner; \
-	  { $(call handoff_session,handoff_flat,$(HANDOFF_OUT)/handoff_flat/$$label,$(HANDOFF_OUT)/handoff_flat/$$label.log); } || status=1; \
+	  { $(call handoff_session,handoff_flat,$(HANDOFF_OUT)/handoff_flat/$$label,$(HANDOFF_OUT)/handoff_flat/$$label.log,$(TIMING_RUN)); } || status=1; \
 	done; done; \
 	mode=func; \
 	for corner in $(HANDOFF_MODEL_CORNERS); do for side in netlist model; do \
 	  label=$$side-$$corner; \
-	  { $(call handoff_session,handoff_model,$(HANDOFF_OUT)/handoff_model/$$corner,$(HANDOFF_OUT)/handoff_model/$$label.log); } || status=1; \
+	  { $(call handoff_session,handoff_model,$(HANDOFF_OUT)/handoff_model/$$corner,$(HANDOFF_OUT)/handoff_model/$$label.log,$(TIMING_RUN)); } || status=1; \
 	done; done; \
 	for part in handoff_timing:sign-off handoff_flat:flat; do \
 	  script=$${part%%:*}; against=$${part#*:}; \
@@ -333,13 +337,14 @@ endef
 $(foreach name,$(TIMING_BAD_CASES),$(eval $(call timing_bad_case,$(name),$($(name).case),$($(name).expect))))
 
 # Hand-off views: a missing file, a view of the wrong corner in two ways,
-# a constraints file of the other mode, and no sign-off figures. Flat from
-# the hand-off files: the slice's extraction missing, flat timing's figures
-# of another corner, without a figure or absent, and a constraints file
-# that sources the sign-off helper. Last, a folder with a file that its
-# checksum list leaves out.
+# a constraints file of the other mode, no sign-off figures and a core
+# clock 10 ps short in the constraints. Flat from the hand-off files: the
+# slice's extraction missing, flat timing's figures of another corner,
+# without a figure or absent, and a constraints file that sources the
+# sign-off helper. Last, a folder with a file that its checksum list
+# leaves out.
 HANDOFF_BAD_CASES := \
-  handoff_missing_spef handoff_slow_as_fast handoff_slice_slow handoff_sdc_swapped handoff_no_signoff \
+  handoff_missing_spef handoff_slow_as_fast handoff_slice_slow handoff_sdc_swapped handoff_no_signoff handoff_clock_fast \
   handoff_flat_missing_spef handoff_flat_other_corner handoff_flat_unparsed handoff_flat_absent handoff_sdc_helper \
   handoff_unlisted
 
@@ -354,6 +359,7 @@ handoff_slow_as_fast.case := check-handoff $(HANDOFF_ONE) HANDOFF_EDIT="ann_top_
 handoff_slice_slow.case   := check-handoff $(HANDOFF_ONE) HANDOFF_EDIT="ann_slice_ff.lib ann_slice_ss.lib -"
 handoff_sdc_swapped.case  := check-handoff HANDOFF_MODES=shift HANDOFF_CORNERS=ss $(HANDOFF_FLAT_CASE) HANDOFF_EDIT="ann_top_shift_ss.sdc ann_top_func_ss.sdc -"
 handoff_no_signoff.case   := check-handoff HANDOFF_MODES=func HANDOFF_CORNERS=ss $(HANDOFF_FLAT_CASE) HANDOFF_SIGNOFF=$(TIMING_DIR)/cases/absent.json
+handoff_clock_fast.case   := check-handoff HANDOFF_MODES=func HANDOFF_CORNERS=ss $(HANDOFF_FLAT_CASE) HANDOFF_EDIT="ann_top_func_ss.sdc ann_top_func_ss.sdc tests/cases/sdc_core_clock_fast.awk"
 handoff_flat_missing_spef.case := check-handoff HANDOFF_MODES=func HANDOFF_CORNERS=ff $(HANDOFF_FLAT_CASE) HANDOFF_DROP=ann_slice.spef
 handoff_flat_other_corner.case := check-handoff HANDOFF_MODES=func HANDOFF_CORNERS=ff HANDOFF_MODEL_CORNERS= HANDOFF_FLAT=$(FLAT_SUMMARIES)
 handoff_flat_unparsed.case     := check-handoff HANDOFF_MODES=shift HANDOFF_CORNERS=ff HANDOFF_MODEL_CORNERS= HANDOFF_FLAT=$(FLAT_SUMMARIES)
@@ -366,6 +372,7 @@ handoff_slow_as_fast.expect := ^FAIL  model +ff +[0-9]+ port checks, largest dif
 handoff_slice_slow.expect   := ^FAIL  header +ann_slice_ff\.lib +corner=ss, not ff
 handoff_sdc_swapped.expect  := ^FAIL  header +ann_top_shift_ss\.sdc +mode=func, not shift
 handoff_no_signoff.expect   := ^FAIL  error +handoff_timing +no sign-off report .*absent\.json
+handoff_clock_fast.expect   := ^FAIL  setup +func ss +[0-9.]+ ps, sign-off [0-9.]+ ps, -[0-9.]+ ps apart
 handoff_flat_missing_spef.expect := ^FAIL  input +ann_slice\.spef +missing from
 handoff_flat_other_corner.expect := ^FAIL  error +handoff_flat +.*ann_top-func-ff/summary\.tsv is of func ss, not func ff
 handoff_flat_unparsed.expect     := ^FAIL  error +handoff_flat +no setup figure in .*ann_top-shift-ff/summary\.tsv

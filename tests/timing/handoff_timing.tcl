@@ -19,65 +19,17 @@ proc signoff_figure {path side mode corner} {
     return [expr {1000.0 * $value}]
 }
 
-# Reference pin of each clock's output budgets in an SDC, as the timer
-# wrote it
-proc output_references {sdc_file} {
-    set channel [open $sdc_file]
-    set text [read $channel]
-    close $channel
-    set references {}
-    foreach {match clock pin} [regexp -all -inline {set_output_delay [^\n]*-clock \[get_clocks \{([^\}]+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
-        if {[dict exists $references $clock] && [dict get $references $clock] ne $pin} {
-            error "output budgets of $clock count from two reference pins in $sdc_file"
-        }
-        dict set references $clock $pin
+# Worst slack over every path, in ps. The slacks are read before any other
+# command, since a new search frees the path ends.
+proc worst_slack_ps {side} {
+    set slacks {}
+    foreach end [find_timing_paths -path_delay $side -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+        lappend slacks [sta::time_sta_ui [$end slack]]
     }
-    return $references
-}
-
-# Late less early arrival of a clock's rising edge at a pin
-proc arrival_spread {clock pin} {
-    set text [captured [list report_arrival -digits 3 [get_pins $pin]]]
-    set head "($clock ^) r "
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-        error "no arrival of $clock at $pin"
-    }
-    return [expr {$late - $early}]
-}
-
-# Worst slack over every path, as sign-off reads it. The timer gives a path
-# from an input port to an output port no clock reconvergence credit,
-# although both budgets count from the same reference pin, so that the
-# whole clock path is common. Sign-off's timer gives it (about 90 ps at SS
-# in shift). Such a path gets the credit here, the spread between the late
-# and early arrival at that pin, and is noted. Paths between a register and
-# a port keep the timer's figure, which can be lower than sign-off's.
-proc worst_slack_ps {side references item} {
-    set worst ""
-    set through {}
-    foreach end [find_timing_paths -path_delay $side -group_path_count 1000 -endpoint_path_count 20 -sort_by_slack] {
-        set slack [sta::time_sta_ui [$end slack]]
-        set clock [get_property $end startpoint_clock]
-        set clock [expr {[llength $clock] ? [get_name $clock] : ""}]
-        if {[[get_property $end startpoint] is_top_level_port] && [[$end pin] is_top_level_port] && [dict exists $references $clock]} {
-            set pin [dict get $references $clock]
-            if {![dict exists $through $clock]} {
-                dict set through $clock [arrival_spread $clock $pin]
-                note ${item}_ports "$::mode $::corner" [format "%.1f ps from %s to %s, %.1f ps with %.1f ps credit at %s" \
-                    $slack [get_full_name [get_property $end startpoint]] [get_full_name [$end pin]] \
-                    [expr {$slack + [dict get $through $clock]}] [dict get $through $clock] $pin]
-            }
-            set slack [expr {$slack + [dict get $through $clock]}]
-        }
-        if {$worst eq "" || $slack < $worst} {
-            set worst $slack
-        }
-    }
-    if {$worst eq ""} {
+    if {![llength $slacks]} {
         error "no timed $side path"
     }
-    return $worst
+    return [tcl::mathfunc::min {*}$slacks]
 }
 
 # ---------------------------------------------------------------------------
@@ -135,10 +87,9 @@ run_check handoff_timing "$::env(HANDOFF_MODE) $::env(HANDOFF_CORNER)" {
 
     # Worst slack against sign-off's
     set signoff_file [setting HANDOFF_SIGNOFF]
-    set references [output_references [dict get $files ann_top_${::mode}_$::corner.sdc]]
     set figures {}
     foreach side {max min} item {setup hold} {
-        set slack [worst_slack_ps $side $references $item]
+        set slack [worst_slack_ps $side]
         set signoff [signoff_figure $signoff_file $item $::mode $::corner]
         set difference [expr {$slack - $signoff}]
         result [expr {abs($difference) <= $tolerance}] $item "$::mode $::corner" \
