@@ -410,12 +410,14 @@ following table.
        the layout of run T20 they differed by 4.6 ps at FF on the
        ``north_ready`` paths and by up to 8.7 ps in shift at SS.
      - Minor
-     - Not fixed in release 1.1. In a trial on the layout of run T20, the
-       part on the slice's views timed by sign-off's open timer agreed
-       with sign-off exactly in the functional mode at SS and FF, but
-       that timer stopped with a segmentation fault in the check's
-       shift-mode sessions, so the check was not changed.
-     - Hand-off check of the release build (run H4)
+     - The part on the slice's views runs in OpenROAD, sign-off's timer,
+       and drops its own correction of port-to-port paths, which that
+       timer credits itself. The segmentation fault of an earlier trial
+       came from the script, which asked for an arrival while it still
+       held path ends that the new search freed. It now reads every slack
+       first. A bad input with the core clock 10 ps short fails the check.
+     - Hand-off check in sign-off's timer (run H4 failed, run H5 passed
+       with all eight figures equal to sign-off's)
    * - 38
      - The top's synthesis stage did not take the slice's views as inputs,
        so a build kept a top netlist synthesized on earlier slice views.

@@ -77,6 +77,7 @@ H4   ann_top    hand-off     91d46e0  +29.6     --        +6.5       --        -
 L1   ann_top    output load  91d46e0  --        --        --         --        --   --
 P1   ann_top    power        91d46e0  --        --        --         --        --   --
 T23  ann_top    sign-off     91d46e0  +32.9     0         +6.5       --        0    11,516
+H5   ann_top    hand-off     d5b0b0b  +32.9     --        +6.5       --        --   --
 ===  =========  ===========  =======  ========  ========  =========  ========  ===  ==========
 
 The records of the runs that decided something are in this folder:
@@ -164,3 +165,7 @@ build. The top's figures in ``signoff.csv`` were then written again by
 runs of its groups with ``--record`` on that build, and run T23 is the
 top's whole run with the release bars on the same build against that
 record, which ended in SIGNOFF PASS.
+
+Run H5 is the hand-off check on the same build, with its comparison with
+sign-off made in sign-off's own timer. All eight figures equal sign-off's
+(hand-off check in sign-off's timer).
