@@ -417,7 +417,8 @@ following table.
        held path ends that the new search freed. It now reads every slack
        first. A bad input with the core clock 10 ps short fails the check.
      - Hand-off check in sign-off's timer (run H4 failed, run H5 passed
-       with all eight figures equal to sign-off's)
+       with all eight figures equal to sign-off's), and run H6 of the
+       release call
    * - 38
      - The top's synthesis stage did not take the slice's views as inputs,
        so a build kept a top netlist synthesized on earlier slice views.

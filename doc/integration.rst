@@ -88,7 +88,7 @@ slack of its port paths and the arrival of the forwarded clock at its pin
 against the earliest and latest clock arrival at the interface's port
 registers. Arrivals are from the PLL's output, early to late with the 5%
 derates. The figures are from flat timing of both levels with extracted
-parasitics in the release build (run F10).
+parasitics in the release build (run F11).
 
 =========  =========  =========  ==========  ==========  ===============  ===============
 Corner     Interface  Direction  Setup (ps)  Hold (ps)   Pin (ps)         Registers (ps)
@@ -127,7 +127,7 @@ hold, and the step to the first miss is then halved down to 1 fF. A load
 passes when every interface check of section 2.2 is met and no port driver
 exceeds its Liberty limit of transition or capacitance.
 
-The limits of run L1, on the release build, are given in the following
+The limits of run L2, on the release build, are given in the following
 table. Every limit was set by the functional mode, at SS. The transition
 is the slowest at the port at that load.
 
@@ -144,7 +144,7 @@ within the 320 ps limit, because the wire to the port adds to the
 transition.
 
 The cost of each femtofarad above 10 fF is given in the following table,
-from the loads of 10 and 40 fF in run L1. On a forwarded clock it is the
+from the loads of 10 and 40 fF in run L2. On a forwarded clock it is the
 delay of the edge at the pin, which each losing check gives up in full.
 
 ==================  ==========  ==========  ======================================
@@ -317,7 +317,7 @@ open only in a 0.192 um slot at each of the 15 signal pins. The PLL's own
 signal nets are ``ref_clk``, ``cfg[11:0]``, ``lock`` and ``clk_out``. Each
 crosses the ring straight, at right angles to the PLL's edge, on the
 shortest path to its pin. On the placed and routed top of the build that
-run T22 signed off, the project's own layout checks find no cell in the
+run T24 signed off, the project's own layout checks find no cell in the
 keep-out, the 15 PLL nets as the only nets that cross the ring on M5, and
 no other net over the keep-out on any of M1 to M7. The broadcast bus passes the keep-out in two halves through the 10 um
 passages on either side.
@@ -334,7 +334,7 @@ and M9 is cut out around the keep-out and both pads with 2 um of clearance.
 The chip connects the two bumps to its PLL supply at the core voltage.
 
 The pair draws 4 mW, which is 6.3 mA at 0.63 V, and must stay within 2.0%
-(12.6 mV) of static drop. In run T22 the drop is 3.35 mV (0.53%) on
+(12.6 mV) of static drop. In run T24 the drop is 3.35 mV (0.53%) on
 ``VDDPLL`` and 7.23 mV (1.15%) on ``VSSPLL``, read by the project's own
 check from sign-off's per-net report.
 
@@ -345,14 +345,14 @@ check from sign-off's per-net report.
 which is fixed just outside the ring below the pin. As built, the tree
 builder puts one ``BUFx16f`` between the two, beside the mux, and
 ``clk_out`` drives that buffer's input and 0.46 fF of wire. Sign-off's
-capacitance check of run T22 reads 2.71 fF at SS and 3.17 fF at FF on
+capacitance check of run T24 reads 2.71 fF at SS and 3.17 fF at FF on
 ``clk_out``.
 
 The 12 configuration inputs come from a register on ``ref_clk`` at the
 spine's south end, beside the APB registers. Lock is asynchronous and is
 synchronized inside the block. Its paths are bounded by one ``pclk``
 period, and have no hold check because the view gives ``lock`` no arc.
-Flat timing of run F10 checks every ``cfg`` bit against the PLL's setup and
+Flat timing of run F11 checks every ``cfg`` bit against the PLL's setup and
 hold and times the lock paths, in the functional mode as in the following
 table. In shift the ``cfg`` figures are the same, and the 13 lock paths
 have at least +9,331.0 ps at SS.
@@ -390,7 +390,7 @@ Every functional and scan port  func   393 / 0 ps                296 ps
 Every port                      shift  5,036 / 0 ps              4,939 ps
 ==============================  =====  ========================  =====================
 
-Flat timing of run F10 times the top with the four slice netlists and their
+Flat timing of run F11 times the top with the four slice netlists and their
 parasitics in place of the slice's views. Its worst slack across each
 slice boundary is given in the following table, in ps, with setup at SS
 and hold at FF in func mode unless the column says otherwise. "In" runs
@@ -439,7 +439,7 @@ Columns and rows are 50 um apart. The VDD array leaves out its site at
 (265.476, 240.42), over the PLL, and the VSS array leaves out the two sites
 of the PLL pair. After a build, ``build/ann_top/bumps.tsv`` lists every
 bump with its net, center (x, y) and pad size of 16 um, from which the
-chip's bump map can be made. In the build of run T22 it lists these 208
+chip's bump map can be made. In the build of run T24 it lists these 208
 bumps. The hand-off set carries the same file as ``ann_top_bumps.tsv``
 (section 9.1).
 
@@ -462,7 +462,7 @@ and ``VSSPLL`` to its PLL supply, apart from the core's.
 7.2 Current and drop
 --------------------
 
-The block draws 505.8 mW at SS on the workload run of run T22, which is
+The block draws 505.8 mW at SS on the workload run of run T24, which is
 about 0.80 A at 0.63 V, or 8.2 mA for each VDD bump. Each slice counts with the 116.5 mW of
 its own run, and the SRAMs and the PLL count with their stated power, so
 the figure is an estimate in that sense. It is taken at SS, where the cells
@@ -476,7 +476,7 @@ The static drop is taken at SS, at the 505.8 mW above, with an ideal supply
 on every bump pin shape.
 The drop in the package and the chip's own grid comes on top of it. The
 figures from sign-off are given in the following table, the slice's from
-run S14 and the top's from run T22.
+run S15 and the top's from run T24.
 
 =============================  ======  =================
 Net                            Limit   Measured
@@ -496,13 +496,14 @@ pin the activity of sign-off's workload run, the top's run on the spine and
 the slice's run on each of the four slices, as sign-off counts them. It
 reports the timer's groups of standard cells and the Liberty power of the
 SRAMs and the PLL, and adds the stated power of each SRAM and of the PLL
-from the sign-off limits. At SS the same sum gives the 505.8 mW of run T22
+from the sign-off limits. At SS the same sum gives the 505.8 mW of run T24
 within 0.01 mW.
 
-Run P1 is ``make power-sources`` at SS, TT and FF on the release build,
-after the release call, whose own step gave the same TT figures. Its
+Run P1 is ``make power-sources`` at SS, TT and FF on the build of the
+first release 1.1 call, whose layout the final call built again unchanged.
+The final call's own step gave the same TT figures. Its
 breakdown at TT (0.70 V, 25 C), on the layout and the workload activity of
-run T22, is given in the following table, in mW.
+run T24, is given in the following table, in mW.
 
 ==================================  =====  ========  ========  ========
 Source                              Count  Dynamic   Leakage   Total
@@ -591,7 +592,7 @@ through a buffer tree in each level. Sign-off times it as an input on
 current layout the tester must change ``scan_en`` at least 1.5 ns before
 the next rising edge of ``scan_clk`` at the ports, and no sooner than
 0.6 ns after the last one. These limits are taken from flat timing across
-both levels (run F10), whose figures are given in the following table and
+both levels (run F11), whose figures are given in the following table and
 count from a change at the port. They belong to this layout, and flat
 timing reports them again for every new one.
 
@@ -734,7 +735,10 @@ comparisons in the following table, each within 3 ps
 (``HANDOFF_TOLERANCE``, and ``HANDOFF_MODEL_TOLERANCE`` at the Liberty
 views' ports). It also checks each file's header, the supply and
 temperature of each Liberty view, and that no SDC of the set reads another
-file.
+file. The comparison with sign-off is timed in OpenROAD, the sign-off
+command's timer, so that a difference comes from the files and not from
+the timers. The other two parts run in the project's timer, in which flat
+timing and the Liberty views are made.
 
 ==========================  ====================================  ================================
 Part                        Block timed from                      Compared with
@@ -750,28 +754,31 @@ Liberty view at its ports   Each of ann_top_ss.lib, _tt and _ff   ann_top.v and 
                                                                   the same corner
 ==========================  ====================================  ================================
 
-The worst slack of run H4, on the release build, is given in the
+The worst slack of run H6, on the release build, is given in the
 following table, in ps, with the figures that each part is compared with.
 
 =====  ======  ===========  ========  ==========  ========  ===========  ========  ==========  ========
 Mode   Corner  Setup,       Sign-off  Setup,      Flat      Hold,        Sign-off  Hold,       Flat
                views                  flat        timing    views                  flat        timing
 =====  ======  ===========  ========  ==========  ========  ===========  ========  ==========  ========
-func   SS      +29.6        +32.9     +29.6       +29.6     +15.1        +15.1     +15.1       +15.1
-func   FF      +182.2       +182.1    +182.2      +182.2    +6.5         +6.5      +6.5        +6.5
-shift  SS      +1,240.1     +1,240.3  +1,149.0    +1,150.1  +15.1        +15.1     +15.1       +15.1
-shift  FF      +1,592.2     +1,592.3  +1,538.5    +1,538.1  +6.5         +6.5      +6.5        +6.5
+func   SS      +32.9        +32.9     +29.6       +29.6     +15.1        +15.1     +15.1       +15.1
+func   FF      +182.1       +182.1    +182.2      +182.2    +6.5         +6.5      +6.5        +6.5
+shift  SS      +1,240.3     +1,240.3  +1,149.0    +1,150.1  +15.1        +15.1     +15.1       +15.1
+shift  FF      +1,592.3     +1,592.3  +1,538.5    +1,538.1  +6.5         +6.5      +6.5        +6.5
 =====  ======  ===========  ========  ==========  ========  ===========  ========  ==========  ========
 
-The flat part agrees with flat timing within 1.1 ps everywhere, and the
-part on the slice's views agrees with sign-off within 0.2 ps except for
-setup in the functional mode at SS, which lies 3.3 ps below sign-off and
-fails the check. The path is the same in both, from
-``u_exact_scorer.query_operand[10]`` to ``low_product[1][10]``. The
-project's timer gives it 2.2 ps more delay and 1.1 ps less reconvergence
-credit than sign-off's timer, on the same netlist and parasitics. The
-shift figures of the flat part lie lower because sign-off's timer credits
-an input-to-output path the spread of late and early arrival at its
-budgets' reference pin, and the project's timer, which flat timing also
-uses, does not. The constraint files name the reference registers that
-sign-off's timer finds, one set for each corner.
+The part on the slice's views gives sign-off's figures exactly, and the
+flat part agrees with flat timing within 1.1 ps. The flat figures of
+setup lie below sign-off's because the project's timer, which flat
+timing also uses, gives 2.2 ps more delay and 1.1 ps less reconvergence
+credit on the worst path of the functional mode at SS, and credits an
+input-to-output path in shift mode nothing for the spread of late and
+early arrival at its budgets' reference pin. The constraint files name
+the reference registers that sign-off's timer finds, one set for each
+corner.
+
+The top's Liberty views agree with the netlist within 0.8 ps at every port
+in the project's timer. Timed in sign-off's timer, they are up to 11.1 ps
+pessimistic at the hold checks of ``north_valid``, ``req_valid`` and
+``south_ready``, which have more than 90 ps of slack, because the netlist
+gets reconvergence credit there that the views were written without.

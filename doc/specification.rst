@@ -82,7 +82,7 @@ jitter, and hold uncertainty is 8 ps on every clock. Cells and nets carry
 The PLL's output leads only to ``u_core_clk_mux``, which is placed at the
 edge of the PLL's ring to keep the load on ``clk_out`` under 15 fF. As
 built, the tree builder puts one ``BUFx16f`` between the two, beside the
-mux, so in run T22 ``clk_out`` drives that buffer and its wire, 2.71 fF at
+mux, so in run T24 ``clk_out`` drives that buffer and its wire, 2.71 fF at
 SS and 3.17 fF at FF. The core tree starts at the mux, at the die center,
 and reaches the four slice clock pins and the spine's registers. The top
 balances its tree against the insertion delay of each slice as given by
@@ -482,7 +482,7 @@ at 62%, so the top's sizes below move with it.
 Synthesis gave 13,446 um2 of logic, with every flop counted as its scan
 twin, against the 11,250 um2 above. At 62% this makes a core of 232.2 um,
 and with margins of 1.08 um the built slice is 234.36 um square. The final
-slice of run S14 holds 88,069 cells without taps and fill, 19,191 of them
+slice of run S15 holds 88,069 cells without taps and fill, 19,191 of them
 flops.
 
 .. figure:: figures/ann_slice_route.png
@@ -550,7 +550,7 @@ Die                                         500 x 450 um    530.928 x 480.87 um
 The lower slices stand at y = 1.152 um and the upper ones at
 y = 245.376 um. The PLL is placed at (250.476, 228.42) um, so its keep-out
 spans 245.476 to 285.476 um in x and 223.42 to 257.42 um in y, and its
-center lies within 0.02 um of the die's. The final spine of run T22 holds
+center lies within 0.02 um of the die's. The final spine of run T24 holds
 60,437 cells without taps and fill, 18,709 of them flops, against the
 estimate of 35,000 cells in section 2.1 (section 6.4 gives where they are).
 Their 11,516 um2 of cell area fill about 42% of the column's 27,400 um2
@@ -598,7 +598,7 @@ Spine scan chains   ``scan_in`` and ``scan_out`` of ``ann_top``   The top's chai
 Section 2.1 estimates 75,000 cells for a slice, with about 15,500 flops
 (section 6.1), and 35,000 cells for the spine. The frozen RTL
 synthesizes to 78,229 cells and 19,191 flops in the slice and to 52,312
-cells and 18,709 flops in the spine, the netlists of runs S14 and T22. The
+cells and 18,709 flops in the spine, the netlists of runs S15 and T24. The
 flat synthesis reports no count by module, so each level is synthesized a
 second time with every module kept, while logic is still optimized over
 their borders, and a script counts the cells and flops below each instance
@@ -673,7 +673,7 @@ entries of 36 bits, and loads the next head of each slice from that
 slice's 24 entries. The identity store keeps 192 request identities of 14
 bits in flops and reads its head through 12 banks of 16 entries.
 
-The final layout of run T22 holds 60,437 spine cells, 8,125 more than
+The final layout of run T24 holds 60,437 spine cells, 8,125 more than
 synthesis. They are buffers of the timing repairs, hold buffers and the
 clock tree. Nothing in the design was padded or cut to reach either
 figure.
@@ -707,7 +707,7 @@ delay of 10,000 - (5,000 - 36) = 5,036 ps. A register's clock to output or
 setup and a few tens of um of wire use a small part of 296 ps.
 
 The hold across the boundary depends on both clock trees and is checked by
-flat timing. In run F10 every path across a slice boundary has at least
+flat timing. In run F11 every path across a slice boundary has at least
 121.7 ps of setup slack at SS and 16.2 ps of hold slack at FF in func
 mode, and 16.2 ps of hold slack at FF in shift. The integration notes
 (Slices) give the slack of each slice.
@@ -755,7 +755,7 @@ check. None is cut by a clock group.
 
 The power estimate is built up in the following table at the slow corner,
 beside the figures of the top's sign-off power check on the workload run
-(run T22, with each slice from run S14).
+(run T24, with each slice from run S15).
 
 ==========================  ======  ===========  ============  ===========
 Item                        Count   Each         Estimate      Measured
@@ -814,9 +814,9 @@ gives the drop measured in sign-off.
 ==============  ========  ==========  =============================  ===================
 Net             Limit     At 0.63 V   Measured                       Read from
 ==============  ========  ==========  =============================  ===================
-Core, slice     0.5%      3.2 mV      VDD 0.41%, VSS 0.37%           Run S14
-Core, top       2.5%      15.8 mV     VDD 2.02%, VSS 1.99%           Run T22
-PLL pair        2.0%      12.6 mV     VDDPLL 0.53%, VSSPLL 1.15%     Run T22, per net
+Core, slice     0.5%      3.2 mV      VDD 0.41%, VSS 0.37%           Run S15
+Core, top       2.5%      15.8 mV     VDD 2.02%, VSS 1.99%           Run T24
+PLL pair        2.0%      12.6 mV     VDDPLL 0.53%, VSSPLL 1.15%     Run T24, per net
 ==============  ========  ==========  =============================  ===================
 
 The top's worst VDD drop, 12.7 mV, is near the center of slice 0, and its

@@ -78,6 +78,11 @@ L1   ann_top    output load  91d46e0  --        --        --         --        -
 P1   ann_top    power        91d46e0  --        --        --         --        --   --
 T23  ann_top    sign-off     91d46e0  +32.9     0         +6.5       --        0    11,516
 H5   ann_top    hand-off     d5b0b0b  +32.9     --        +6.5       --        --   --
+S15  ann_slice  sign-off     4f3b7a1  +28.7     0         +12.1      --        0    14,412
+T24  ann_top    sign-off     4f3b7a1  +32.9     0         +6.5       --        0    11,516
+F11  both       flat         4f3b7a1  +29.6     0         +6.5       --        --   --
+H6   ann_top    hand-off     4f3b7a1  +32.9     --        +6.5       --        --   --
+L2   ann_top    output load  4f3b7a1  --        --        --         --        --   --
 ===  =========  ===========  =======  ========  ========  =========  ========  ===  ==========
 
 The records of the runs that decided something are in this folder:
@@ -169,3 +174,8 @@ record, which ended in SIGNOFF PASS.
 Run H5 is the hand-off check on the same build, with its comparison with
 sign-off made in sign-off's own timer. All eight figures equal sign-off's
 (hand-off check in sign-off's timer).
+
+Runs S15, T24, F11, H6 and L2 are the release build of one ``make
+signoff`` call with the release bars, which passed every step: SIGNOFF
+PASS at both levels and every own check (release 1.1 sign-off in one
+call). Its layouts and sign-off figures are those of S14 and T22.
