@@ -101,5 +101,6 @@ figures are the same as in the first call.
 The power and IR drop figures rest on the SRAMs' stated power and
 typical-only models, and the top's on the slice's views, so they are
 estimates. The crossing of ``lock`` in shift mode is taken on its reason,
-and the tester must mask what it captures. CI was not run locally on this
-commit.
+and the tester must mask what it captures. CI ran on a clean clone of
+commit ``0e8e8e6``, which holds this call's commit and adds only records
+and documents, and passed all 25 steps in 59 minutes (3,536 s).
