@@ -17,6 +17,9 @@ include $(wildcard tools/*.mk)
 -include tests/formal.mk
 -include tests/interface.mk
 
+# Release 1.2 change on the routed top
+-include eco/eco.mk
+
 # The top is synthesized and placed on the slice's abstract
 synth-ann_top: abstract-ann_slice
 
