@@ -21,10 +21,19 @@ EQCHECK_STAGES := final route cts place
 EQCHECK_DB_ann_slice ?= $(call eqcheck_last_db,ann_slice)
 EQCHECK_DB_ann_top   ?= $(call eqcheck_last_db,ann_top)
 
+# The ECO stage writes only a final database. A Verilog netlist of the
+# layout can be given here instead, and is then read on the top's LEFs.
+EQCHECK_DB_ann_top_eco ?= build/ann_top_eco/final.odb
+
 eqcheck_last_db = $(firstword $(foreach stage,$(EQCHECK_STAGES),$(if $(wildcard build/$(1)/$(stage).stamp),build/$(1)/$(stage).odb)))
 
 # Ports that exist in the layout only
 EQCHECK_REMOVED_PORTS := scan_out
+
+# The ECO'd top is the top's design on the patched RTL, so it takes the
+# top's settings, macro views and job
+EQCHECK_LEVEL_ann_top_eco := ann_top
+eqcheck_level = $(or $(EQCHECK_LEVEL_$(1)),$(1))
 
 # ---------------------------------------------------------------------------
 # Libraries
@@ -40,7 +49,7 @@ EQCHECK_MACRO_LIBS_ann_slice = $(EQCHECK_LIB_DIR)/fakeram_256x128.lib \
 EQCHECK_MACRO_LIBS_ann_top   = build/ann_slice/views/ann_slice_ss.lib \
                                views/ann_pll_ss.lib
 
-EQCHECK_LIBS = $(EQCHECK_CELL_LIBS) $(EQCHECK_MACRO_LIBS_$*)
+EQCHECK_LIBS = $(EQCHECK_CELL_LIBS) $(EQCHECK_MACRO_LIBS_$(call eqcheck_level,$*))
 
 # ---------------------------------------------------------------------------
 # Targets
@@ -51,18 +60,20 @@ EQCHECK_LIBS = $(EQCHECK_CELL_LIBS) $(EQCHECK_MACRO_LIBS_$*)
 # netlist matches the flow's byte for byte while the RTL is unchanged),
 # writes the reference from the RTL and proves the two equal. Only exit 0
 # passes, so an undecided proof fails.
-EQCHECK_TARGETS := $(addprefix eqcheck-,$(LEVELS))
+EQCHECK_TARGETS := $(addprefix eqcheck-,$(LEVELS) ann_top_eco)
 
 .PHONY: eqcheck $(EQCHECK_TARGETS)
 
-eqcheck: $(EQCHECK_TARGETS)
+eqcheck: $(addprefix eqcheck-,$(LEVELS))
+
+eqcheck-ann_top_eco: eco-source
 
 $(EQCHECK_TARGETS): eqcheck-%:
 	@database=$(EQCHECK_DB_$*); \
 	if [ -z "$$database" ] || [ ! -f "$$database" ]; then \
 	  echo "$* eqcheck: FAILED, no database '$$database' (stages $(EQCHECK_STAGES) in build/$*)"; exit 1; \
 	fi; \
-	for file in $(EQCHECK_LIBS) tools/eqcheck/$*.yaml; do \
+	for file in $(EQCHECK_LIBS) tools/eqcheck/$(call eqcheck_level,$*).yaml; do \
 	  [ -f $$file ] || { echo "$* eqcheck: FAILED, $$file is missing"; exit 1; }; \
 	done; \
 	[ $(words $(EQCHECK_CELL_LIBS)) -eq 15 ] || { echo "$* eqcheck: FAILED, cell libraries missing in $(EQCHECK_LIB_DIR)"; exit 1; }
@@ -74,21 +85,25 @@ $(EQCHECK_TARGETS): eqcheck-%:
 # Netlist
 	@EQCHECK_DB=$(EQCHECK_DB_$*) EQCHECK_NETLIST=$(EQCHECK_WORK)/in/net.v \
 	  EQCHECK_REMOVED_PORTS="$(EQCHECK_REMOVED_PORTS)" \
+	  EQCHECK_LEVEL=$(call eqcheck_level,$*) FLOW_PLATFORM=$(FLOW_PLATFORM) \
 	  $(LAYOUT) -exit -no_splash -threads $(EQCHECK_THREADS) tools/eqcheck/netlist.tcl \
 	  > $(EQCHECK_WORK)/netlist.log 2>&1 \
 	  || { tail -n 20 $(EQCHECK_WORK)/netlist.log; echo "$* eqcheck: FAILED, no netlist"; exit 1; }
 
 # Hints
-	@FLOW_LEVEL=$* FLOW_STAGE=synth FLOW_BUILD=$(EQCHECK_WORK)/synth \
+	@FLOW_LEVEL=$(call eqcheck_level,$*) FLOW_STAGE=synth FLOW_BUILD=$(EQCHECK_WORK)/synth \
 	  FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(EQCHECK_THREADS) \
 	  FLOW_RTL="$(RTL_$*)" FLOW_SDC=$(SDC_$*) EQCHECK_STAGES=$(EQCHECK_WORK)/in/stages \
 	  $(SYNTHESIS) tools/eqcheck/stages.tcl > $(EQCHECK_WORK)/stages.log 2>&1 \
 	  || { tail -n 20 $(EQCHECK_WORK)/stages.log; echo "$* eqcheck: FAILED, no hints"; exit 1; }
-	@cmp -s $(EQCHECK_WORK)/synth/synth.v build/$*/synth.v \
-	  || echo "$* eqcheck: note, the RTL no longer synthesizes to build/$*/synth.v, so the layout may be out of date"
+# The ECO'd layout was edited, not synthesized, so it is not compared
+	@if [ -n "$(filter $*,$(LEVELS))" ]; then \
+	  cmp -s $(EQCHECK_WORK)/synth/synth.v build/$*/synth.v \
+	  || echo "$* eqcheck: note, the RTL no longer synthesizes to build/$*/synth.v, so the layout may be out of date"; \
+	fi
 
 # Reference
-	@$(SYNTHESIS) ref --top $* $(addprefix --lib ,$(EQCHECK_LIBS)) \
+	@$(SYNTHESIS) ref --top $(call eqcheck_level,$*) $(addprefix --lib ,$(EQCHECK_LIBS)) \
 	  $(addprefix --remove-port ,$(EQCHECK_REMOVED_PORTS)) \
 	  --findings $(EQCHECK_WORK)/in/ref.findings -o $(EQCHECK_WORK)/in/ref.v $(RTL_$*) \
 	  > $(EQCHECK_WORK)/reference.log 2>&1 \
@@ -97,7 +112,7 @@ $(EQCHECK_TARGETS): eqcheck-%:
 # Proof
 	@sed -e "s#@LIBERTY@#$$(realpath $(EQCHECK_LIBS) | sed "s/.*/'&'/" | paste -sd, -)#" \
 	  -e "s#@THREADS@#$(EQCHECK_THREADS)#" -e "s#@BUDGET@#$(EQCHECK_BUDGET)#" \
-	  tools/eqcheck/$*.yaml > $(EQCHECK_WORK)/job.yaml
+	  tools/eqcheck/$(call eqcheck_level,$*).yaml > $(EQCHECK_WORK)/job.yaml
 	@cd $(EQCHECK_WORK) && timeout $$(( $(EQCHECK_BUDGET) + 300 )) \
 	  $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	status=$$?; \
@@ -111,6 +126,7 @@ $(EQCHECK_TARGETS): eqcheck-%:
 	fi
 
 # Names that the rest of the project uses
-.PHONY: equivalence-ann_slice equivalence-ann_top
+.PHONY: equivalence-ann_slice equivalence-ann_top equivalence-ann_top_eco
 equivalence-ann_slice: eqcheck-ann_slice
 equivalence-ann_top: eqcheck-ann_top
+equivalence-ann_top_eco: eqcheck-ann_top_eco
