@@ -125,8 +125,76 @@ $(EQCHECK_TARGETS): eqcheck-%:
 	  exit 1; \
 	fi
 
+# ---------------------------------------------------------------------------
+# Release 1.2 change in functional mode
+# ---------------------------------------------------------------------------
+
+# The ECO'd top's netlist against release 1.1's, both as the final stage
+# writes them, with test_mode and scan_en held at 0
+EQCHECK_FROZEN_NETLIST ?= build/ann_top/final.v
+EQCHECK_ECO_NETLIST    ?= build/ann_top_eco/final.v
+
+EQCHECK_ECO_LIBS = $(EQCHECK_CELL_LIBS) $(EQCHECK_MACRO_LIBS_ann_top)
+EQCHECK_ECO_CASE := tests/cases/reset_event_or.awk
+
+# $(call eqcheck_eco_run,WORK,EDIT) copies both netlists below WORK, the
+# ECO's through the command EDIT, runs the proof there and leaves its exit
+# status in WORK/status
+define eqcheck_eco_run
+	@for file in $(EQCHECK_FROZEN_NETLIST) $(EQCHECK_ECO_NETLIST) $(EQCHECK_ECO_LIBS) tools/eqcheck/eco_functional.yaml; do \
+	  [ -f $$file ] || { echo "$@: FAILED, $$file is missing"; exit 1; }; \
+	done; \
+	[ $(words $(EQCHECK_CELL_LIBS)) -eq 15 ] || { echo "$@: FAILED, cell libraries missing in $(EQCHECK_LIB_DIR)"; exit 1; }
+	@echo "$@: $(EQCHECK_ECO_NETLIST) against $(EQCHECK_FROZEN_NETLIST), work in $(1)"
+	@rm -rf $(1)
+	@mkdir -p $(1)/in
+	@date +%s > $(1)/start
+	@cp $(EQCHECK_FROZEN_NETLIST) $(1)/in/frozen.v
+	@$(2) < $(EQCHECK_ECO_NETLIST) > $(1)/in/eco.v \
+	  || { echo "$@: FAILED, the ECO netlist could not be copied with '$(2)'"; exit 1; }
+	@sed -e "s#@LIBERTY@#$$(realpath $(EQCHECK_ECO_LIBS) | sed "s/.*/'&'/" | paste -sd, -)#" \
+	  -e "s#@THREADS@#$(EQCHECK_THREADS)#" -e "s#@BUDGET@#$(EQCHECK_BUDGET)#" \
+	  tools/eqcheck/eco_functional.yaml > $(1)/job.yaml
+	@cd $(1) && timeout $$(( $(EQCHECK_BUDGET) + 300 )) \
+	  $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	echo $$? > status; \
+	echo $$(( $$(date +%s) - $$(cat start) )) > elapsed
+endef
+
+.PHONY: eqcheck-eco-functional eqcheck-eco-functional-case
+
+eqcheck-eco-functional:
+	$(call eqcheck_eco_run,$(EQCHECK_ROOT)/eco_functional,cat)
+	@cd $(EQCHECK_ROOT)/eco_functional; \
+	grep -v 'search is at work' run.log | tail -n 12; \
+	if [ $$(cat status) -eq 0 ]; then \
+	  echo "$@: EQUIVALENT in $$(cat elapsed) s"; \
+	else \
+	  echo "$@: FAILED with exit $$(cat status) in $$(cat elapsed) s, report in $$PWD/report.json"; \
+	  exit 1; \
+	fi
+
+# The same proof on the ECO netlist with the core reset event's AND gate
+# made an OR. It passes only on a difference with its counterexample, so
+# that a crash or a proof left undecided is no pass.
+eqcheck-eco-functional-case: $(EQCHECK_ECO_CASE)
+	$(call eqcheck_eco_run,$(EQCHECK_ROOT)/eco_functional_case,awk -f $(EQCHECK_ECO_CASE))
+	@cd $(EQCHECK_ROOT)/eco_functional_case; \
+	status=$$(cat status); \
+	grep -E 'Found difference for|suspect:|Verdict:' run.log | sed 's/^.*\[eqcheck\] /  /'; \
+	if [ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' run.log \
+	   && python3 $(CURDIR)/tools/eqcheck/witness.py report.json; then \
+	  echo "$@: PASS, the edited netlist differs, in $$(cat elapsed) s"; \
+	else \
+	  echo "$@: FAILED, exit $$status without a counterexample in $$(cat elapsed) s, report in $$PWD/report.json"; \
+	  exit 1; \
+	fi
+
 # Names that the rest of the project uses
 .PHONY: equivalence-ann_slice equivalence-ann_top equivalence-ann_top_eco
+.PHONY: equivalence-eco-functional equivalence-eco-functional-case
 equivalence-ann_slice: eqcheck-ann_slice
 equivalence-ann_top: eqcheck-ann_top
 equivalence-ann_top_eco: eqcheck-ann_top_eco
+equivalence-eco-functional: eqcheck-eco-functional
+equivalence-eco-functional-case: eqcheck-eco-functional-case
