@@ -21,8 +21,9 @@ EQCHECK_STAGES := final route cts place
 EQCHECK_DB_ann_slice ?= $(call eqcheck_last_db,ann_slice)
 EQCHECK_DB_ann_top   ?= $(call eqcheck_last_db,ann_top)
 
-# The ECO stage writes only a final database. A Verilog netlist of the
-# layout can be given here instead, and is then read on the top's LEFs.
+# The ECO edits the frozen top's final layout and has no earlier stage. A
+# Verilog netlist of a layout can be given here instead, and is then read
+# on the top's LEFs.
 EQCHECK_DB_ann_top_eco ?= build/ann_top_eco/final.odb
 
 eqcheck_last_db = $(firstword $(foreach stage,$(EQCHECK_STAGES),$(if $(wildcard build/$(1)/$(stage).stamp),build/$(1)/$(stage).odb)))
