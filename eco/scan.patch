@@ -1,6 +1,6 @@
 --- /dev/null
 +++ b/tb/ann_top_capture_tb.sv
-@@ -0,0 +1,404 @@
+@@ -0,0 +1,405 @@
 +// ===========================================================================
 +// ann_top_capture_tb.sv  Scan capture of the top netlist against PLL lock
 +// ===========================================================================
@@ -393,8 +393,9 @@
 +      LOCK_STEADY:  $display("lock steady: %0d patterns written to %s", compared, file_name);
 +      LOCK_DROPPED: $display("lock dropped: %0d of %0d patterns compared, %0d bits differ", compared,
 +                             PATTERNS, differing_total);
-+      LOCK_UNKNOWN: $display("lock unknown: %0d of %0d patterns compared, %0d unknown bits, %0d bits unknown in the reference left out",
-+                             compared, PATTERNS, unknown_total, excluded_total);
++      LOCK_UNKNOWN: $display("lock unknown: %0d of %0d patterns compared, %0d unknown bits, %0d %s",
++                             compared, PATTERNS, unknown_total, excluded_total,
++                             "bits unknown in the reference left out");
 +    endcase
 +    if (errors == 0) begin
 +      $display("BENCH PASS");
