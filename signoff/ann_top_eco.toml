@@ -13,11 +13,31 @@ synth = "build/ann_top_eco/synth.v"
 def = "build/ann_top_eco/final.def"
 gds = "build/ann_top_eco/final.gds"
 
-# Release 1.1's final top, of which the ECO changes only the lock cone
+# Release 1.1's final top, of which the ECO changes only the lock cone.
+# Nothing needs an exception: the new gate takes sites that only fill
+# held, and fill is not counted.
 [frozen]
 start = "build/ann_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
+
+# Targets of the ECO, from the patched synthesis's cone (one OR2) and the
+# stage's trial: one cell, and the three nets whose pins it changes. The
+# stage repeats exactly and routes no other net, so there is no margin.
+[[goal]]
+figure = "cells_added"
+max = 1
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3
 
 # Modes
 [[mode]]
