@@ -253,8 +253,9 @@ enters test mode in this order:
    domain and the APB domain, and is also the PLL's reference.
 3. Run ``scan_clk`` at up to 100 MHz and keep the three resets low for at
    least 5 of its cycles.
-4. Release the three resets together. A loss of lock no longer resets the
-   core in test mode.
+4. Release the three resets together. The block takes the PLL's ``lock``
+   as 1 in test mode, so the core reset event follows the three reset
+   ports alone, and the PLL may lock or lose lock at any time.
 5. Set ``scan_en`` to 1 to shift and to 0 to capture (section 8).
 
 To leave test mode, the tester drives the three resets low again, stops
@@ -355,7 +356,9 @@ period, and have no hold check because the view gives ``lock`` no arc.
 Flat timing of run F11 checks every ``cfg`` bit against the PLL's setup and
 hold and times the lock paths, in the functional mode as in the following
 table. In shift the ``cfg`` figures are the same, and the 13 lock paths
-have at least +9,331.0 ps at SS.
+have at least +9,331.0 ps at SS. In release 1.2 the shift constraints
+carry no bound on ``lock``, because with ``test_mode`` at 1 no path from
+it reaches a register.
 
 ============================  ===================  =================  =================
 Check                         Limit                Worst slack at SS  Worst slack at FF
@@ -580,11 +583,17 @@ from the ports and holds them high while it shifts. ``scan_en`` is 1 while
 the chains shift, which also forces every clock gate on, and 0 for each
 capture. ``test_mode`` is static and must be 0 in functional operation.
 
-In test mode the PLL still runs from ``scan_clk``, and its ``lock`` output
-reaches three registers of the APB domain (``core_down``, ``ctrl_enable``
-and ``status_core_reset``) without a synchronizer, because the reset
-synchronizers are bypassed. The tester must mask the values that these
-registers capture.
+In test mode the PLL still runs from ``scan_clk`` and may lock or lose
+lock at any time. The block takes its ``lock`` output as 1 there, both for
+the core reset event and for the lock synchronizer. A loss of lock then
+changes no register, ``STATUS`` bit 1 (PLL lock) reads 1, and no captured
+value depends on lock, so the tester needs no mask for it.
+
+In release 1.1 ``lock`` reached three registers of the APB domain
+(``core_down``, ``ctrl_enable`` and ``status_core_reset``) in test mode
+through the bypassed reset synchronizers, and the tester had to mask what
+they captured. Release 1.2 removes this with one gate on the routed top
+(design specification, Release 1.2 change).
 
 ``scan_en`` reaches all 95,459 scan flops and 776 clock gates of both levels
 through a buffer tree in each level. Sign-off times it as an input on
