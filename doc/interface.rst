@@ -260,7 +260,8 @@ Address   Name         Access  Reset         Function
                                              + LANES
 0x004     CTRL         RW      0             Bit 0 enable; cleared by every core reset
 0x008     STATUS       RO/W1C  0x1           Bit 0 core reset seen (write 1 to clear),
-                                             bit 1 PLL lock, bit 2 core running
+                                             bit 1 PLL lock (1 in test mode), bit 2
+                                             core running
 0x00C     PLL_CFG      RW      0x00E         Bits 11:0, PLL configuration
 0x100     LUT_SHIFT    RW      0             Bits 3:0, shift of the LUT and scores
 0x104     QUERY_COUNT  RO      0             Queries completed since the core reset
@@ -306,7 +307,8 @@ presetn      APB registers to their reset values, and a core reset. If PLL_CFG
              held another value, the PLL is configured anew and relocks.
 ref_rst_n    PLL configuration register to its reset value for a few reference
              cycles, then reloaded from PLL_CFG, and a core reset.
-PLL lock     A loss of lock is a core reset, held until lock returns.
+PLL lock     A loss of lock is a core reset, held until lock returns. In test
+             mode lock has no effect (section 5.3).
 ===========  =====================================================================
 
 Every core reset, however short, is recorded. A core reset empties every
@@ -351,7 +353,7 @@ With ``test_mode`` at 1, ``scan_clk`` clocks the core, the reference domain
 and the APB domain in place of the PLL output, ``ref_clk`` and ``pclk``. It
 is also the PLL's reference, and ``clk_south`` and ``clk_north`` forward it.
 With ``scan_en`` at 0 the block works as in functional operation, except for
-the resets given in the following table.
+the resets and the PLL lock given in the following table.
 
 ===================  ==============================================================
 Item                 In test mode
@@ -359,9 +361,10 @@ Item                 In test mode
 Synchronizers        Bypassed, so each reset port acts on its own domain at once
                      and releases it at once
 Core reset           ``rst_n`` alone, held low for at least 5 ``scan_clk`` cycles
-Other sources        ``presetn``, ``ref_rst_n`` and a loss of lock set
-                     ``STATUS.core_reset`` and clear ``CTRL.enable``, but do not
-                     reset the core
+Other sources        ``presetn`` and ``ref_rst_n`` set ``STATUS.core_reset`` and
+                     clear ``CTRL.enable``, but do not reset the core
+PLL lock             Taken as 1. The PLL may lock or lose lock at any time, a loss
+                     of lock changes no register, and ``STATUS`` bit 1 reads 1
 ===================  ==============================================================
 
 The 5 cycles let the cleared ``CTRL.enable`` pass its synchronizer into the
