@@ -119,7 +119,8 @@ Source        Domain     Resets
 rst_n         Core       Core
 presetn       APB        APB registers and the core
 ref_rst_n     Reference  PLL configuration register and the core
-Lock low      Core       Core, through the lock synchronizer, until lock returns
+Lock low      Core       Core, through the lock synchronizer, until lock returns, in
+                         functional mode only
 ============  =========  ==============================================================
 
 Every source of a core reset also sets the latched reset event. This flop
@@ -143,6 +144,19 @@ domain, so that registers behind a gate see their synchronous reset.
 The reset and lock synchronizers and the latched reset event are
 ``DFFASRHQNx1`` cells. They are the only registers without scan, and test
 mode bypasses them.
+
+In test mode the PLL runs from ``scan_clk`` and may lock or lose lock at
+any time, and the bypassed synchronizers would pass lock straight to
+registers of the APB domain. The reset control therefore takes lock ORed
+with ``test_mode`` (``lock_bounded``) for both the core reset event and
+the lock synchronizer. In test mode the event then follows the three reset
+ports alone, a loss of lock changes no register, and ``STATUS.pll_lock``
+reads 1. Lock is taken as 1 rather than 0, because a 0 would hold
+``ctrl_enable`` and ``status_core_reset`` in synchronous reset and
+``core_down`` at 1 for all of test mode, so the APB write and core access
+paths could not be tested. ``test_mode`` is static and changes only in
+reset. In functional mode lock passes unchanged. This gate is the change
+of release 1.2 (section 6.5).
 
 3. Slice
 ========
@@ -397,7 +411,7 @@ PLL's pins, and its paths to them are timed on ref_clk. After ``ref_rst_n``
 it holds its reset value, then loads PLL_CFG again. Software disables the
 core before it changes the configuration, because the PLL relocks. The lock
 is synchronized in the core domain for the reset and in the APB domain for
-``STATUS.pll_lock``.
+``STATUS.pll_lock``. In test mode both take lock as 1 (section 2.4).
 
 5. Latency
 ==========
@@ -580,9 +594,9 @@ spine column and the channels then give the die of 530.928 x 480.87 um
 (section 6.2).
 
 A later change to the RTL needs a reason from a report, a review finding or
-a failing test, and is listed in this section with that reason. The change
-made since the freeze is given in the following table. It leaves the slice
-and the outline as they were.
+a failing test, and is listed in this section with that reason. The
+changes made since the freeze are given in the following table. Neither
+changes the slice or the outline.
 
 ==================  ============================================  ========================================
 Change              RTL and ports                                 Reason
@@ -590,6 +604,11 @@ Change              RTL and ports                                 Reason
 Spine scan chains   ``scan_in`` and ``scan_out`` of ``ann_top``   The top's chain length check failed on
                     grow from 48 to 50 bits, and the spine's      8 spine chains of 2,325 to 2,420 flops
                     tie-off covers bits 40 to 49                  (design review, finding 22)
+Lock in test mode   ``ann_reset_ctrl`` takes ``pll_lock |         In test mode lock reached three APB
+                    test_mode`` for the core reset event and      registers in scan capture (design
+                    ``u_lock_sync``. Release 1.2 applies it as a  review, finding 39)
+                    patch to a copy of the frozen RTL and as an
+                    ECO on the routed top (section 6.5)
 ==================  ============================================  ========================================
 
 6.4 Cells by unit
@@ -677,6 +696,56 @@ The final layout of run T24 holds 60,437 spine cells, 8,125 more than
 synthesis. They are buffers of the timing repairs, hold buffers and the
 clock tree. Nothing in the design was padded or cut to reach either
 figure.
+
+6.5 Release 1.2 change
+----------------------
+
+Release 1.2 adds the lock gate of section 2.4 as an ECO on the routed top
+of release 1.1, so the rest of the signed-off layout is kept. The
+synthesis of the patched RTL shows one new OR2 of ``test_mode`` and lock
+in the cone. It also regroups the AND of the core reset event, which the
+ECO does not copy, because only the OR changes the function.
+
+The ECO adds one ``OR2x2_ASAP7_75t_L``, ``u_reset_ctrl.lock_bounded_or``,
+in the sites of three fill cells at (252.45, 8.64) um, beside the gates it
+drives. Its connections are given in the following table.
+
+=====  =============================  ====================================================
+Pin    Net                            Connected to
+=====  =============================  ====================================================
+A      ``net3``                       Last net of the buffer chain from ``u_pll/lock``
+B      ``net1``                       Buffered ``test_mode`` tree
+Y      ``u_reset_ctrl.lock_bounded``  The former loads of ``net3``: the core reset event
+                                      AND (``_054909_``, pin C), the core reset source
+                                      gate (``_087511_``, pin E) and the first stage of
+                                      ``u_lock_sync`` (pin D)
+=====  =============================  ====================================================
+
+Only these three nets are routed again, and every other wire is held.
+The lock paths keep their 10 ns bound in the functional mode, and
+``test_mode`` is constant in both modes, so no other repair is made. The
+shift constraints of the changed top drop the bound on lock, which would
+match no path there.
+
+Sign-off checks the changed top, ``ann_top_eco``, against the final top of
+release 1.1 with the same limits. Its ports, pins, pin order, outline,
+placement and clock tree must be unchanged. The changes are held to the
+goals in the following table, which were set from the patched synthesis's
+cone and a trial of the ECO before its final run, with no margin. The new
+gate takes sites that only fill held, and fill is not counted. The figures
+are those of run E2.
+
+=================  =========  =======
+Figure             Goal       Run E2
+=================  =========  =======
+``cells_added``    At most 1  1
+``cells_removed``  0          0
+``cells_moved``    0          0
+``cells_resized``  --         0
+``nets_rerouted``  At most 3  3
+=================  =========  =======
+
+The whole sign-off of the changed top is run E4.
 
 7. Per-slice timing budgets
 ===========================
@@ -861,6 +930,17 @@ and ``scan_en`` on ``SE``. The LUT rows, idle lanes, the dot-product tree,
 the query store entries and the exact scorer are gated. In shift the three
 clock muxes select ``scan_clk``, and the PLL is bypassed.
 
+In test mode lock is taken as 1 (section 2.4), so no scan flop captures a
+value that depends on the PLL's lock. The netlist scan capture simulation
+loads, captures and unloads four patterns with lock steady, with lock
+dropped at a random time between the last shift edge and the capture edge,
+and with lock unknown. On the final netlist of release 1.2 the dropped run
+changes no unloaded bit, and the unknown run leaves no bit unknown that the
+steady run knows. On that of release 1.1 both comparisons fail at
+``u_apb_regs.core_down`` (chain 49). ``ctrl_enable`` and
+``status_core_reset`` showed no difference with these four patterns, so
+the simulation alone does not cover them.
+
 11. Verification
 ================
 
@@ -869,7 +949,10 @@ interface specification. The bench drives the top's ports, checks every
 result beat against the model and tests the slices where they stand. Its
 runs cover bursts of queries, empty and short lists, long back-pressure on
 ``req_ready`` and ``north_ready``, index loads behind queries, and each
-reset alone and together, in mid-traffic and at its minimum length.
+reset alone and together, in mid-traffic and at its minimum length. In
+release 1.2 the ``apb`` run drops lock at a random time in test mode and
+expects ``STATUS``, ``CTRL`` and the traffic to be undisturbed. It fails on
+the RTL of release 1.1.
 
 The workload run loads a full index with equal partitions and streams
 queries as fast as they are accepted. It prints the figures in the following
@@ -909,9 +992,17 @@ project:
 - a four-state simulation in which no control output is unknown after reset,
 - a scan shift simulation through every chain,
 - flat timing across both levels with extracted parasitics,
-- the PLL pair's drop from the top's per-net report.
+- the PLL pair's drop from the top's per-net report,
+- a scan capture simulation of the top netlist with lock steady, dropped
+  and unknown,
+- a proof that the changed top's netlist equals that of release 1.1 with
+  ``test_mode`` and ``scan_en`` at 0, and a proof that its database equals
+  the patched RTL.
 
 The latency simulation measures edges 3 and 5 (section 5), the four-state
 simulation finds no unknown control output after reset, and the scan shift
-simulation passes through all 50 chains (section 10). The flat timing and
-the PLL pair's drop are given with the layout runs.
+simulation passes through all 50 chains (section 10). The capture
+simulation is described in section 10. Both proofs pass on the changed
+top, and the proof against release 1.1 fails with a counterexample on a
+netlist whose core reset event AND is made an OR. The flat timing and the
+PLL pair's drop are given with the layout runs.
