@@ -18,7 +18,9 @@ specification and were fixed in the interface specification. Finding 22
 came from the top's chain length check on the built layout, finding 25
 from the sign-off command's mutant check of the bench, finding 26 from
 a review of the sign-off constraints, and finding 27 from the hand-off
-check of the first release build. The findings are listed in the
+check of the first release build. Finding 39 is the test fault that
+release 1.1 left open, and findings 40 to 44 came from the review of the
+plan for the release 1.2 ECO that fixes it. The findings are listed in the
 following table.
 
 .. list-table::
@@ -430,6 +432,70 @@ following table.
        The record was written again from the release build.
      - Release 1.1 sign-off (run T22 failed, run T23 passed on the same
        build against the new record), commit ``c9907e0``
+   * - 39
+     - In test mode the reset synchronizers pass their ports straight
+       through, so the PLL's asynchronous ``lock`` reached ``core_down``,
+       ``ctrl_enable`` and ``status_core_reset`` in capture through the
+       core reset event, and the flops of ``u_lock_sync``, which have no
+       scan, took it for ``STATUS`` bit 1. The PLL runs from ``scan_clk``
+       in test mode and may lock or lose lock at any time, so every
+       pattern had to mask those registers. Sign-off took the crossing in
+       shift mode on its reason alone.
+     - Medium
+     - Lock ORed with ``test_mode`` feeds the core reset event and
+       ``u_lock_sync``, so lock counts as 1 in test mode. Release 1.2 adds
+       the OR2 as an ECO on the routed top of release 1.1 (design
+       specification, Release 1.2 change).
+     - The netlist scan capture simulation, whose comparisons fail on
+       release 1.1's netlist at ``core_down`` (``make
+       sim-capture-top-frozen``) and pass on the ECO's netlist (``make
+       sim-capture-top``). ``ctrl_enable`` and ``status_core_reset``
+       showed no difference with its four patterns. Run E4
+   * - 40
+     - The shift constraints bound lock by a ``set_max_delay`` from
+       ``u_pll/lock``. Once ``test_mode`` holds lock off, that bound
+       would match no path in shift.
+     - Serious
+     - The changed top has shift constraints of its own without the
+       bound. The functional constraints keep lock's 10 ns bound.
+     - Exceptions and constrained checks of ``ann_top_eco`` in sign-off
+       (exceptions in run E2, both in run E4)
+   * - 41
+     - Frozen targets taken from the synthesis count alone would be
+       missed, because the router moves neighbouring nets and clock
+       trunks when it routes the change.
+     - Serious
+     - Only the changed nets are routed, with every other wire held. The
+       targets were set from the patched synthesis's cone and a trial
+       of the ECO (run E1), with no margin, before the final run.
+     - Frozen check and goals of ``ann_top_eco`` (runs E2 and E4)
+   * - 42
+     - The bench expected the behaviour of release 1.1, in which a loss of
+       lock in test mode sets ``STATUS.core_reset`` and clears
+       ``CTRL.enable``. A run on the RTL also sees neither a single scan
+       flop's capture nor an unknown lock.
+     - Serious
+     - The bench patch of release 1.2 changes the ``apb`` run's
+       expectation. The cases of single flops and an unknown lock go into
+       the netlist scan capture simulation and its four-state case.
+     - The patched ``apb`` run, ``make sim-bench-eco-frozen``, which
+       fails that run on the RTL of release 1.1, and ``make
+       sim-capture-top`` and ``make sim-capture-top-frozen``
+   * - 43
+     - Lock taken as 0 in test mode would hold ``ctrl_enable`` and
+       ``status_core_reset`` in synchronous reset and ``core_down`` at 1
+       for all of test mode, so the APB write and core access paths could
+       not be tested.
+     - Medium
+     - Lock counts as 1 in test mode.
+     - The patched ``apb`` run and the netlist scan capture simulation
+   * - 44
+     - CI would not check the ECO's layout.
+     - Medium
+     - CI runs sign-off's layout, constraint and slack groups, the early
+       check and the project's own layout checks on the ECO's top, within
+       90 minutes and 36 GiB.
+     - CI, see the README
 
 
 2. Findings against the records
