@@ -9,7 +9,7 @@
 
 ECO_BUILD   := $(FLOW_BUILD)/ann_top_eco
 ECO_SRC     := $(ECO_BUILD)/src
-ECO_PATCHES := $(wildcard eco/rtl.patch eco/bench.patch eco/scan.patch)
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/bench.patch eco/unit_checks.patch eco/scan.patch)
 
 # ---------------------------------------------------------------------------
 # Patched RTL and testbench
