@@ -30,3 +30,16 @@ ann_top,setup_slack_ns,0.032924
 ann_top,synth_cells,52312
 ann_top,timed_endpoints,96165
 ann_top,wire_length_um,574012
+ann_top_eco,cell_area_um2,11516
+ann_top_eco,core_area_um2,28202.7
+ann_top_eco,die_area_um2,255307
+ann_top_eco,excepted_endpoints,2867
+ann_top_eco,exceptions,17
+ann_top_eco,hold_slack_ns,0.006458
+ann_top_eco,max_delays_ns,15.714
+ann_top_eco,period_ns,10
+ann_top_eco,power_mw,505.833
+ann_top_eco,setup_slack_ns,0.032924
+ann_top_eco,synth_cells,52393
+ann_top_eco,timed_endpoints,96163
+ann_top_eco,wire_length_um,574014
