@@ -8,4 +8,4 @@ TIMING_RUN  ?= laypnr -exit -no_splash -threads 4
 NETLIST_RUN ?= laypnr -exit -no_splash -threads 1
 
 TIMING_DATABASE_ann_slice ?= build/ann_slice/$(TIMING_STAGE_ann_slice).odb
-TIMING_DATABASE_ann_top   ?= build/ann_top/$(TIMING_STAGE_ann_top).odb
+TIMING_DATABASE_ann_top   ?= $(TIMING_BUILD_ann_top)/$(TIMING_STAGE_ann_top).odb
