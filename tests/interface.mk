@@ -39,11 +39,11 @@ fi; \
 [ $$code -eq 0 ]
 endef
 
-.PHONY: output-loads
+.PHONY: output-loads output-loads-eco
 
 # A first pass sweeps every mode and corner. The smallest limit of each
 # group is then timed again in every session, for its slew and slack.
-output-loads:
+output-loads output-loads-eco:
 	@$(timing_settings); status=0; labels=; \
 	{ $(call timing_snapshot,ann_slice); } || status=1; \
 	{ $(call timing_snapshot,ann_top); } || status=1; \
@@ -55,7 +55,7 @@ output-loads:
 	  fixed=; { $(call loads_session,$(LOADS_DIR)); } || status=1; \
 	done; done; \
 	if ! fixed=$$(python3 tests/timing/output_loads_table.py limits --root $(LOADS_DIR) --labels $$labels); then \
-	  echo "$$fixed"; echo "output-loads: FAIL"; exit 1; \
+	  echo "$$fixed"; echo "$@: FAIL"; exit 1; \
 	fi; \
 	echo "limits to time in every session: $$fixed"; \
 	for mode in $(LOADS_MODES); do for corner in $(LOADS_CORNERS); do \
@@ -63,7 +63,7 @@ output-loads:
 	done; done; \
 	python3 tests/timing/output_loads_table.py table --root $(LOADS_DIR) --limit-root $(LOADS_DIR)/limits \
 	  --labels $$labels --slope $(LOADS_SLOPE) || status=1; \
-	if [ $$status -eq 0 ]; then echo "output-loads: PASS"; else echo "output-loads: FAIL"; fi; \
+	if [ $$status -eq 0 ]; then echo "$@: PASS"; else echo "$@: FAIL"; fi; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
@@ -75,7 +75,7 @@ output-loads:
 # SRAMs and the PLL is read from the sign-off limits.
 POWER_DIR                ?= $(TIMING_DIR)/power_sources
 POWER_SIGNOFF            ?= build/signoff
-POWER_ACTIVITY_ann_top   ?= $(POWER_SIGNOFF)/ann_top/activity/activity.tcl
+POWER_ACTIVITY_ann_top   ?= $(TIMING_SIGNOFF_ann_top)/activity/activity.tcl
 POWER_ACTIVITY_ann_slice ?= $(POWER_SIGNOFF)/ann_slice/activity/activity.tcl
 POWER_STATED_FILES       ?= signoff/ann_slice.limits.toml signoff/ann_top.limits.toml
 POWER_CORNERS            ?= tt
@@ -87,9 +87,9 @@ POWER_VIEW_ff            ?= views/ann_pll_ff.lib
 # activity. The rest fall back on the timer's propagated activity.
 POWER_COVERAGE ?= 0.99
 
-.PHONY: power-sources
+.PHONY: power-sources power-sources-eco
 
-power-sources:
+power-sources power-sources-eco:
 	@$(timing_settings); status=0; \
 	power_view_ss="$(POWER_VIEW_ss)"; power_view_tt="$(POWER_VIEW_tt)"; power_view_ff="$(POWER_VIEW_ff)"; \
 	{ $(call timing_snapshot,ann_slice); } || status=1; \
@@ -117,7 +117,7 @@ power-sources:
 	    echo "power_sources $$corner: no table"; status=1; \
 	  fi; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "power-sources: PASS"; else echo "power-sources: FAIL"; fi; \
+	if [ $$status -eq 0 ]; then echo "$@: PASS"; else echo "$@: FAIL"; fi; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
@@ -141,11 +141,11 @@ define interface_bad_case
 check-interface-bad-inputs: interface-bad-$(1)
 interface-bad-$(1):
 	@mkdir -p $(TIMING_DIR)/cases
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(2) TIMING_DIR=$(TIMING_DIR)/cases/$(1) > $(TIMING_DIR)/cases/$(1).log 2>&1; status=$$$$?; \
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(firstword $(2))$(CASE_VARIANT) $(wordlist 2,$(words $(2)),$(2)) TIMING_DIR=$(TIMING_DIR)/cases/$(1) > $(TIMING_DIR)/cases/$(1).log 2>&1; status=$$$$?; \
 	if [ $$$$status -eq 0 ]; then echo "$(1): FAIL, the target passed the bad input"; exit 1; fi; \
 	if ! grep -Eq '$(3)' $(TIMING_DIR)/cases/$(1).log; then \
 	  tail -n 20 $(TIMING_DIR)/cases/$(1).log; echo "$(1): FAIL, no line matching '$(3)'"; exit 1; fi; \
-	echo "$(1): PASS, $(word 1,$(2)) fails with:"; grep -E '$(3)' $(TIMING_DIR)/cases/$(1).log | head -n 3
+	echo "$(1): PASS, $(word 1,$(2))$(CASE_VARIANT) fails with:"; grep -E '$(3)' $(TIMING_DIR)/cases/$(1).log | head -n 3
 endef
 
 .PHONY: check-interface-bad-inputs

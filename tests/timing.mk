@@ -10,15 +10,17 @@ TIMING_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 TIMING_RUN  ?= sta -no_splash -exit
 NETLIST_RUN ?= openroad -no_splash -exit -threads 1
 
-# Layout of each level: the stage, its database or DEF and its parasitics
-# from the kit's extraction rules. The router's own extraction reads about
-# 8% more capacitance, and put the top's worst path 13 ps below sign-off.
+# Layout of each level: the top's folder, the stage, its database or DEF
+# and its parasitics from the kit's extraction rules. The router's own
+# extraction reads about 8% more capacitance, and put the top's worst path
+# 13 ps below sign-off.
+TIMING_BUILD_ann_top      ?= build/ann_top
 TIMING_STAGE_ann_slice    ?= final
 TIMING_STAGE_ann_top      ?= final
 TIMING_DATABASE_ann_slice ?= build/ann_slice/$(TIMING_STAGE_ann_slice).def
-TIMING_DATABASE_ann_top   ?= build/ann_top/$(TIMING_STAGE_ann_top).def
+TIMING_DATABASE_ann_top   ?= $(TIMING_BUILD_ann_top)/$(TIMING_STAGE_ann_top).def
 TIMING_SPEF_ann_slice     ?= build/ann_slice/extract.spef
-TIMING_SPEF_ann_top       ?= build/ann_top/extract.spef
+TIMING_SPEF_ann_top       ?= $(TIMING_BUILD_ann_top)/extract.spef
 
 # Abstracts that a DEF of each level needs
 TIMING_MACRO_LEFS_ann_slice ?= $(TIMING_PLATFORM)/lef/fakeram_256x128.lef $(TIMING_PLATFORM)/lef/fakeram7_64x256.lef
@@ -42,8 +44,9 @@ TIMING_VIEW_ff ?= views/ann_pll_ff.lib
 TIMING_MODES   ?= func shift
 TIMING_CORNERS ?= ss ff
 
-# Sign-off output with the top's per-net drop
-PLL_DROP_DIR ?= build/signoff/ann_top/ir
+# Sign-off output of the top, with its per-net drop
+TIMING_SIGNOFF_ann_top ?= build/signoff/ann_top
+PLL_DROP_DIR           ?= $(TIMING_SIGNOFF_ann_top)/ir
 
 # ---------------------------------------------------------------------------
 # Runners
@@ -105,14 +108,14 @@ endef
 # Checks
 # ---------------------------------------------------------------------------
 
-.PHONY: flat-timing check-clock-tree check-pll-drop
+.PHONY: flat-timing check-clock-tree check-pll-drop flat-timing-eco check-clock-tree-eco check-pll-drop-eco
 
 # Both levels as one design, in every mode at both corners. A first session
 # finds the spine's reference registers, from which the second counts the
 # port budgets.
 TIMING_REFERENCE_DIR ?= $(TIMING_DIR)/port_reference
 
-flat-timing:
+flat-timing flat-timing-eco:
 	@$(timing_settings); status=0; rm -f $(TIMING_DIR)/flat_timing/*/summary.tsv; \
 	{ $(call timing_snapshot,ann_slice); } || status=1; \
 	{ $(call timing_snapshot,ann_top); } || status=1; \
@@ -132,13 +135,13 @@ flat-timing:
 	    printf '%-6s %-6s %12s\n' $$mode $$corner "not timed"; status=1; \
 	  fi; \
 	done; done; \
-	if [ $$status -eq 0 ]; then echo "flat-timing: PASS"; else echo "flat-timing: FAIL"; fi; \
+	if [ $$status -eq 0 ]; then echo "$@: PASS"; else echo "$@: FAIL"; fi; \
 	exit $$status
 
 # The worst setup paths of both levels as one design in the functional
 # mode at SS, with the delay of each split into cells, wire and clock
-.PHONY: worst-paths
-worst-paths:
+.PHONY: worst-paths worst-paths-eco
+worst-paths worst-paths-eco:
 	@$(timing_settings); status=0; \
 	{ $(call timing_snapshot,ann_slice); } || status=1; \
 	{ $(call timing_snapshot,ann_top); } || status=1; \
@@ -147,13 +150,13 @@ worst-paths:
 	{ $(call timing_session,port_reference); } || status=1; \
 	reference=$(TIMING_REFERENCE_DIR)/$$level-$$mode-$$corner/reference.tcl; \
 	{ $(call timing_session,worst_paths); } || status=1; \
-	if [ $$status -eq 0 ]; then echo "worst-paths: PASS, table in $(TIMING_DIR)/worst_paths/$$level-$$mode-$$corner/worst_paths.tsv"; \
-	else echo "worst-paths: FAIL"; fi; \
+	if [ $$status -eq 0 ]; then echo "$@: PASS, table in $(TIMING_DIR)/worst_paths/$$level-$$mode-$$corner/worst_paths.tsv"; \
+	else echo "$@: FAIL"; fi; \
 	exit $$status
 
 # Insertion delay, skew and clock slew of the slice alone and of the top
 # with its slices
-check-clock-tree:
+check-clock-tree check-clock-tree-eco:
 	@$(timing_settings); status=0; reference=; \
 	{ $(call timing_snapshot,ann_slice); } || status=1; \
 	{ $(call timing_snapshot,ann_top); } || status=1; \
@@ -162,11 +165,11 @@ check-clock-tree:
 	    { $(call timing_session,clock_tree); } || status=1; \
 	  done; done; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "check-clock-tree: PASS"; else echo "check-clock-tree: FAIL"; fi; \
+	if [ $$status -eq 0 ]; then echo "$@: PASS"; else echo "$@: FAIL"; fi; \
 	exit $$status
 
 # Static drop of the PLL supply pair from the top's sign-off results
-check-pll-drop:
+check-pll-drop check-pll-drop-eco:
 	@tclsh tests/power/pll_drop.tcl $(PLL_DROP_DIR)
 
 # ---------------------------------------------------------------------------
@@ -176,9 +179,9 @@ check-pll-drop:
 # The top's hand-off folder, the sign-off report and flat timing reports
 # whose figures the views must give again, and the port driver that
 # sign-off's environment puts on every input
-HANDOFF_DIR       ?= build/ann_top/views
+HANDOFF_DIR       ?= $(TIMING_BUILD_ann_top)/views
 HANDOFF_OUT       ?= $(TIMING_DIR)/handoff
-HANDOFF_SIGNOFF   ?= build/signoff/ann_top/report.json
+HANDOFF_SIGNOFF   ?= $(TIMING_SIGNOFF_ann_top)/report.json
 HANDOFF_FLAT      ?= $(TIMING_DIR)/flat_timing
 HANDOFF_DRIVER    ?= BUFx2_ASAP7_75t_L Y
 HANDOFF_MODES     ?= func shift
@@ -217,7 +220,7 @@ fi; \
 [ $$code -eq 0 ]
 endef
 
-.PHONY: check-handoff
+.PHONY: check-handoff check-handoff-eco
 
 # The checksum list must match the hand-off folder and hold every file in
 # it. The files are then copied, so that a rebuild during the sessions
@@ -225,7 +228,7 @@ endef
 # alone, first on the slice's views against sign-off, then flat with the
 # slice's netlist and parasitics against flat timing. The Liberty view of
 # each corner is then timed at its ports against the netlist.
-check-handoff:
+check-handoff check-handoff-eco:
 	@status=0; inputs=$(HANDOFF_OUT)/inputs; rm -rf $$inputs; mkdir -p $$inputs; \
 	rm -f $(HANDOFF_OUT)/handoff_timing/*/summary.tsv $(HANDOFF_OUT)/handoff_flat/*/summary.tsv; \
 	if [ ! -f $(HANDOFF_DIR)/ann_top.sha256 ]; then \
@@ -276,12 +279,31 @@ check-handoff:
 	    fi; \
 	  done; done; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "check-handoff: PASS"; else echo "check-handoff: FAIL"; fi; \
+	if [ $$status -eq 0 ]; then echo "$@: PASS"; else echo "$@: FAIL"; fi; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Top after the release 1.2 ECO
+# ---------------------------------------------------------------------------
+
+# Each ECO target runs the recipe of the check of the same name on the
+# ECO's layout, sign-off results and hand-off views, with its own shift
+# constraints, in a timing folder of its own. The slice and the functional
+# constraints are those of release 1.1.
+ECO_TIMING_TARGETS := flat-timing-eco worst-paths-eco check-clock-tree-eco check-pll-drop-eco \
+                      check-handoff-eco output-loads-eco power-sources-eco
+
+$(ECO_TIMING_TARGETS): TIMING_BUILD_ann_top     = build/ann_top_eco
+$(ECO_TIMING_TARGETS): TIMING_SIGNOFF_ann_top   = build/signoff/ann_top_eco
+$(ECO_TIMING_TARGETS): TIMING_SDC_ann_top_shift = constraints/ann_top_eco_shift.sdc
+$(ECO_TIMING_TARGETS): TIMING_DIR               = build/flat_eco
 
 # ---------------------------------------------------------------------------
 # Bad inputs
 # ---------------------------------------------------------------------------
+
+# A case runs on the ECO's target of its check with CASE_VARIANT=-eco
+CASE_VARIANT ?=
 
 # Each case runs one check with one input changed, in a folder of its own,
 # and passes when the check fails with the expected line. A case gives its
@@ -327,11 +349,11 @@ define timing_bad_case
 check-timing-bad-inputs: timing-bad-$(1)
 timing-bad-$(1):
 	@mkdir -p $(TIMING_DIR)/cases
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(2) TIMING_DIR=$(TIMING_DIR)/cases/$(1) > $(TIMING_DIR)/cases/$(1).log 2>&1; status=$$$$?; \
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(firstword $(2))$(CASE_VARIANT) $(wordlist 2,$(words $(2)),$(2)) TIMING_DIR=$(TIMING_DIR)/cases/$(1) > $(TIMING_DIR)/cases/$(1).log 2>&1; status=$$$$?; \
 	if [ $$$$status -eq 0 ]; then echo "$(1): FAIL, the check passed the bad input"; exit 1; fi; \
 	if ! grep -Eq '$(3)' $(TIMING_DIR)/cases/$(1).log; then \
 	  tail -n 20 $(TIMING_DIR)/cases/$(1).log; echo "$(1): FAIL, no line matching '$(3)'"; exit 1; fi; \
-	echo "$(1): PASS, $(word 1,$(2)) fails with:"; grep -E '$(3)' $(TIMING_DIR)/cases/$(1).log | head -n 3
+	echo "$(1): PASS, $(word 1,$(2))$(CASE_VARIANT) fails with:"; grep -E '$(3)' $(TIMING_DIR)/cases/$(1).log | head -n 3
 endef
 
 $(foreach name,$(TIMING_BAD_CASES),$(eval $(call timing_bad_case,$(name),$($(name).case),$($(name).expect))))
