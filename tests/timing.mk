@@ -37,6 +37,10 @@ TIMING_SDC_ann_top_func    ?= constraints/ann_top.sdc
 TIMING_SDC_ann_top_shift   ?= constraints/ann_top_shift.sdc
 TIMING_EXTRA_SDC           ?=
 
+# Modes in which test_mode holds the PLL's lock off every register, so
+# that the lock check looks for no path from the pin instead of a bounded one
+TIMING_LOCK_HELD_MODES ?=
+
 # The PLL's own view at each corner
 TIMING_VIEW_ss ?= views/ann_pll_ss.lib
 TIMING_VIEW_ff ?= views/ann_pll_ff.lib
@@ -87,7 +91,7 @@ TIMING_LEVEL=$$level TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_PLATFORM=$
   TIMING_NETLISTS="$$netlists" TIMING_SDC="$$sdc $(TIMING_EXTRA_SDC)" \
   TIMING_VIEWS="$$( [ $$level = ann_top ] && echo $$view )" TIMING_REPORTS=$$reports TIMING_REFERENCE="$$reference" \
   TIMING_SPEF_ann_slice=$(TIMING_DIR)/ann_slice.spef TIMING_SPEF_ann_top=$(TIMING_DIR)/ann_top.spef \
-  $(TIMING_RUN) tests/timing/$(1).tcl > $$reports.log 2>&1; code=$$?; \
+  $(if $(TIMING_LOCK_HELD_MODES),TIMING_LOCK_HELD_MODES="$(TIMING_LOCK_HELD_MODES)" )$(TIMING_RUN) tests/timing/$(1).tcl > $$reports.log 2>&1; code=$$?; \
 if grep -q '^$(1) ' $$reports.log; then \
   grep -E '^(FAIL|NOTE)  |^$(1) ' $$reports.log; \
 else \
@@ -297,6 +301,7 @@ $(ECO_TIMING_TARGETS): TIMING_BUILD_ann_top     = build/ann_top_eco
 $(ECO_TIMING_TARGETS): TIMING_SIGNOFF_ann_top   = build/signoff/ann_top_eco
 $(ECO_TIMING_TARGETS): TIMING_SDC_ann_top_shift = constraints/ann_top_eco_shift.sdc
 $(ECO_TIMING_TARGETS): TIMING_DIR               = build/flat_eco
+$(ECO_TIMING_TARGETS): TIMING_LOCK_HELD_MODES   = shift
 
 # ---------------------------------------------------------------------------
 # Bad inputs
@@ -311,7 +316,8 @@ CASE_VARIANT ?=
 TIMING_BAD_CASES := \
   flat_missing_spef flat_swapped_corner flat_setup_tight flat_scan_in_free \
   flat_reference_missing flat_clock_stopped flat_south_from_mean flat_scan_en_held \
-  clock_slew_tight boundary_skew_slow pll_drop_over pll_drop_missing worst_paths_missing_spef
+  clock_slew_tight boundary_skew_slow pll_drop_over pll_drop_missing worst_paths_missing_spef \
+  flat_lock_not_held
 
 flat_missing_spef.case     := flat-timing TIMING_SPEF_ann_top=$(TIMING_DIR)/cases/absent.spef
 flat_swapped_corner.case   := flat-timing TIMING_VIEW_ss=views/ann_pll_ff.lib TIMING_CORNERS=ss TIMING_MODES=func
@@ -327,6 +333,11 @@ pll_drop_over.case         := check-pll-drop PLL_DROP_DIR=tests/cases/pll_drop_o
 pll_drop_missing.case      := check-pll-drop PLL_DROP_DIR=tests/cases/pll_drop_missing
 worst_paths_missing_spef.case := worst-paths TIMING_SPEF_ann_slice=$(TIMING_DIR)/cases/absent.spef
 
+# Release 1.1's top has no OR of lock and test_mode, so under the ECO's
+# shift constraints its lock reaches registers. The case holds for that
+# top alone, and fails with CASE_VARIANT=-eco on a layout with the OR.
+flat_lock_not_held.case    := flat-timing TIMING_LOCK_HELD_MODES=shift TIMING_SDC_ann_top_shift=constraints/ann_top_eco_shift.sdc TIMING_CORNERS=ss TIMING_MODES=shift
+
 flat_missing_spef.expect   := ^snapshot ann_top: FAIL, no parasitics .*absent\.spef
 flat_swapped_corner.expect := ^FAIL  liberty +ss +corner needs 0\.63 V 100 C, read ann_pll_ff\.lib
 flat_setup_tight.expect    := ^FAIL  setup +func ss +wns -
@@ -340,6 +351,7 @@ boundary_skew_slow.expect  := ^FAIL  boundary_skew +u_slice0 (in|out)
 pll_drop_over.expect       := ^FAIL  drop +VDDPLL +1[3-9]\.[0-9]+ mV
 pll_drop_missing.expect    := ^FAIL  drop +VSSPLL +no .*VSSPLL\.voltage\.csv
 worst_paths_missing_spef.expect := ^snapshot ann_slice: FAIL, no parasitics .*absent\.spef
+flat_lock_not_held.expect  := ^FAIL  pll_lock +u_pll/lock +held off in shift, [1-9][0-9]* registers or ports reached
 
 .PHONY: check-timing-bad-inputs
 

@@ -327,17 +327,41 @@ run_check flat_timing "$::env(TIMING_MODE) $::env(TIMING_CORNER)" {
         }
 
         # Lock: bounded from the PLL pin, and every endpoint that it reaches
-        # constrained
-        set text [captured [list report_checks -path_delay max -from [get_pins u_pll/lock] -group_path_count 20 -digits 1]]
-        save_report pll "# lock\n$text"
-        set worst [worst_of_report $text]
+        # constrained, or held off by test_mode in the modes listed
+        set held_modes [expr {[info exists ::env(TIMING_LOCK_HELD_MODES)] ? $::env(TIMING_LOCK_HELD_MODES) : ""}]
+        if {$::mode ni $held_modes} {
+            set text [captured [list report_checks -path_delay max -from [get_pins u_pll/lock] -group_path_count 20 -digits 1]]
+            save_report pll "# lock\n$text"
+            set worst [worst_of_report $text]
+        }
         set reached [lmap pin [get_fanout -from [get_pins u_pll/lock] -endpoints_only -flat] {get_full_name $pin}]
         set open [lmap name $reached {expr {$name in $unconstrained ? $name : [continue]}}]
-        if {$worst eq ""} {
+        set open_list [expr {[llength $open] ? [join $open {, }] : "none"}]
+        if {$::mode in $held_modes} {
+
+            # Held off, the pin has no bound and no path starts there. This
+            # probe alone, after every other item, bounds it at 0 ps. A path
+            # that then ends at a register or port passes the constant, and
+            # one that ends inside the logic stops at a gate it holds.
+            set_max_delay -ignore_clock_latency 0 -from [get_pins u_pll/lock]
+            set text [captured [list report_checks -path_delay max -from [get_pins u_pll/lock] -group_path_count 50 -fields {slew cap} -digits 1]]
+            save_report pll "# lock, held off in $::mode, probe bound of 0 ps\n$text"
+            set captured {}
+            set stopped {}
+            foreach {line name kind} [regexp -all -inline -line {^Endpoint: (\S+)(.*)$} $text] {
+                if {[string match "*internal path endpoint*" $kind]} {
+                    lappend stopped $name
+                } else {
+                    lappend captured $name
+                }
+            }
+            result [expr {![llength $captured] && ![llength $open]}] pll_lock u_pll/lock \
+                "held off in $::mode, [llength $captured] registers or ports reached under the probe bound[expr {[llength $captured] ? " ([join [lrange $captured 0 2] {, }])" : ""}], [llength $stopped] paths stopped at [join [lrange $stopped 0 2] {, }], unconstrained: $open_list"
+        } elseif {$worst eq ""} {
             result 0 pll_lock u_pll/lock "no bounded path from the pin"
         } else {
             result [expr {$worst >= 0 && ![llength $open]}] pll_lock u_pll/lock \
-                "[path_count $text] paths, worst [format_ps $worst], [llength $reached] endpoints, unconstrained: [expr {[llength $open] ? [join $open {, }] : "none"}]"
+                "[path_count $text] paths, worst [format_ps $worst], [llength $reached] endpoints, unconstrained: $open_list"
         }
     }
 
