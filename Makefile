@@ -119,11 +119,32 @@ SIGNOFF_STEPS := \
   "$(MAKE) output-loads" \
   "$(MAKE) power-sources"
 
+# The release 1.2 ECO's top gets the same steps on its own files. Its
+# whole run reads the slice's finished run of release 1.1.
+ECO_SIGNOFF_STEPS := \
+  "signoff run signoff/ann_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+  "$(MAKE) check-layout-ann_top_eco" \
+  "$(MAKE) check-vt-ann_top_eco" \
+  "$(MAKE) check-wiring-ann_top_eco" \
+  "$(MAKE) flat-timing-eco" \
+  "$(MAKE) check-handoff-eco" \
+  "$(MAKE) check-clock-tree-eco" \
+  "$(MAKE) check-pll-drop-eco" \
+  "$(MAKE) worst-paths-eco" \
+  "$(MAKE) output-loads-eco" \
+  "$(MAKE) power-sources-eco"
+
 # The machine's memory in use (total less available) is sampled every
 # 10 s through the steps, and the peak of each step is printed at the end.
 SIGNOFF_MEMORY = $(FLOW_BUILD)/signoff/memory.log
 
+.PHONY: signoff-eco
+signoff-eco: SIGNOFF_STEPS  = $(ECO_SIGNOFF_STEPS)
+signoff-eco: SIGNOFF_MEMORY = $(FLOW_BUILD)/signoff/memory_eco.log
+signoff-eco: views-ann_top_eco
+
 signoff: gds-ann_slice gds-ann_top extract-ann_slice views-ann_top
+signoff signoff-eco:
 	@mkdir -p $(dir $(SIGNOFF_MEMORY)); : > $(SIGNOFF_MEMORY); \
 	( while sleep 10; do \
 	    awk -v time=$$(date +%s) '/^MemTotal:/ {total = $$2} /^MemAvailable:/ {free = $$2} \
