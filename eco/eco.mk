@@ -82,3 +82,14 @@ gds-ann_top_eco: eco-ann_top gds-ann_slice
 
 extract-ann_top_eco: eco-ann_top
 	$(call run_stage,ann_top_eco,extract,$(ECO_BUILD)/final.stamp flow/ann_top/config.tcl flow/common/extract.tcl,FLOW_LEVEL=ann_top $(VIEWER) -exit -no_splash flow/common/extract.tcl)
+
+# ---------------------------------------------------------------------------
+# Four-state check of the patched RTL
+# ---------------------------------------------------------------------------
+
+.PHONY: sim-xcheck-eco
+sim-xcheck-eco: eco-source
+	$(MAKE) --no-print-directory sim-xcheck SIM_DIR=$(SIM_DIR)/eco_xcheck SIM_RTL="$(addprefix $(ECO_SRC)/,$(SIM_RTL))"
+
+# The hand-off views of the shipped top are written from the ECO's folder
+views-ann_top_eco: eco-ann_top gds-ann_top_eco extract-ann_top_eco
