@@ -131,7 +131,7 @@ SIGNOFF_STEPS := \
 # 10 s through the steps, and the peak of each step is printed at the end.
 SIGNOFF_MEMORY = $(FLOW_BUILD)/signoff/memory.log
 
-signoff: gds-ann_slice gds-ann_top extract-ann_slice eco-ann_top gds-ann_top_eco extract-ann_top_eco views-ann_top_eco
+signoff: gds-ann_slice gds-ann_top extract-ann_slice synth-ann_top_eco eco-ann_top gds-ann_top_eco extract-ann_top_eco views-ann_top_eco
 	@mkdir -p $(dir $(SIGNOFF_MEMORY)); : > $(SIGNOFF_MEMORY); \
 	( while sleep 10; do \
 	    awk -v time=$$(date +%s) '/^MemTotal:/ {total = $$2} /^MemAvailable:/ {free = $$2} \
