@@ -20,7 +20,9 @@ from the sign-off command's mutant check of the bench, finding 26 from
 a review of the sign-off constraints, and finding 27 from the hand-off
 check of the first release build. Finding 39 is the test fault that
 release 1.1 left open, and findings 40 to 44 came from the review of the
-plan for the release 1.2 ECO that fixes it. The findings are listed in the
+plan for the release 1.2 ECO that fixes it. Finding 45 came from the
+sign-off command's mutant check of the patched bench, and finding 46 from
+the first sign-off runs of the ECO'd top. The findings are listed in the
 following table.
 
 .. list-table::
@@ -496,6 +498,32 @@ following table.
        check and the project's own layout checks on the ECO's top, within
        90 minutes and 36 GiB.
      - CI, see the README
+   * - 45
+     - Top mutant 31 holds the reference clock mux's select inverter
+       input at 0, so that in test mode the reference domain and the PLL
+       get ``ref_clk`` ORed with ``scan_clk``. Release 1.1's ``apb`` run
+       caught it through the loss of lock that it waited for. The patched
+       run no longer stops ``scan_clk``, lock has no effect in test mode,
+       and the mutant survived the patched bench.
+     - Minor
+     - The patched bench binds a check to each clock mux: in test mode its
+       output must follow ``scan_clk``. The check needs the RTL hierarchy,
+       so sign-off's mutant runs on a flat netlist still count the mutant
+       as a survivor.
+     - ``make sim-bench-eco-cases``, whose copy of the clock mux with the
+       mutant's edit fails the ``apb`` run, while all twelve runs pass on
+       the patched RTL
+   * - 46
+     - The sign-off call built the ECO's layout but not the patched copy
+       of the RTL and bench, which only the patched synthesis wrote. A run
+       of ``ann_top_eco`` on a copy written before the bench patch ran
+       the old ``apb`` expectation at gate level and failed it
+       (``STATUS did not reach 5``).
+     - Serious
+     - ``make signoff`` synthesizes the patched RTL, which writes the
+       copy, and CI writes it once before its parallel steps.
+     - Gate-level runs of ``ann_top_eco`` on a fresh copy (run E3, 24 of
+       24), run E4
 
 
 2. Findings against the records
