@@ -83,6 +83,9 @@ T24  ann_top    sign-off     4f3b7a1  +32.9     0         +6.5       --        0
 F11  both       flat         4f3b7a1  +29.6     0         +6.5       --        --   --
 H6   ann_top    hand-off     4f3b7a1  +32.9     --        +6.5       --        --   --
 L2   ann_top    output load  4f3b7a1  --        --        --         --        --   --
+E1   ann_top    ECO          76c4e0f  --        --        --         --        0    11,516
+E2   ann_top    sign-off     76c4e0f  --        --        --         --        0    --
+E3   ann_top    sign-off     b7ecdce  +32.9     0         +6.5       --        0    11,516
 ===  =========  ===========  =======  ========  ========  =========  ========  ===  ==========
 
 The records of the runs that decided something are in this folder:
@@ -179,3 +182,11 @@ Runs S15, T24, F11, H6 and L2 are the release build of one ``make
 signoff`` call with the release bars, which passed every step: SIGNOFF
 PASS at both levels and every own check (release 1.1 sign-off in one
 call). Its layouts and sign-off figures are those of S14 and T22.
+
+Runs E1 to E3 are the release 1.2 ECO on release 1.1's final top (release
+1.2 ECO on the routed top). E1 is the stage on a scratch copy of the
+build, whose DRC figure is the detailed router's on the three rerouted
+nets. E2 and E3 are groups of the sign-off configuration ``ann_top_eco``
+on the development build: E2 the frozen, crossings, routing, placement
+and exceptions groups, E3 the record's groups and then the rest, in which
+gatesim first failed on a stale patched copy and passed on a fresh one.
