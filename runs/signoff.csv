@@ -30,6 +30,9 @@ ann_top,setup_slack_ns,0.032924
 ann_top,synth_cells,52312
 ann_top,timed_endpoints,96165
 ann_top,wire_length_um,574012
+ann_top_eco,bench_cycles,15101
+ann_top_eco,bench_query_interval_cycles,256
+ann_top_eco,bench_result_latency_cycles,11
 ann_top_eco,cell_area_um2,11516
 ann_top_eco,core_area_um2,28202.7
 ann_top_eco,die_area_um2,255307
