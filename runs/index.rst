@@ -86,6 +86,11 @@ L2   ann_top    output load  4f3b7a1  --        --        --         --        -
 E1   ann_top    ECO          76c4e0f  --        --        --         --        0    11,516
 E2   ann_top    sign-off     76c4e0f  --        --        --         --        0    --
 E3   ann_top    sign-off     b7ecdce  +32.9     0         +6.5       --        0    11,516
+S16  ann_slice  sign-off     6bd74d4  +28.7     0         +12.1      --        0    14,412
+E4   ann_top    sign-off     6bd74d4  +32.9     0         +6.5       --        0    11,516
+F12  both       flat         6bd74d4  +29.6     0         +6.5       --        --   --
+H7   ann_top    hand-off     6bd74d4  +32.9     --        +6.5       --        --   --
+L3   ann_top    output load  6bd74d4  --        --        --         --        --   --
 ===  =========  ===========  =======  ========  ========  =========  ========  ===  ==========
 
 The records of the runs that decided something are in this folder:
@@ -190,3 +195,9 @@ nets. E2 and E3 are groups of the sign-off configuration ``ann_top_eco``
 on the development build: E2 the frozen, crossings, routing, placement
 and exceptions groups, E3 the record's groups and then the rest, in which
 gatesim first failed on a stale patched copy and passed on a fresh one.
+
+Runs S16, E4, F12, H7 and L3 are the build of the first release 1.2 call
+of ``make signoff`` with the release bars, in which the slice passed and
+the shipped top (``ann_top_eco``) failed only its record check, on three
+bench figures that its record lacked (release 1.2 sign-off, first call).
+F12, H7 and L3 ran on the ECO's top. Its layout is that of runs E1 to E3.
