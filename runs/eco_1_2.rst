@@ -129,6 +129,13 @@ Power, workload at SS              505.8 mW      505.8 mW
 The 15 excepted and two timed endpoints fewer are the shift-mode paths
 from lock, which the ECO's shift constraints no longer bound.
 
+In the first release 1.2 call (run E4, release 1.2 sign-off, first call)
+the stage gave the same files as in run E1, and the whole run of
+``ann_top_eco`` passed 30 checks, the frozen check, the goals, gatesim,
+DRC and LVS among them. It failed only its record check, because the
+record's figures of run E3 had left out the bench group's three figures,
+which have since been recorded.
+
 5. Unchecked and open
 =====================
 
