@@ -619,8 +619,11 @@ FF      4,788.5 ps    774.2 ps            45.2 ps     338.0 ps
 ---------
 
 The block is handed off as the files in the following table, all under
-``build/ann_top/views/``. The target ``make views-ann_top`` builds them
-from the filled top, after the GDS and the extraction of both levels.
+``build/ann_top_eco/views/``. The target ``make views-ann_top_eco`` builds
+them from the top after the release 1.2 ECO, after its GDS and the
+extraction of both levels. They hold the ECO's layout, netlist and
+parasitics, and its shift SDC has no bound on ``lock``. ``make
+views-ann_top`` still builds release 1.1's set.
 
 =======================  ==========================================================
 File                     Contents
@@ -736,7 +739,8 @@ views. Both ways take the kit's cells at the corner, and the flat way also
 takes the SRAMs' derate from the slice's SDC of the same mode, because the
 SRAMs have typical views only.
 
-``make check-handoff`` checks the set against its checksum list, which must
+``make check-handoff-eco`` (``make check-handoff`` for release 1.1's set)
+checks the set against its checksum list, which must
 list every file of the folder, and then times the block from a copy of the
 set alone, in both modes at SS and FF. It adds a ``BUFx2_ASAP7_75t_L``
 driver on every input, as sign-off and flat timing do. It makes the
