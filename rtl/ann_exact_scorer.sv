@@ -94,28 +94,32 @@ module ann_exact_scorer
   // Query sequence
   // ==========================================================================
 
-  // A query reserves a result buffer when its first candidate or its empty
-  // result starts, so its list can always be written out.
+  // A query with candidates reserves a result buffer with its last beat, so
+  // that its list can always be written out. Only that beat waits for a
+  // free buffer; the beats before it are taken at once. A query with no
+  // candidate takes no buffer, since its result holds no list.
   logic       query_active;
   logic [1:0] beat;
   logic [5:0] index;
   logic [7:0] query_number;
   logic [1:0] buffers_free;
-  logic       start_ok;
+  logic       buffer_ok;
   logic       empty_next;
   logic       empty_start;
+  logic       last_beat;
   logic       candidate_end;
   logic       query_end;
 
-  assign start_ok = buffers_free != 2'd0;
+  assign buffer_ok = buffers_free != 2'd0;
   assign empty_next = count_valid && count_empty;
-  assign empty_start = !query_active && start_ok && empty_next;
-  assign consume = available && (query_active || (start_ok && !empty_next));
-  assign candidate_end = consume && beat == 2'd3;
+  assign empty_start = !query_active && empty_next;
 
   // The count of a query arrives before its last vector can, so a missing
   // count means that more candidates follow
-  assign query_end = candidate_end && count_valid && index == count_last;
+  assign last_beat = beat == 2'd3 && count_valid && index == count_last;
+  assign consume = available && (query_active || !empty_next) && (!last_beat || buffer_ok);
+  assign candidate_end = consume && beat == 2'd3;
+  assign query_end = consume && last_beat;
 
   assign identity_pop = candidate_end;
   assign count_pop = query_end || empty_start;
@@ -143,7 +147,7 @@ module ann_exact_scorer
       if (query_end || empty_start) begin
         query_number <= query_number + 8'd1;
       end
-      buffers_free <= buffers_free - {1'b0, (consume && !query_active) || empty_start} + {1'b0, buffer_release};
+      buffers_free <= buffers_free - {1'b0, query_end} + {1'b0, buffer_release};
     end
   end
 

@@ -575,6 +575,7 @@ module ann_top
   );
 
   logic                                 result_write;
+  logic                                 result_empty;
   logic [7:0]                           result_query;
   logic [RESULTS-1:0]                   result_valid;
   logic [RESULTS-1:0][EXACT_BITS-1:0]   result_score;
@@ -590,6 +591,7 @@ module ann_top
     .score_code   (done_code),
     .score_query  (done_query),
     .result_write (result_write),
+    .result_empty (result_empty),
     .result_query (result_query),
     .result_valid (result_valid),
     .result_score (result_score),
@@ -602,6 +604,7 @@ module ann_top
     .clk            (core_clk),
     .rst_n          (core_rst_n),
     .result_write   (result_write),
+    .result_empty   (result_empty),
     .result_query   (result_query),
     .result_valid   (result_valid),
     .result_score   (result_score),

@@ -14,6 +14,7 @@ module ann_top10
   input  logic [CODE_ID_BITS-1:0]              score_code,
   input  logic [7:0]                           score_query,
   output logic                                 result_write,
+  output logic                                 result_empty,
   output logic [7:0]                           result_query,
   output logic [RESULTS-1:0]                   result_valid,
   output logic [RESULTS-1:0][EXACT_BITS-1:0]   result_score,
@@ -102,6 +103,7 @@ module ann_top10
   end
 
   assign result_write = compare_last || compare_empty;
+  assign result_empty = compare_empty;
   assign result_query = compare_query;
   assign result_valid = compare_empty ? '0 : next_valid;
   assign result_score = compare_empty ? '0 : next_score;
