@@ -17,9 +17,6 @@ include $(wildcard tools/*.mk)
 -include tests/formal.mk
 -include tests/interface.mk
 
-# Release 1.2 change on the routed top
--include eco/eco.mk
-
 # The top is synthesized and placed on the slice's abstract
 synth-ann_top: abstract-ann_slice
 
@@ -91,12 +88,7 @@ ci-ann_top: gds-ann_top extract-ann_slice extract-ann_top
 
 # Every step runs even when an earlier one fails, and the summary lists the
 # failures. The slice goes first, because the top's sign-off asks that each
-# hardened block has passed its own whole run. The shipped top is release
-# 1.1's with the ECO of release 1.2, so its configuration ann_top_eco is
-# signed off and the own checks run on its layout. The whole run of the
-# top before the ECO is left out, because every check of ann_top_eco runs
-# on the same layout with one cell and three nets changed, and its frozen
-# check compares the two. make signoff-frozen-top still runs it.
+# hardened block has passed its own whole run.
 # A release run adds SIGNOFF_FLAGS=--release, which fails any open item.
 # The sign-off command refuses --record in a release run, so the record's
 # figures are written beforehand by runs of its groups with --record.
@@ -105,33 +97,31 @@ SIGNOFF_JOBS  ?= 8
 
 SIGNOFF_STEPS := \
   "signoff run signoff/ann_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
-  "signoff run signoff/ann_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+  "signoff run signoff/ann_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
   "$(MAKE) check-layout-ann_slice" \
-  "$(MAKE) check-layout-ann_top_eco" \
+  "$(MAKE) check-layout-ann_top" \
   "$(MAKE) check-vt-ann_slice" \
-  "$(MAKE) check-vt-ann_top_eco" \
-  "$(MAKE) check-wiring-ann_top_eco" \
+  "$(MAKE) check-vt-ann_top" \
+  "$(MAKE) check-wiring-ann_top" \
   "$(MAKE) equivalence-ann_slice" \
-  "$(MAKE) equivalence-ann_top_eco" \
-  "$(MAKE) equivalence-eco-functional" \
-  "$(MAKE) flat-timing-eco" \
-  "$(MAKE) check-handoff-eco" \
-  "$(MAKE) check-clock-tree-eco" \
-  "$(MAKE) check-pll-drop-eco" \
+  "$(MAKE) equivalence-ann_top" \
+  "$(MAKE) flat-timing" \
+  "$(MAKE) check-handoff" \
+  "$(MAKE) check-clock-tree" \
+  "$(MAKE) check-pll-drop" \
   "$(MAKE) sim-scan-slice" \
-  "$(MAKE) sim-scan-top SIM_SCAN_TOP_NETLIST=$(FLOW_BUILD)/ann_top_eco/final.v" \
+  "$(MAKE) sim-scan-top" \
   "$(MAKE) sim-capture-top" \
-  "$(MAKE) sim-bench-eco" \
-  "$(MAKE) sim-xcheck-eco" \
-  "$(MAKE) worst-paths-eco" \
-  "$(MAKE) output-loads-eco" \
-  "$(MAKE) power-sources-eco"
+  "$(MAKE) sim-xcheck" \
+  "$(MAKE) worst-paths" \
+  "$(MAKE) output-loads" \
+  "$(MAKE) power-sources"
 
 # The machine's memory in use (total less available) is sampled every
 # 10 s through the steps, and the peak of each step is printed at the end.
 SIGNOFF_MEMORY = $(FLOW_BUILD)/signoff/memory.log
 
-signoff: gds-ann_slice gds-ann_top extract-ann_slice synth-ann_top_eco eco-ann_top gds-ann_top_eco extract-ann_top_eco views-ann_top_eco
+signoff: gds-ann_slice gds-ann_top extract-ann_slice views-ann_top
 	@mkdir -p $(dir $(SIGNOFF_MEMORY)); : > $(SIGNOFF_MEMORY); \
 	( while sleep 10; do \
 	    awk -v time=$$(date +%s) '/^MemTotal:/ {total = $$2} /^MemAvailable:/ {free = $$2} \
@@ -152,8 +142,3 @@ signoff: gds-ann_slice gds-ann_top extract-ann_slice synth-ann_top_eco eco-ann_t
 	    printf "%6.1f  all steps\n", whole}' $(SIGNOFF_MEMORY); \
 	if [ -n "$$failed" ]; then printf "signoff steps failed:$$failed\n"; exit 1; fi; \
 	echo "signoff steps: all passed"
-
-# Whole run of the top as release 1.1 left it, before the ECO
-.PHONY: signoff-frozen-top
-signoff-frozen-top: gds-ann_slice gds-ann_top extract-ann_slice views-ann_top
-	signoff run signoff/ann_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

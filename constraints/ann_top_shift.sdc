@@ -102,11 +102,6 @@ set_output_delay {*}$outside -min $outside_min $functional_outputs
 # Asynchronous inputs
 # ---------------------------------------------------------------------------
 
-# Lock has no timing arc in the PLL's view. The PLL is bypassed in shift,
-# but lock still reaches the lock synchronizer, the APB domain's status and
-# the reset event logic.
-# Asynchronous PLL output, bounded by one shift period. The timer starts
-# these paths at the pin only because of this bound.
-set_max_delay -ignore_clock_latency $period -from [get_pins u_pll/lock]
-# No hold exception goes with it. Without an arc no early path starts at
-# the pin, so a set_false_path -hold from it would match nothing.
+# Lock has no timing arc in the PLL's view, and in test mode the OR with
+# test_mode holds the lock synchronizer's input and the reset event at 1.
+# No path starts at u_pll/lock in this mode, so it has no bound here.

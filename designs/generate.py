@@ -99,14 +99,7 @@ def main():
         {"port": "rst_n", "active": "low", "sync": True}, [],
         {"config": "flow/ann_slice/config.tcl", "sdc": ["constraints/ann_slice.sdc"]})
 
-    # Release 1.2: the same top on the patched copy that make writes under
-    # build/, with its own shift constraints
-    patched = "build/ann_top_eco/src/"
-    eco_bench = dict(bench, files=[patched + name for name in BENCH_FILES])
-    eco_top = dict(top, files=[patched + name for name in top["files"]], bench=eco_bench,
-                   flow={"config": "flow/ann_top/config.tcl", "sdc": ["constraints/ann_top.sdc"]})
-
-    for name, content in (("ann_top", top), ("ann_slice", slice_level), ("ann_top_eco", eco_top)):
+    for name, content in (("ann_top", top), ("ann_slice", slice_level)):
         (ROOT / "designs" / f"{name}.json").write_text(json.dumps(content, indent=2) + "\n")
 
 

@@ -80,16 +80,6 @@ reason = "the APB bus is 32 bits wide and no register field reaches above bit 11
 # Clock-domain crossings
 # ---------------------------------------------------------------------------
 
-# In test mode the reset synchronizers pass their ports straight through,
-# so lock reaches the APB registers that watch the core's reset without
-# its synchronizer. The tester must mask what they capture (integration
-# notes, section 8).
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["u_pll.lock"]
-reason = "in test mode lock is an unsynchronized input of the capture into the APB status and control registers, which the tester masks"
-
 # The reference domain's running level follows its synchronized reset,
 # which ref_rst_n clears at once
 [[crossing]]

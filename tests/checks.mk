@@ -15,30 +15,20 @@ ROUTED_DEF_ann_top      ?= $(CHECK_BUILD)/ann_top/route.def
 FINAL_DEF_ann_slice     ?= $(CHECK_BUILD)/ann_slice/final.def
 FINAL_DEF_ann_top       ?= $(CHECK_BUILD)/ann_top/final.def
 
-# The ECO edits the final top alone, so its final DEF stands for the placed
-# and routed ones, and it is checked against the top's settings and targets
-CHECK_LEVEL_ann_top_eco ?= ann_top
-PLACED_DEF_ann_top_eco  ?= $(CHECK_BUILD)/ann_top_eco/final.def
-ROUTED_DEF_ann_top_eco  ?= $(CHECK_BUILD)/ann_top_eco/final.def
-FINAL_DEF_ann_top_eco   ?= $(CHECK_BUILD)/ann_top_eco/final.def
-
-# Level of a design
-check_level = $(or $(CHECK_LEVEL_$(1)),$(1))
-
 # ---------------------------------------------------------------------------
 # Runner
 # ---------------------------------------------------------------------------
 
 # A run passes only with exit status 0 and its verdict line. Only the item,
 # report and verdict lines are shown, or the log's end when the verdict is
-# missing. Every check gets the design's final DEF, which only check_vt reads.
-# $(call run_check,SCRIPT,DESIGN,DEF,FLOORPLAN DEF,SETTINGS,LOG)
+# missing. Every check gets the level's final DEF, which only check_vt reads.
+# $(call run_check,SCRIPT,LEVEL,DEF,FLOORPLAN DEF,SETTINGS,LOG)
 define run_check
 	@mkdir -p $(dir $(6))
-	@CHECK_LEVEL=$(call check_level,$(2)) CHECK_DEF=$(3) CHECK_FLOORPLAN_DEF=$(4) CHECK_FINAL_DEF=$(FINAL_DEF_$(2)) $(if $(5),CHECK_SETTINGS=$(5)) \
+	@CHECK_LEVEL=$(2) CHECK_DEF=$(3) CHECK_FLOORPLAN_DEF=$(4) CHECK_FINAL_DEF=$(FINAL_DEF_$(2)) $(if $(5),CHECK_SETTINGS=$(5)) \
 	  $(CHECK_RUN) tests/checks/$(1).tcl > $(6) 2>&1; status=$$?; \
-	if grep -q '^$(1) $(call check_level,$(2)): ' $(6); then \
-	  grep -E '^(PASS|FAIL|INFO)  |^$(1) $(call check_level,$(2)): ' $(6); \
+	if grep -q '^$(1) $(2): ' $(6); then \
+	  grep -E '^(PASS|FAIL|INFO)  |^$(1) $(2): ' $(6); \
 	else \
 	  tail -n 20 $(6); echo "$(1) $(2): FAIL, no verdict, log in $(6)"; status=1; \
 	fi; \
@@ -50,20 +40,22 @@ endef
 # ---------------------------------------------------------------------------
 
 .PHONY: check-layout-ann_slice check-layout-ann_top check-vt-ann_slice check-vt-ann_top check-wiring-ann_top
-.PHONY: check-layout-ann_top_eco check-vt-ann_top_eco check-wiring-ann_top_eco
 
 check-layout-ann_slice:
 	$(call run_check,check_layout,ann_slice,$(PLACED_DEF_ann_slice),$(FLOORPLAN_DEF_ann_slice),,$(CHECK_DIR)/layout-ann_slice.log)
 
-check-layout-ann_top check-layout-ann_top_eco: check-layout-%:
-	$(call run_check,check_layout,$*,$(PLACED_DEF_$*),,,$(CHECK_DIR)/layout-$*.log)
+check-layout-ann_top:
+	$(call run_check,check_layout,ann_top,$(PLACED_DEF_ann_top),,,$(CHECK_DIR)/layout-ann_top.log)
 
-check-vt-ann_slice check-vt-ann_top check-vt-ann_top_eco: check-vt-%:
-	$(call run_check,check_vt,$*,$(PLACED_DEF_$*),,,$(CHECK_DIR)/vt-$*.log)
+check-vt-ann_slice:
+	$(call run_check,check_vt,ann_slice,$(PLACED_DEF_ann_slice),,,$(CHECK_DIR)/vt-ann_slice.log)
+
+check-vt-ann_top:
+	$(call run_check,check_vt,ann_top,$(PLACED_DEF_ann_top),,,$(CHECK_DIR)/vt-ann_top.log)
 
 # Needs the routed top
-check-wiring-ann_top check-wiring-ann_top_eco: check-wiring-%:
-	$(call run_check,check_wiring,$*,$(ROUTED_DEF_$*),,,$(CHECK_DIR)/wiring-$*.log)
+check-wiring-ann_top:
+	$(call run_check,check_wiring,ann_top,$(ROUTED_DEF_ann_top),,,$(CHECK_DIR)/wiring-ann_top.log)
 
 # ---------------------------------------------------------------------------
 # Bad inputs
@@ -72,12 +64,9 @@ check-wiring-ann_top check-wiring-ann_top_eco: check-wiring-%:
 # Each case edits a copy of a real input with an awk script of tests/cases/
 # and runs one check on it. The case passes when the check fails with the
 # expected line, and that line is absent from the same check's run on the
-# unedited input. A case gives the check, the design, the input that it
+# unedited input. A case gives the check, the level, the input that it
 # edits (def, floorplan, final or settings) and the edit. Kind def is the
-# placed DEF, and final the final DEF, which only check_vt reads. The top's
-# cases edit the ECO's layout with CHECK_TOP=ann_top_eco.
-CHECK_TOP ?= ann_top
-
+# placed DEF, and final the final DEF, which only check_vt reads.
 BAD_CASES := \
   slice_pin_west slice_pin_layer slice_bank_flip slice_bank_middle slice_chain_cut \
   slice_core_grown slice_utilization_set slice_layers_set slice_slvt \
@@ -85,26 +74,26 @@ BAD_CASES := \
   top_chain_cut top_chain_end_sync top_slice_scan_swap top_slvt top_slvt_over_cap \
   top_wire_over_pll
 
-slice_pin_west.case          := check_layout ann_slice    def       pin_west
-slice_pin_layer.case         := check_layout ann_slice    def       pin_layer
-slice_bank_flip.case         := check_layout ann_slice    def       bank_flip
-slice_bank_middle.case       := check_layout ann_slice    def       bank_middle
-slice_chain_cut.case         := check_layout ann_slice    def       chain_cut
-slice_core_grown.case        := check_layout ann_slice    floorplan core_grown
-slice_utilization_set.case   := check_layout ann_slice    settings  utilization_raised
-slice_layers_set.case        := check_layout ann_slice    settings  layers_raised
-slice_slvt.case              := check_vt     ann_slice    final     slvt_swap
-top_slice_flip.case          := check_layout $(CHECK_TOP) def       slice_flip
-top_slice_raised.case        := check_layout $(CHECK_TOP) def       slice_raised
-top_cell_in_ring.case        := check_layout $(CHECK_TOP) def       cell_in_ring
-top_ring_opened.case         := check_layout $(CHECK_TOP) def       ring_opened
-top_pin_south.case           := check_layout $(CHECK_TOP) def       pin_south
-top_chain_cut.case           := check_layout $(CHECK_TOP) def       chain_cut
-top_chain_end_sync.case      := check_layout $(CHECK_TOP) def       chain_end_sync
-top_slice_scan_swap.case     := check_layout $(CHECK_TOP) def       slice_scan_swap
-top_slvt.case                := check_vt     $(CHECK_TOP) final     slvt_swap
-top_slvt_over_cap.case       := check_vt     $(CHECK_TOP) final     slvt_over_cap
-top_wire_over_pll.case       := check_wiring $(CHECK_TOP) def       wire_over_pll
+slice_pin_west.case          := check_layout ann_slice def       pin_west
+slice_pin_layer.case         := check_layout ann_slice def       pin_layer
+slice_bank_flip.case         := check_layout ann_slice def       bank_flip
+slice_bank_middle.case       := check_layout ann_slice def       bank_middle
+slice_chain_cut.case         := check_layout ann_slice def       chain_cut
+slice_core_grown.case        := check_layout ann_slice floorplan core_grown
+slice_utilization_set.case   := check_layout ann_slice settings  utilization_raised
+slice_layers_set.case        := check_layout ann_slice settings  layers_raised
+slice_slvt.case              := check_vt     ann_slice final     slvt_swap
+top_slice_flip.case          := check_layout ann_top   def       slice_flip
+top_slice_raised.case        := check_layout ann_top   def       slice_raised
+top_cell_in_ring.case        := check_layout ann_top   def       cell_in_ring
+top_ring_opened.case         := check_layout ann_top   def       ring_opened
+top_pin_south.case           := check_layout ann_top   def       pin_south
+top_chain_cut.case           := check_layout ann_top   def       chain_cut
+top_chain_end_sync.case      := check_layout ann_top   def       chain_end_sync
+top_slice_scan_swap.case     := check_layout ann_top   def       slice_scan_swap
+top_slvt.case                := check_vt     ann_top   final     slvt_swap
+top_slvt_over_cap.case       := check_vt     ann_top   final     slvt_over_cap
+top_wire_over_pll.case       := check_wiring ann_top   def       wire_over_pll
 
 slice_pin_west.expect        := ^FAIL  pin_side +in_data\[5\] +edge W,
 slice_pin_layer.expect       := ^FAIL  pin_side +in_data\[5\] +edge E, layer M5
@@ -127,13 +116,13 @@ top_slvt.expect              := ^FAIL  slvt_share_final +[0-9]+ cells
 top_slvt_over_cap.expect     := ^FAIL  slvt_share_final +[0-9]+ cells: .*  2[56]\.[0-9]%, at most 25%
 top_wire_over_pll.expect     := ^FAIL  keepout_wiring +M3 .*pclk
 
-# Source of each kind of edited input, by design
-case_source = $(if $(filter settings,$(2)),flow/$(call check_level,$(1))/config.tcl,$(if $(filter floorplan,$(2)),$(FLOORPLAN_DEF_$(1)),$(if $(filter final,$(2)),$(FINAL_DEF_$(1)),$(PLACED_DEF_$(1)))))
+# Source of each kind of edited input, by level
+case_source = $(if $(filter settings,$(2)),flow/$(1)/config.tcl,$(if $(filter floorplan,$(2)),$(FLOORPLAN_DEF_$(1)),$(if $(filter final,$(2)),$(FINAL_DEF_$(1)),$(PLACED_DEF_$(1)))))
 
 # Edited copy of a case's input
 case_input = $(CHECK_DIR)/cases/$(1).$(if $(filter settings,$(2)),tcl,def)
 
-# $(call bad_case,NAME,CHECK,DESIGN,KIND,EDIT,EXPECTED)
+# $(call bad_case,NAME,CHECK,LEVEL,KIND,EDIT,EXPECTED)
 define bad_case
 .PHONY: check-bad-$(1)
 check-bad-inputs: check-bad-$(1)
@@ -141,7 +130,7 @@ check-bad-$(1): $(CHECK_DIR)/real/$(2)-$(3).log
 	@mkdir -p $(CHECK_DIR)/cases
 	@awk -f tests/cases/$(5).awk $(call case_source,$(3),$(4)) $(call case_source,$(3),$(4)) > $(call case_input,$(1),$(4))
 	@if cmp -s $(call case_source,$(3),$(4)) $(call case_input,$(1),$(4)); then echo "$(1): FAIL, the edit changed nothing"; exit 1; fi
-	@CHECK_LEVEL=$(call check_level,$(3)) \
+	@CHECK_LEVEL=$(3) \
 	  CHECK_DEF=$(if $(filter def,$(4)),$(call case_input,$(1),$(4)),$(PLACED_DEF_$(3))) \
 	  CHECK_FLOORPLAN_DEF=$(if $(filter floorplan,$(4)),$(call case_input,$(1),$(4)),$(FLOORPLAN_DEF_$(3))) \
 	  CHECK_FINAL_DEF=$(if $(filter final,$(4)),$(call case_input,$(1),$(4)),$(FINAL_DEF_$(3))) \
@@ -157,14 +146,13 @@ endef
 define real_run
 $(CHECK_DIR)/real/$(1)-$(2).log: FORCE_CHECKS
 	@mkdir -p $(CHECK_DIR)/real
-	@CHECK_LEVEL=$(call check_level,$(2)) CHECK_DEF=$(PLACED_DEF_$(2)) CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF_$(2)) CHECK_FINAL_DEF=$(FINAL_DEF_$(2)) \
+	@CHECK_LEVEL=$(2) CHECK_DEF=$(PLACED_DEF_$(2)) CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF_$(2)) CHECK_FINAL_DEF=$(FINAL_DEF_$(2)) \
 	  $(CHECK_RUN) tests/checks/$(1).tcl > $$@ 2>&1; \
-	grep -q '^$(1) $(call check_level,$(2)): ' $$@ || { tail -n 20 $$@; echo "$(1) $(2): no verdict on the real input"; exit 1; }
+	grep -q '^$(1) $(2): ' $$@ || { tail -n 20 $$@; echo "$(1) $(2): no verdict on the real input"; exit 1; }
 endef
 
 .PHONY: check-bad-inputs FORCE_CHECKS
 FORCE_CHECKS:
 
 $(foreach name,$(BAD_CASES),$(eval $(call bad_case,$(name),$(word 1,$($(name).case)),$(word 2,$($(name).case)),$(word 3,$($(name).case)),$(word 4,$($(name).case)),$($(name).expect))))
-$(foreach pair,check_layout-ann_slice check_layout-ann_top check_vt-ann_slice check_vt-ann_top check_wiring-ann_top \
-  check_layout-ann_top_eco check_vt-ann_top_eco check_wiring-ann_top_eco,$(eval $(call real_run,$(word 1,$(subst -, ,$(pair))),$(word 2,$(subst -, ,$(pair))))))
+$(foreach pair,check_layout-ann_slice check_layout-ann_top check_vt-ann_slice check_vt-ann_top check_wiring-ann_top,$(eval $(call real_run,$(word 1,$(subst -, ,$(pair))),$(word 2,$(subst -, ,$(pair))))))

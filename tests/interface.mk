@@ -39,11 +39,11 @@ fi; \
 [ $$code -eq 0 ]
 endef
 
-.PHONY: output-loads output-loads-eco
+.PHONY: output-loads
 
 # A first pass sweeps every mode and corner. The smallest limit of each
 # group is then timed again in every session, for its slew and slack.
-output-loads output-loads-eco:
+output-loads:
 	@$(timing_settings); status=0; labels=; \
 	{ $(call timing_snapshot,ann_slice); } || status=1; \
 	{ $(call timing_snapshot,ann_top); } || status=1; \
@@ -87,9 +87,9 @@ POWER_VIEW_ff            ?= views/ann_pll_ff.lib
 # activity. The rest fall back on the timer's propagated activity.
 POWER_COVERAGE ?= 0.99
 
-.PHONY: power-sources power-sources-eco
+.PHONY: power-sources
 
-power-sources power-sources-eco:
+power-sources:
 	@$(timing_settings); status=0; \
 	power_view_ss="$(POWER_VIEW_ss)"; power_view_tt="$(POWER_VIEW_tt)"; power_view_ff="$(POWER_VIEW_ff)"; \
 	{ $(call timing_snapshot,ann_slice); } || status=1; \
@@ -141,11 +141,11 @@ define interface_bad_case
 check-interface-bad-inputs: interface-bad-$(1)
 interface-bad-$(1):
 	@mkdir -p $(TIMING_DIR)/cases
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(firstword $(2))$(CASE_VARIANT) $(wordlist 2,$(words $(2)),$(2)) TIMING_DIR=$(TIMING_DIR)/cases/$(1) > $(TIMING_DIR)/cases/$(1).log 2>&1; status=$$$$?; \
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(2) TIMING_DIR=$(TIMING_DIR)/cases/$(1) > $(TIMING_DIR)/cases/$(1).log 2>&1; status=$$$$?; \
 	if [ $$$$status -eq 0 ]; then echo "$(1): FAIL, the target passed the bad input"; exit 1; fi; \
 	if ! grep -Eq '$(3)' $(TIMING_DIR)/cases/$(1).log; then \
 	  tail -n 20 $(TIMING_DIR)/cases/$(1).log; echo "$(1): FAIL, no line matching '$(3)'"; exit 1; fi; \
-	echo "$(1): PASS, $(word 1,$(2))$(CASE_VARIANT) fails with:"; grep -E '$(3)' $(TIMING_DIR)/cases/$(1).log | head -n 3
+	echo "$(1): PASS, $(word 1,$(2)) fails with:"; grep -E '$(3)' $(TIMING_DIR)/cases/$(1).log | head -n 3
 endef
 
 .PHONY: check-interface-bad-inputs

@@ -39,7 +39,7 @@ TIMING_EXTRA_SDC           ?=
 
 # Modes in which test_mode holds the PLL's lock off every register, so
 # that the lock check looks for no path from the pin instead of a bounded one
-TIMING_LOCK_HELD_MODES ?=
+TIMING_LOCK_HELD_MODES ?= shift
 
 # The PLL's own view at each corner
 TIMING_VIEW_ss ?= views/ann_pll_ss.lib
@@ -112,14 +112,14 @@ endef
 # Checks
 # ---------------------------------------------------------------------------
 
-.PHONY: flat-timing check-clock-tree check-pll-drop flat-timing-eco check-clock-tree-eco check-pll-drop-eco
+.PHONY: flat-timing check-clock-tree check-pll-drop
 
 # Both levels as one design, in every mode at both corners. A first session
 # finds the spine's reference registers, from which the second counts the
 # port budgets.
 TIMING_REFERENCE_DIR ?= $(TIMING_DIR)/port_reference
 
-flat-timing flat-timing-eco:
+flat-timing:
 	@$(timing_settings); status=0; rm -f $(TIMING_DIR)/flat_timing/*/summary.tsv; \
 	{ $(call timing_snapshot,ann_slice); } || status=1; \
 	{ $(call timing_snapshot,ann_top); } || status=1; \
@@ -144,8 +144,8 @@ flat-timing flat-timing-eco:
 
 # The worst setup paths of both levels as one design in the functional
 # mode at SS, with the delay of each split into cells, wire and clock
-.PHONY: worst-paths worst-paths-eco
-worst-paths worst-paths-eco:
+.PHONY: worst-paths
+worst-paths:
 	@$(timing_settings); status=0; \
 	{ $(call timing_snapshot,ann_slice); } || status=1; \
 	{ $(call timing_snapshot,ann_top); } || status=1; \
@@ -160,7 +160,7 @@ worst-paths worst-paths-eco:
 
 # Insertion delay, skew and clock slew of the slice alone and of the top
 # with its slices
-check-clock-tree check-clock-tree-eco:
+check-clock-tree:
 	@$(timing_settings); status=0; reference=; \
 	{ $(call timing_snapshot,ann_slice); } || status=1; \
 	{ $(call timing_snapshot,ann_top); } || status=1; \
@@ -173,7 +173,7 @@ check-clock-tree check-clock-tree-eco:
 	exit $$status
 
 # Static drop of the PLL supply pair from the top's sign-off results
-check-pll-drop check-pll-drop-eco:
+check-pll-drop:
 	@tclsh tests/power/pll_drop.tcl $(PLL_DROP_DIR)
 
 # ---------------------------------------------------------------------------
@@ -224,7 +224,7 @@ fi; \
 [ $$code -eq 0 ]
 endef
 
-.PHONY: check-handoff check-handoff-eco
+.PHONY: check-handoff
 
 # The checksum list must match the hand-off folder and hold every file in
 # it. The files are then copied, so that a rebuild during the sessions
@@ -232,7 +232,7 @@ endef
 # alone, first on the slice's views against sign-off, then flat with the
 # slice's netlist and parasitics against flat timing. The Liberty view of
 # each corner is then timed at its ports against the netlist.
-check-handoff check-handoff-eco:
+check-handoff:
 	@status=0; inputs=$(HANDOFF_OUT)/inputs; rm -rf $$inputs; mkdir -p $$inputs; \
 	rm -f $(HANDOFF_OUT)/handoff_timing/*/summary.tsv $(HANDOFF_OUT)/handoff_flat/*/summary.tsv; \
 	if [ ! -f $(HANDOFF_DIR)/ann_top.sha256 ]; then \
@@ -287,28 +287,8 @@ check-handoff check-handoff-eco:
 	exit $$status
 
 # ---------------------------------------------------------------------------
-# Top after the release 1.2 ECO
-# ---------------------------------------------------------------------------
-
-# Each ECO target runs the recipe of the check of the same name on the
-# ECO's layout, sign-off results and hand-off views, with its own shift
-# constraints, in a timing folder of its own. The slice and the functional
-# constraints are those of release 1.1.
-ECO_TIMING_TARGETS := flat-timing-eco worst-paths-eco check-clock-tree-eco check-pll-drop-eco \
-                      check-handoff-eco output-loads-eco power-sources-eco
-
-$(ECO_TIMING_TARGETS): TIMING_BUILD_ann_top     = build/ann_top_eco
-$(ECO_TIMING_TARGETS): TIMING_SIGNOFF_ann_top   = build/signoff/ann_top_eco
-$(ECO_TIMING_TARGETS): TIMING_SDC_ann_top_shift = constraints/ann_top_eco_shift.sdc
-$(ECO_TIMING_TARGETS): TIMING_DIR               = build/flat_eco
-$(ECO_TIMING_TARGETS): TIMING_LOCK_HELD_MODES   = shift
-
-# ---------------------------------------------------------------------------
 # Bad inputs
 # ---------------------------------------------------------------------------
-
-# A case runs on the ECO's target of its check with CASE_VARIANT=-eco
-CASE_VARIANT ?=
 
 # Each case runs one check with one input changed, in a folder of its own,
 # and passes when the check fails with the expected line. A case gives its
@@ -333,10 +313,7 @@ pll_drop_over.case         := check-pll-drop PLL_DROP_DIR=tests/cases/pll_drop_o
 pll_drop_missing.case      := check-pll-drop PLL_DROP_DIR=tests/cases/pll_drop_missing
 worst_paths_missing_spef.case := worst-paths TIMING_SPEF_ann_slice=$(TIMING_DIR)/cases/absent.spef
 
-# Release 1.1's top has no OR of lock and test_mode, so under the ECO's
-# shift constraints its lock reaches registers. The case holds for that
-# top alone, and fails with CASE_VARIANT=-eco on a layout with the OR.
-flat_lock_not_held.case    := flat-timing TIMING_LOCK_HELD_MODES=shift TIMING_SDC_ann_top_shift=constraints/ann_top_eco_shift.sdc TIMING_CORNERS=ss TIMING_MODES=shift
+flat_lock_not_held.case    := flat-timing TIMING_EXTRA_SDC=tests/cases/test_mode_low.sdc TIMING_CORNERS=ss TIMING_MODES=shift
 
 flat_missing_spef.expect   := ^snapshot ann_top: FAIL, no parasitics .*absent\.spef
 flat_swapped_corner.expect := ^FAIL  liberty +ss +corner needs 0\.63 V 100 C, read ann_pll_ff\.lib
@@ -361,11 +338,11 @@ define timing_bad_case
 check-timing-bad-inputs: timing-bad-$(1)
 timing-bad-$(1):
 	@mkdir -p $(TIMING_DIR)/cases
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(firstword $(2))$(CASE_VARIANT) $(wordlist 2,$(words $(2)),$(2)) TIMING_DIR=$(TIMING_DIR)/cases/$(1) > $(TIMING_DIR)/cases/$(1).log 2>&1; status=$$$$?; \
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(2) TIMING_DIR=$(TIMING_DIR)/cases/$(1) > $(TIMING_DIR)/cases/$(1).log 2>&1; status=$$$$?; \
 	if [ $$$$status -eq 0 ]; then echo "$(1): FAIL, the check passed the bad input"; exit 1; fi; \
 	if ! grep -Eq '$(3)' $(TIMING_DIR)/cases/$(1).log; then \
 	  tail -n 20 $(TIMING_DIR)/cases/$(1).log; echo "$(1): FAIL, no line matching '$(3)'"; exit 1; fi; \
-	echo "$(1): PASS, $(word 1,$(2))$(CASE_VARIANT) fails with:"; grep -E '$(3)' $(TIMING_DIR)/cases/$(1).log | head -n 3
+	echo "$(1): PASS, $(word 1,$(2)) fails with:"; grep -E '$(3)' $(TIMING_DIR)/cases/$(1).log | head -n 3
 endef
 
 $(foreach name,$(TIMING_BAD_CASES),$(eval $(call timing_bad_case,$(name),$($(name).case),$($(name).expect))))
