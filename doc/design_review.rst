@@ -124,10 +124,10 @@ following table.
      - Bench check of every result identity
    * - 10
      - The host latency that four outstanding queries cover was not given.
-       A query takes about 635 cycles from first beat to last result beat,
+       A query takes about 670 cycles from first beat to last result beat,
        plus the host's latency.
      - Minor
-     - Four queries at 256 cycles cover a host latency of up to about 380
+     - Four queries at 256 cycles cover a host latency of up to about 355
        cycles, as the integration notes state. The bench's host answers in
        200 cycles.
      - Workload

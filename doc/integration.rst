@@ -169,11 +169,11 @@ above come from the functional mode.
 The host must keep the flow-control rules of the interface specification
 (Flow control). The notes below show what the rules mean at the chip.
 
-A query takes about 635 cycles from its first beat to its last result beat,
+A query takes about 670 cycles from its first beat to its last result beat,
 plus the host's latency from a request to the first beat of its candidate
 vector. Four queries outstanding at one every 256 cycles cover 1,024 cycles,
 so the block runs at its full rate while that latency stays under about
-380 cycles. A slower host lowers the rate only.
+355 cycles. A slower host lowers the rate only.
 
 The block can hold 192 requests (4 x 48) without a returned vector, which
 is the most that four outstanding queries can issue. ``req_ready`` and
@@ -186,10 +186,11 @@ sends none for a query with no valid candidate. The request's identity
 travels only inside the block, so a vector returned out of order is scored
 under the wrong identity and is not detected.
 
-Before it writes ``PLL_CFG`` or ``LUT_SHIFT``, software clears
-``CTRL.enable`` and waits until ``QUERY_COUNT`` has reached the number of
-queries sent. A ``PLL_CFG`` write then resets the core when lock drops, and
-software handles it as any other core reset.
+Before it writes ``PLL_CFG`` or ``LUT_SHIFT``, the host stops sending
+queries, and software waits until ``QUERY_COUNT`` has reached the number of
+queries sent and then clears ``CTRL.enable``. A ``PLL_CFG`` write then
+resets the core when lock drops, and software handles it as any other core
+reset.
 
 4. Resets
 =========

@@ -105,7 +105,8 @@ south_kind  Transfer          Beats
 
 Queries and candidate vectors are always four beats, counted by the block;
 ``south_last`` is read only for index loads, where it marks the final beat.
-A header with ``south_last`` set is a load with no data. In a query or
+A header with ``south_last`` set is a load with no data. No beat of another
+transfer comes between the beats of a transfer. In a query or
 candidate beat, byte i (bits 8i+7 to 8i) holds dimension 32b+i as a two's
 complement int8.
 
@@ -125,8 +126,9 @@ Bits    Field     Meaning
 ======  ========  ===================================================
 
 Data beat n of the load writes word ``start + n``, wrapping at the size of
-the target given in the following table. A load to a lane number of
-``LANES`` or more writes nothing.
+the target given in the following table. A code or partition table load to
+a lane number of ``LANES`` or more writes nothing. Centroid and codebook
+loads ignore the lane field.
 
 ================  =======  ==================================================
 Target            Words    Word contents (256 bits)
@@ -141,8 +143,9 @@ In a centroid word, byte i is dimension 32b+i. In a codebook word, codeword
 8h+j occupies bits 32j+31 to 32j, with its dimension k (of 4) in byte k. A
 code is 32 unsigned 4-bit indices, subspace s in bits 4s+3 to 4s. A
 partition entry holds the address of its first code in bits 8:0 and its code
-count, 0 to 512, in bits 25:16. The code address a of a lane runs from 0 to
-511 and wraps; code a is held in word a/2 of the code target.
+count, 0 to 512, in bits 25:16. Its other bits are ignored. The code address
+a of a lane runs from 0 to 511 and wraps; code a is held in word a/2 of the
+code target.
 
 2.3 Scoring
 -----------
@@ -182,7 +185,8 @@ A code is named by a 14-bit identity: slice in bits 13:12, lane in bits
 2.5 Request
 -----------
 
-One request is sent for each valid candidate, in candidate order. The host
+One request is sent for each valid candidate, in candidate order. Every
+request of a query comes before those of the next. The host
 returns the candidate's 128-dimension int8 vector as a candidate vector
 transfer, in request order.
 
@@ -224,8 +228,8 @@ These rules keep the single south channel free of deadlock. The block keeps
 them on its side, and the host must keep its own.
 
 - A query is accepted only when a query store entry is free and every slice
-  has room for it. Otherwise its first beat waits with ``south_ready`` low.
-  The wait ends without any further south traffic.
+  has room for it. Otherwise the query waits. The wait ends without any
+  further south traffic.
 - The host keeps at most 4 queries outstanding, from the first query beat to
   the last result beat.
 - The host returns candidate vectors in request order, four beats each. A
@@ -238,9 +242,18 @@ them on its side, and the host must keep its own.
   before it and none after.
 - ``req_ready`` and ``north_ready`` must never wait for any other port of the
   block. The block accepts up to 192 requests without a returned vector.
-- With ``CTRL.enable`` at 0, ``south_ready`` is 0. A transfer that was partly
-  received continues when ``enable`` returns to 1.
+- With ``CTRL.enable`` at 0, ``south_ready`` is 0. ``south_ready`` follows a
+  ``CTRL.enable`` write within four ``core_clk`` cycles of its completion. A
+  transfer that was partly received continues when ``enable`` returns to 1.
 - Software writes ``LUT_SHIFT`` only while no query is in flight.
+
+A beat that waits is held in a three-beat input buffer, so up to three beats
+from the first beat of a waiting query or load are accepted before
+``south_ready`` falls, and the beats behind it wait with it. A held query or
+load is taken within 8 cycles of the last request of every query before it
+(its first result beat for a query with no candidate) and of the last result
+beat that frees a query store entry. A held candidate beat is taken within
+32 cycles of ``north_ready`` rising.
 
 Where the host offers beats back to back and no rule above holds a beat,
 one south beat is accepted in every cycle.
@@ -267,26 +280,30 @@ Address   Name         Access  Reset         Function
 0x104     QUERY_COUNT  RO      0             Queries completed since the core reset
 ========  ===========  ======  ============  =========================================
 
+Bits not listed read 0 and ignore writes, apart from the fixed ID value.
 Registers at 0x000 to 0x00C are held in the APB domain and complete in the
 first access cycle. Writes to read-only registers and bits complete without
-error and change nothing. Registers from 0x100 on are held in the core domain. An
-access to them waits until the core has answered, and completes at once
-with ``apb_slverr`` while the core is in reset, or when a core reset begins
-before the core has answered. A write cut so may or may not take effect, and
-a read cut so returns 0. A read whose answer has already reached the APB
-domain when the core reset begins completes normally with that answer.
+error and change nothing. Registers from 0x100 on are held in the core
+domain. An access to them waits until the core has answered, which takes at
+most six wait states at the reset PLL configuration. It completes at once
+with ``apb_slverr`` while ``STATUS.core_running`` is 0, and within three
+``pclk`` cycles when a core reset begins before the core has answered. A
+write cut so may or may not take effect, and a read cut so returns 0. A
+read whose answer has already reached the APB domain when the core reset
+begins completes normally with that answer.
 
-``STATUS.core_running`` is 1 when the core is out of reset. ``QUERY_COUNT``
-counts queries whose last result beat has been sent.
+``STATUS.core_running`` is 1 when the core is out of reset. ``STATUS`` bits
+1 and 2 follow lock and the core reset within three ``pclk`` cycles.
+``QUERY_COUNT`` counts queries whose last result beat has been sent.
 
-PLL_CFG bits 5:0 set the feedback multiplier N, so that
-``core_clk`` = N x ``ref_clk``, and bits 11:6 are passed to the PLL's loop
-trim. A new value reaches the PLL within 10 reference cycles of the write,
-and the PLL then drops lock, which resets the core. The value is held until
-the reference domain has taken it, so a write made while ``ref_clk`` is
-stopped reaches the PLL within 10 reference cycles of its restart. Software clears
-``CTRL.enable`` and waits for the outstanding work before it writes
-PLL_CFG.
+PLL_CFG bits 5:0 set the feedback multiplier N, so that ``core_clk`` =
+N x ``ref_clk``, and bits 11:6 are passed to the PLL's loop trim. N is 1
+to 14. A new value reaches the PLL within 10 reference cycles of the write, and
+the PLL then drops lock, which resets the core. A write of the value that
+the PLL holds changes nothing. The value is held until the reference domain
+has taken it, so a write made while ``ref_clk`` is stopped reaches the PLL
+within 10 reference cycles of its restart. Software waits for the
+outstanding work and then clears ``CTRL.enable`` before it writes PLL_CFG.
 
 5. Resets
 =========
@@ -304,9 +321,12 @@ Reset        Effect
 ===========  =====================================================================
 rst_n        Core reset. Queries, candidates and results in flight are lost.
 presetn      APB registers to their reset values, and a core reset. If PLL_CFG
-             held another value, the PLL is configured anew and relocks.
+             held another value, the PLL's configuration then changes. The core
+             can leave reset before it does, and is reset again when lock drops.
 ref_rst_n    PLL configuration register to its reset value for a few reference
-             cycles, then reloaded from PLL_CFG, and a core reset.
+             cycles, then reloaded from PLL_CFG, and a core reset. If the PLL's
+             configuration then changes, the core can leave reset before it does,
+             and is reset again when lock drops.
 PLL lock     A loss of lock is a core reset, held until lock returns. In test
              mode lock has no effect (section 5.3).
 ===========  =====================================================================
@@ -362,7 +382,8 @@ Synchronizers        Bypassed, so each reset port acts on its own domain at once
                      and releases it at once
 Core reset           ``rst_n`` alone, held low for at least 5 ``scan_clk`` cycles
 Other sources        ``presetn`` and ``ref_rst_n`` set ``STATUS.core_reset`` and
-                     clear ``CTRL.enable``, but do not reset the core
+                     clear ``CTRL.enable``, but do not reset the core, so the
+                     queries in flight are kept, and the host keeps them too
 PLL lock             Taken as 1. The PLL may lock or lose lock at any time, a loss
                      of lock changes no register, and ``STATUS`` bit 1 reads 1
 ===================  ==============================================================
@@ -374,6 +395,6 @@ core before the core leaves reset.
 =========================
 
 With equal partitions and south beats offered back to back, one query is
-accepted every 256 cycles in steady state. The first result beat of a query
-leaves north within 13 cycles of its last candidate beat entering south,
-when no other traffic is in flight.
+accepted every 256 cycles on average in steady state. The first result beat
+of a query leaves north within 13 cycles of its last candidate beat entering
+south, when no other traffic is in flight.

@@ -119,8 +119,8 @@ Source        Domain     Resets
 rst_n         Core       Core
 presetn       APB        APB registers and the core
 ref_rst_n     Reference  PLL configuration register and the core
-Lock low      Core       Core, through the lock synchronizer, until lock returns, in
-                         functional mode only
+Lock low      Core       Core, at once through the core reset event, until lock
+                         returns, in functional mode only
 ============  =========  ==============================================================
 
 Every source of a core reset also sets the latched reset event. This flop
@@ -234,8 +234,8 @@ reuses the selector.
 
 With partitions of equal size, a scan takes 3,072 x 4/16 / 6 = 128 cycles.
 The code capacity grows with the lanes, so the scan takes 128 cycles at any
-lane count, and the query interval is exactly 256 cycles. A larger partition
-lengthens the interval of that query only.
+lane count, and the query interval is 256 cycles on average. A larger
+partition lengthens the interval of that query only.
 
 3.4 Queries and credits
 -----------------------
@@ -361,10 +361,13 @@ core reset and the north port reset stand at about 180 um.
 -------------------------
 
 A query is accepted only with a free query store entry and a query credit
-from every slice. Otherwise its first beat waits in the skid buffer with
-``south_ready`` low. The wait is bounded, because the credits return
-without any south traffic. An index load waits at its header until every
-slice has pulsed ``scan_done`` for every query accepted before it.
+from every slice. Otherwise the query waits at the head of the skid buffer.
+The wait is bounded, because the credits return without any south traffic.
+An index load waits at its header until every slice has pulsed
+``scan_done`` for every query accepted before it. The skid buffer holds
+three beats, and ``south_ready`` is registered from its fill, so up to three
+beats from the first beat of a waiting query or load are accepted before
+``south_ready`` falls, and the beats behind it wait with it.
 
 The broadcast pipeline has fixed latency and no stall. Each stage covers at
 most about 150 um. The pipeline passes the PLL's keep-out in two halves, one
