@@ -77,24 +77,12 @@ HANDOFF_VIEWS = ann_top.gds ann_top.lef ann_top.v ann_top.spef ann_top_bumps.tsv
                 ann_slice_shift_ss.sdc ann_slice_shift_tt.sdc ann_slice_shift_ff.sdc \
                 ann_pll.lef ann_pll_ss.lib ann_pll_tt.lib ann_pll_ff.lib
 
-# The ECO's views come from its own folder. Its settings are the top's with
-# the ECO's shift constraints, and the bump map is the frozen top's.
-VIEWS_INPUTS_ann_top     = $(TOP_MODES)
-VIEWS_INPUTS_ann_top_eco = flow/ann_top/config.tcl flow/ann_top/modes.tcl constraints/ann_top_eco_shift.sdc
-
-.PHONY: views-ann_top_eco
 views-ann_top: final-ann_top gds-ann_top extract-ann_top extract-ann_slice
-views-ann_top_eco: extract-ann_slice $(FLOW_BUILD)/ann_top_eco/bumps.tsv
-
-views-ann_top views-ann_top_eco: views-%:
-	$(call run_stage,$*,views,$(FLOW_BUILD)/$*/final.stamp $(FLOW_BUILD)/$*/gds.stamp $(FLOW_BUILD)/$*/extract.stamp $(FLOW_BUILD)/ann_slice/extract.stamp $(call FLOW_COMMON,$*) $(TOP_VIEWS) $(VIEWS_INPUTS_$*) flow/ann_top/views.tcl,\
-	  rm -rf $(FLOW_BUILD)/$*/views && \
+	$(call run_stage,ann_top,views,$(FLOW_BUILD)/ann_top/final.stamp $(FLOW_BUILD)/ann_top/gds.stamp $(FLOW_BUILD)/ann_top/extract.stamp $(FLOW_BUILD)/ann_slice/extract.stamp $(call FLOW_COMMON,ann_top) $(TOP_VIEWS) $(TOP_MODES) flow/ann_top/views.tcl,\
+	  rm -rf $(FLOW_BUILD)/ann_top/views && \
 	  $(foreach corner,ss tt ff,FLOW_VIEW_CORNER=$(corner) FLOW_SLICE_VIEW_STAGE=$(ABSTRACT_SOURCE_ann_slice) $(LAYOUT_RUN) flow/ann_top/views.tcl &&) \
 	  $(foreach mode,func shift,$(foreach corner,ss tt ff,FLOW_VIEW_MODE=$(mode) FLOW_VIEW_CORNER=$(corner) $(VIEWER) -exit -no_splash flow/ann_top/views.tcl &&)) \
-	  cd $(FLOW_BUILD)/$*/views && sha256sum $(HANDOFF_VIEWS) > ann_top.sha256)
-
-$(FLOW_BUILD)/ann_top_eco/bumps.tsv: $(FLOW_BUILD)/ann_top/bumps.tsv
-	mkdir -p $(dir $@) && cp $< $@
+	  cd $(FLOW_BUILD)/ann_top/views && sha256sum $(HANDOFF_VIEWS) > ann_top.sha256)
 
 # Layout picture of the routed top, whole and around the PLL
 picture-ann_top: route-ann_top

@@ -2,17 +2,13 @@
 # sim_capture.mk  Scan capture of the top netlist against PLL lock
 # ===========================================================================
 
-SIM_CAPTURE_NETLIST       ?= build/ann_top_eco/final.v
+SIM_CAPTURE_NETLIST       ?= build/ann_top/final.v
 SIM_CAPTURE_SLICE_NETLIST ?= build/ann_slice/final.v
 SIM_CAPTURE_DIR           ?= $(SIM_DIR)/capture
-SIM_CAPTURE_FROZEN        := build/ann_top/final.v
-SIM_CAPTURE_FROZEN_DIR    := $(SIM_DIR)/capture_frozen
-
-# The bench comes from the patched copy of tb/
-SIM_CAPTURE_BENCH = $(ECO_SRC)/tb/ann_top_capture_tb.sv
+SIM_CAPTURE_BENCH         := tb/ann_top_capture_tb.sv
 SIM_CAPTURE_CASES := steady dropped unknown
 
-.PHONY: sim-capture-top sim-capture-top-frozen
+.PHONY: sim-capture-top
 
 # ---------------------------------------------------------------------------
 # Captures with lock steady, dropped and unknown
@@ -20,7 +16,7 @@ SIM_CAPTURE_CASES := steady dropped unknown
 
 # The steady run writes the unloaded chains, and the two other runs compare
 # their own with them. Every run is made even when an earlier one fails.
-sim-capture-top: $(SIM_DIR)/cells.stamp eco-source
+sim-capture-top: $(SIM_DIR)/cells.stamp
 	test -s $(SIM_CAPTURE_NETLIST)
 	test -s $(SIM_CAPTURE_SLICE_NETLIST)
 	test -s $(SIM_CAPTURE_BENCH)
@@ -41,23 +37,31 @@ sim-capture-top: $(SIM_DIR)/cells.stamp eco-source
 	done; exit $$status
 
 # ---------------------------------------------------------------------------
-# Release 1.1 top, on which both comparisons must fail
+# Bad input: lock no longer bounded by test_mode
 # ---------------------------------------------------------------------------
 
-# There lock reaches three registers of the APB domain through the core
-# reset event. The steady run must pass, and each comparison must end on
-# its own failure, so that a compile error or a crash does not count.
-sim-capture-top-frozen: $(SIM_DIR)/cells.stamp eco-source
-	@if $(MAKE) --no-print-directory sim-capture-top SIM_CAPTURE_NETLIST=$(SIM_CAPTURE_FROZEN) \
-	    SIM_CAPTURE_DIR=$(SIM_CAPTURE_FROZEN_DIR) > $(SIM_CAPTURE_FROZEN_DIR).log 2>&1; then \
-	  echo "sim-capture-top-frozen: FAIL, every capture passed on $(SIM_CAPTURE_FROZEN)"; exit 1; fi
-	@grep -e '^pass ' -e '^FAIL ' -e '^BENCH FAIL' $(SIM_CAPTURE_FROZEN_DIR).log || true
-	@$(call sim_passed,$(SIM_CAPTURE_FROZEN_DIR)/steady.log) || \
-	  { echo "sim-capture-top-frozen: FAIL, the steady run did not pass"; exit 1; }
+# The top netlist with the OR of lock and test_mode tied open, as
+# tests/cases/lock_unbounded.awk edits it. The steady run must pass, and
+# each comparison must end on its own failure, so that a compile error or
+# a crash does not count.
+SIM_CAPTURE_UNBOUNDED_DIR := $(SIM_DIR)/capture_unbounded
+
+.PHONY: sim-capture-top-unbounded
+sim-capture-top-unbounded: $(SIM_DIR)/cells.stamp
+	test -s $(SIM_CAPTURE_NETLIST)
+	mkdir -p $(SIM_CAPTURE_UNBOUNDED_DIR)
+	awk -f tests/cases/lock_unbounded.awk $(SIM_CAPTURE_NETLIST) $(SIM_CAPTURE_NETLIST) \
+	  > $(SIM_CAPTURE_UNBOUNDED_DIR)/ann_top.v
+	@if $(MAKE) --no-print-directory sim-capture-top SIM_CAPTURE_NETLIST=$(SIM_CAPTURE_UNBOUNDED_DIR)/ann_top.v \
+	    SIM_CAPTURE_DIR=$(SIM_CAPTURE_UNBOUNDED_DIR) > $(SIM_CAPTURE_UNBOUNDED_DIR).log 2>&1; then \
+	  echo "sim-capture-top-unbounded: FAIL, every capture passed on the edited netlist"; exit 1; fi
+	@grep -e '^pass ' -e '^FAIL ' -e '^BENCH FAIL' $(SIM_CAPTURE_UNBOUNDED_DIR).log || true
+	@$(call sim_passed,$(SIM_CAPTURE_UNBOUNDED_DIR)/steady.log) || \
+	  { echo "sim-capture-top-unbounded: FAIL, the steady run did not pass"; exit 1; }
 	@grep -Eq '^BENCH FAIL lock dropped: pattern [0-9]+ chain [0-9]+ bit [0-9]+ captured' \
-	    $(SIM_CAPTURE_FROZEN_DIR)/dropped.log && grep -q '^lock dropped: ' $(SIM_CAPTURE_FROZEN_DIR)/dropped.log || \
-	  { echo "sim-capture-top-frozen: FAIL, no captured bit changed with lock dropped"; exit 1; }
+	    $(SIM_CAPTURE_UNBOUNDED_DIR)/dropped.log && grep -q '^lock dropped: ' $(SIM_CAPTURE_UNBOUNDED_DIR)/dropped.log || \
+	  { echo "sim-capture-top-unbounded: FAIL, no captured bit changed with lock dropped"; exit 1; }
 	@grep -Eq '^BENCH FAIL lock unknown: pattern [0-9]+ chain [0-9]+, [0-9]+ unknown bits' \
-	    $(SIM_CAPTURE_FROZEN_DIR)/unknown.log && grep -q '^lock unknown: ' $(SIM_CAPTURE_FROZEN_DIR)/unknown.log || \
-	  { echo "sim-capture-top-frozen: FAIL, no captured bit unknown with lock unknown"; exit 1; }
-	@echo "sim-capture-top-frozen: PASS, both comparisons fail on the release 1.1 top"
+	    $(SIM_CAPTURE_UNBOUNDED_DIR)/unknown.log && grep -q '^lock unknown: ' $(SIM_CAPTURE_UNBOUNDED_DIR)/unknown.log || \
+	  { echo "sim-capture-top-unbounded: FAIL, no captured bit unknown with lock unknown"; exit 1; }
+	@echo "sim-capture-top-unbounded: PASS, both comparisons fail with lock unbounded"
