@@ -37,10 +37,10 @@ sim-capture-top: $(SIM_DIR)/cells.stamp
 	done; exit $$status
 
 # ---------------------------------------------------------------------------
-# Bad input: lock no longer bounded by test_mode
+# Bad input: lock reaching a scan flop
 # ---------------------------------------------------------------------------
 
-# The top netlist with the OR of lock and test_mode tied open, as
+# The top netlist with core_down taking the PLL's lock net as its data, as
 # tests/cases/lock_unbounded.awk edits it. The steady run must pass, and
 # each comparison must end on its own failure, so that a compile error or
 # a crash does not count.
@@ -64,4 +64,4 @@ sim-capture-top-unbounded: $(SIM_DIR)/cells.stamp
 	@grep -Eq '^BENCH FAIL lock unknown: pattern [0-9]+ chain [0-9]+, [0-9]+ unknown bits' \
 	    $(SIM_CAPTURE_UNBOUNDED_DIR)/unknown.log && grep -q '^lock unknown: ' $(SIM_CAPTURE_UNBOUNDED_DIR)/unknown.log || \
 	  { echo "sim-capture-top-unbounded: FAIL, no captured bit unknown with lock unknown"; exit 1; }
-	@echo "sim-capture-top-unbounded: PASS, both comparisons fail with lock unbounded"
+	@echo "sim-capture-top-unbounded: PASS, both comparisons fail with lock at core_down"
