@@ -1,26 +1,13 @@
 # ===========================================================================
-# lock_unbounded.awk  Top netlist with lock no longer bounded by test_mode
+# lock_unbounded.awk  Top netlist in which lock reaches a scan flop
 # ===========================================================================
 
-# The first pass follows the PLL's lock output through its buffers, and the
-# second ties the other input of the OR gate that lock drives to 0, so that
-# lock reaches the core reset event and the lock synchronizer in test mode.
+# Synthesis folds test_mode into the core reset event's test-mode branch,
+# so lock reaches no scan flop there, and tying open the OR of lock and
+# test_mode changes no capture. This edit instead gives core_down, the
+# register at which the fault of an unbounded lock was seen, the PLL's
+# lock net as its data, as that fault would in capture.
 # A statement of the netlist runs from its cell name to its semicolon.
-
-function statement_pins(text, pins,    rest, count) {
-    delete pins
-    rest = text
-    while (match(rest, /\.[A-Za-z0-9_]+\([^()]*\)/)) {
-        pin = substr(rest, RSTART + 1, RLENGTH - 2)
-        split(pin, parts, "(")
-        net = parts[2]
-        gsub(/^ +| +$/, "", net)
-        pins[parts[1]] = net
-        rest = substr(rest, RSTART + RLENGTH)
-        count++
-    }
-    return count
-}
 
 FNR == 1 { open = 0 }
 
@@ -31,27 +18,15 @@ FNR == 1 { open = 0 }
 }
 
 FNR == NR {
-    split(text, words, " ")
-    statement_pins(text, pins)
-    if (text ~ /ann_pll +u_pll /) lock[pins["lock"]] = 1
-    if (words[1] ~ /^(BUF|HB)/) buffer[pins["A"]] = pins["Y"]
+    if (text ~ /ann_pll +u_pll / && match(text, /\.lock\([^()]*\)/)) {
+        lock = substr(text, RSTART + 6, RLENGTH - 7)
+        gsub(/^ +| +$/, "", lock)
+    }
     next
 }
 
-FNR == 1 && !followed {
-    for (round = 0; round < 20; round++)
-        for (net in lock)
-            if (net in buffer) lock[buffer[net]] = 1
-    followed = 1
-}
-
-!edits && text ~ /^ *OR2x[0-9]+_ASAP7_75t_[A-Z]+ / {
-    statement_pins(text, pins)
-    if (pins["A"] in lock && !(pins["B"] in lock)) { other = "B" }
-    else if (pins["B"] in lock && !(pins["A"] in lock)) { other = "A" }
-    else { print text; next }
-    sub("\\." other "\\([^()]*\\)", "." other "(1'b0)", text)
-    edits++
+lock != "" && !edits && text ~ /^ *SDFH[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ +\\u_apb_regs\.core_down[$ ]/ {
+    if (sub(/\.D\([^()]*\)/, ".D(" lock ")", text)) edits++
 }
 
 { print text }
