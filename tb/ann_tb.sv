@@ -151,6 +151,8 @@ module ann_tb;
   int               completed_queries = 0;
   int               loads_accepted = 0;
   int               vector_stall_cycles = 0;
+  int               ready_refusals = 0;
+  longint           first_refusal = -1;
   int               latency_figure = -1;
   int               total_queries = 0;
   int               total_requests = 0;
@@ -395,6 +397,12 @@ module ann_tb;
     end
     if (s_south_valid === 1'b1 && s_south_ready !== 1'b1 && s_south_kind == KIND_VECTOR) begin
       vector_stall_cycles++;
+      if (s_north_ready === 1'b1) begin
+        ready_refusals++;
+        if (first_refusal < 0) begin
+          first_refusal = cycle;
+        end
+      end
     end
   end
 
@@ -1061,7 +1069,151 @@ module ann_tb;
     apb_expect(ADDR_QUERY_COUNT, completed_queries);
   endtask
 
-  // Four back-to-back queries, then four with both result buffers full
+  // --------------------------------------------------------------------------
+  // Small queries between full ones
+  // --------------------------------------------------------------------------
+
+  // Every lane of every slice holds FULL_CODES codes in the full partition,
+  // whose centroid is 127 in every dimension, so a query at 127 finds
+  // CANDIDATES candidates. A query at -128 ranks that partition last and
+  // the small partition first, which has codes in lane 0 of slice 0 only.
+  localparam int FULL_PARTITION  = 5;
+  localparam int SMALL_PARTITION = 10;
+  localparam int FULL_CODES      = 32;
+  localparam int SMALL_CODES     = 3;
+  localparam int CASE_CYCLES     = 8000;
+
+  function automatic void small_query_index();
+    foreach (image.centroid[s, p, d]) begin
+      if (p == FULL_PARTITION) begin
+        image.centroid[s][p][d] = 8'sd127;
+      end else if (p == SMALL_PARTITION) begin
+        image.centroid[s][p][d] = -8'sd3;
+      end else begin
+        image.centroid[s][p][d] = byte'(random.range(-3, 3));
+      end
+    end
+    image.clear_tables();
+    for (int s = 0; s < SLICES; s++) begin
+      for (int l = 0; l < LANES; l++) begin
+        image.start[s][l][FULL_PARTITION] = 0;
+        image.count[s][l][FULL_PARTITION] = FULL_CODES;
+      end
+    end
+    image.start[0][0][SMALL_PARTITION] = FULL_CODES;
+    image.count[0][0][SMALL_PARTITION] = SMALL_CODES;
+  endfunction
+
+  function automatic ann_query_record find_record(int number);
+    foreach (result_records[i]) begin
+      if (result_records[i].number == number % NUMBER_RANGE) begin
+        return result_records[i];
+      end
+    end
+    return null;
+  endfunction
+
+  // Query index of a case, once accepted, with its candidate count checked
+  task automatic case_query(string label, int first_query, int index, int expected,
+                            output ann_query_record record);
+    longint start;
+    start = cycle;
+    while (accepted_queries - first_query <= index && cycle - start < CASE_CYCLES) begin
+      @(posedge clk_south);
+    end
+    record = find_record(first_query + index);
+    if (record == null) begin
+      fail($sformatf("small queries %s: query %0d of the case not accepted", label, index));
+    end else if (record.codes.size() != expected) begin
+      fail($sformatf("small queries %s: query %0d has %0d candidates, expected %0d",
+                     label, index, record.codes.size(), expected));
+    end
+  endtask
+
+  // Full (F) and small (S) queries go out back to back. Every candidate
+  // vector is held until the first QUERY_SLOTS queries have sent all their
+  // requests, then the vectors return back to back, one beat a cycle. The
+  // host's limit of QUERY_SLOTS outstanding queries holds a fifth query
+  // until the first result has left.
+  task automatic small_query_case(string pattern, int small_codes, bit must_flow);
+    byte full_query [DIMS];
+    byte small_query [DIMS];
+    ann_query_record record;
+    ann_query_record first_record;
+    string label;
+    int expected [$];
+    int held;
+    int first_query;
+    int first_requests;
+    int requests;
+    int refusals;
+    longint start;
+
+    foreach (full_query[d]) full_query[d] = 127;
+    foreach (small_query[d]) small_query[d] = -128;
+    image.count[0][0][SMALL_PARTITION] = small_codes;
+    commands.push_back(image.table_load(0, 0));
+    wait_idle();
+
+    label = "";
+    foreach (pattern[i]) begin
+      expected.push_back((pattern[i] == "F") ? CANDIDATES : small_codes);
+      label = {label, (i == 0) ? "" : ",", $sformatf("%0d", expected[i])};
+    end
+
+    hold_vectors = 1;
+    first_query = accepted_queries;
+    first_requests = total_requests;
+    refusals = ready_refusals;
+    first_refusal = -1;
+    foreach (pattern[i]) begin
+      if (pattern[i] == "F") begin
+        queue_query(full_query);
+      end else begin
+        queue_query(small_query);
+      end
+    end
+
+    held = (pattern.len() < QUERY_SLOTS) ? pattern.len() : QUERY_SLOTS;
+    requests = 0;
+    for (int i = 0; i < held; i++) begin
+      case_query(label, first_query, i, expected[i], record);
+      if (i == 0) begin
+        first_record = record;
+      end
+      requests += expected[i];
+    end
+    start = cycle;
+    while (total_requests - first_requests < requests && cycle - start < CASE_CYCLES) begin
+      @(posedge clk_south);
+    end
+    if (total_requests - first_requests != requests) begin
+      fail($sformatf("small queries %s: %0d requests with vectors held, expected %0d",
+                     label, total_requests - first_requests, requests));
+    end
+    hold_vectors = 0;
+    for (int i = held; i < pattern.len(); i++) begin
+      case_query(label, first_query, i, expected[i], record);
+    end
+    wait_idle();
+
+    // The first refusal is given from the first query's last vector beat
+    refusals = ready_refusals - refusals;
+    if (refusals == 0) begin
+      $display("small queries %s: 0 vector beats refused with north_ready at 1", label);
+    end else begin
+      $display("small queries %s: %0d vector beats refused with north_ready at 1, the first %0d cycles after %s",
+               label, refusals, (first_record == null) ? first_refusal : first_refusal - first_record.last_vector_cycle,
+               "the first query's last vector");
+    end
+    if (must_flow && refusals != 0) begin
+      fail($sformatf("small queries %s: candidate vector beat refused on %0d cycles with north_ready at 1, %s %0d",
+                     label, refusals, "the first in cycle", first_refusal));
+    end
+  endtask
+
+  // Four back-to-back queries, four with both result buffers full, eight
+  // with a short host latency, then small queries between full ones
   task automatic test_burst();
     int stalls;
     bring_up(6);
@@ -1086,6 +1238,20 @@ module ann_tb;
     host_latency = 20;
     queue_random_queries(8, 100);
     wait_idle();
+    apb_expect(ADDR_QUERY_COUNT, completed_queries);
+
+    // Small queries between full ones, north_ready and req_ready at 1
+    req_policy = READY_ALWAYS;
+    north_policy = READY_ALWAYS;
+    host_latency = 1;
+    small_query_index();
+    load_index();
+    small_query_case("FSF", 0, 1);
+    small_query_case("FSF", 2, 1);
+    small_query_case("FSF", SMALL_CODES, 1);
+    small_query_case("FSSF", 0, 1);
+    small_query_case("FSSF", 1, 0);
+    small_query_case("FSSSF", 1, 0);
     apb_expect(ADDR_QUERY_COUNT, completed_queries);
   endtask
 

@@ -34,6 +34,33 @@ bind ann_lane_list ann_lane_order_check u_order_check (
   .score        (score)
 );
 
+bind ann_exact_scorer ann_scorer_buffer_check u_buffer_check (
+  .clk            (clk),
+  .rst_n          (rst_n),
+  .available      (available),
+  .consume        (consume),
+  .query_active   (query_active),
+  .beat           (beat),
+  .index          (index),
+  .count_valid    (count_valid),
+  .count_empty    (count_empty),
+  .count_last     (count_last),
+  .buffers_free   (buffers_free),
+  .buffer_release (buffer_release)
+);
+
+bind ann_results ann_results_order_check u_results_check (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .result_write (result_write),
+  .result_empty (result_empty),
+  .full         (full),
+  .write_select (write_select),
+  .read_select  (read_select),
+  .order_count  (order_count),
+  .head_empty   (head_empty)
+);
+
 bind ann_clock_mux ann_clock_mux_check u_mux_check (
   .test_clk  (test_clk),
   .test_mode (test_mode),
@@ -183,6 +210,105 @@ module ann_lane_order_check
       end
     end
     reset_seen <= reset_seen || reset_n === 1'b0;
+  end
+
+endmodule
+
+// ---------------------------------------------------------------------------
+// Exact scorer and its result buffers
+// ---------------------------------------------------------------------------
+
+module ann_scorer_buffer_check (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       available,
+  input logic       consume,
+  input logic       query_active,
+  input logic [1:0] beat,
+  input logic [5:0] index,
+  input logic       count_valid,
+  input logic       count_empty,
+  input logic [5:0] count_last,
+  input logic [1:0] buffers_free,
+  input logic       buffer_release
+);
+
+  localparam int SHOWN = 4;
+
+  bit         reset_seen = 1'b0;
+  bit         free_known = 1'b0;
+  logic [1:0] free_before;
+  logic       empty_start;
+  logic       last_beat;
+  int         failures = 0;
+
+  assign empty_start = !query_active && count_valid && count_empty;
+  assign last_beat = beat == 2'd3 && count_valid && index == count_last;
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n === 1'b1) begin
+      // Only the last beat of a query waits, and only for a result buffer
+      if (available === 1'b1 && consume !== 1'b1 && empty_start !== 1'b1) begin
+        assert (last_beat === 1'b1 && buffers_free === 2'd0)
+        else if (++failures <= SHOWN)
+          $error("BENCH FAIL scorer held beat %0d of candidate %0d (last %b) with %0d result buffers free",
+                 beat, index, last_beat, buffers_free);
+      end
+
+      assert (buffers_free !== 2'd3)
+      else if (++failures <= SHOWN) $error("BENCH FAIL scorer counts 3 free result buffers");
+
+      if (free_known) begin
+        assert (!(free_before == 2'd0 && buffers_free == 2'd3) && !(free_before == 2'd3 && buffers_free == 2'd0))
+        else if (++failures <= SHOWN)
+          $error("BENCH FAIL scorer free result buffers wrap from %0d to %0d", free_before, buffers_free);
+      end
+    end
+    reset_seen <= reset_seen || rst_n === 1'b0;
+    free_known <= reset_seen && rst_n === 1'b1;
+    free_before <= buffers_free;
+  end
+
+endmodule
+
+module ann_results_order_check
+  import ann_pkg::*;
+(
+  input logic                         clk,
+  input logic                         rst_n,
+  input logic                         result_write,
+  input logic                         result_empty,
+  input logic [1:0]                   full,
+  input logic                         write_select,
+  input logic                         read_select,
+  input logic [$clog2(QUERY_SLOTS):0] order_count,
+  input logic                         head_empty
+);
+
+  localparam int SHOWN = 4;
+
+  bit reset_seen = 1'b0;
+  int failures = 0;
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n === 1'b1) begin
+      if (result_write === 1'b1 && result_empty === 1'b0) begin
+        assert (full[write_select] === 1'b0)
+        else if (++failures <= SHOWN) $error("BENCH FAIL list written into full result buffer %0d", write_select);
+      end
+
+      if (result_write === 1'b1) begin
+        assert (order_count < QUERY_SLOTS)
+        else if (++failures <= SHOWN) $error("BENCH FAIL result order queue written with %0d entries", order_count);
+      end
+
+      if (order_count != 0 && head_empty === 1'b0) begin
+        assert (full[read_select] === 1'b1)
+        else if (++failures <= SHOWN)
+          $error("BENCH FAIL list at the head of the result order finds buffer %0d empty", read_select);
+      end
+    end
+    reset_seen <= reset_seen || rst_n === 1'b0;
   end
 
 endmodule
