@@ -313,7 +313,7 @@ pll_drop_over.case         := check-pll-drop PLL_DROP_DIR=tests/cases/pll_drop_o
 pll_drop_missing.case      := check-pll-drop PLL_DROP_DIR=tests/cases/pll_drop_missing
 worst_paths_missing_spef.case := worst-paths TIMING_SPEF_ann_slice=$(TIMING_DIR)/cases/absent.spef
 
-flat_lock_not_held.case    := flat-timing TIMING_EXTRA_SDC=tests/cases/test_mode_low.sdc TIMING_CORNERS=ss TIMING_MODES=shift
+flat_lock_not_held.case    := flat-timing TIMING_EXTRA_SDC=tests/cases/lock_or_open.sdc TIMING_CORNERS=ss TIMING_MODES=shift
 
 flat_missing_spef.expect   := ^snapshot ann_top: FAIL, no parasitics .*absent\.spef
 flat_swapped_corner.expect := ^FAIL  liberty +ss +corner needs 0\.63 V 100 C, read ann_pll_ff\.lib
