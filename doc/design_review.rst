@@ -20,10 +20,11 @@ from the sign-off command's mutant check of the bench, finding 26 from
 a review of the sign-off constraints, and finding 27 from the hand-off
 check of the first release build. Finding 39 is the test fault that
 release 1.1 left open, and findings 40 to 44 came from the review of the
-plan for the release 1.2 ECO that fixes it. Finding 45 came from the
-sign-off command's mutant check of the patched bench, and finding 46 from
-the first sign-off runs of the ECO'd top. The findings are listed in the
-following table.
+plan for the change that fixes it. Finding 45 came from the sign-off
+command's mutant check of the changed bench, finding 46 from the first
+sign-off runs of the changed top, and finding 47 from a case of the
+flow-control rules worked through the built block. The findings are listed
+in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -445,74 +446,73 @@ following table.
        shift mode on its reason alone.
      - Medium
      - Lock ORed with ``test_mode`` feeds the core reset event and
-       ``u_lock_sync``, so lock counts as 1 in test mode. Release 1.2 adds
-       the OR2 as an ECO on the routed top of release 1.1 (design
-       specification, Release 1.2 change).
-     - The netlist scan capture simulation, whose comparisons fail on
-       release 1.1's netlist at ``core_down`` (``make
-       sim-capture-top-frozen``) and pass on the ECO's netlist (``make
-       sim-capture-top``). ``ctrl_enable`` and ``status_core_reset``
-       showed no difference with its four patterns. Run E4
+       ``u_lock_sync``, so lock counts as 1 in test mode. The gate is in
+       the RTL of the reset control.
+     - ``make sim-capture-top`` on the top's final netlist, whose bad
+       input ``make sim-capture-top-unbounded`` takes the bound off a copy
+       of the netlist and must fail, and the bench's ``apb`` run. The
+       capture patterns do not expose ``ctrl_enable`` and
+       ``status_core_reset``, which the ``apb`` run covers.
    * - 40
      - The shift constraints bound lock by a ``set_max_delay`` from
        ``u_pll/lock``. Once ``test_mode`` holds lock off, that bound
        would match no path in shift.
      - Serious
-     - The changed top has shift constraints of its own without the
-       bound. The functional constraints keep lock's 10 ns bound.
-     - Exceptions and constrained checks of ``ann_top_eco`` in sign-off
-       (exceptions in run E2, both in run E4)
+     - The top's shift constraints have no bound on lock. The functional
+       constraints keep lock's 10 ns bound.
+     - Exceptions and constrained checks of ``ann_top`` in sign-off, and
+       the lock check of flat timing, which expects lock held off in shift
+       (bad input ``flat_lock_not_held``)
    * - 41
-     - Frozen targets taken from the synthesis count alone would be
-       missed, because the router moves neighbouring nets and clock
-       trunks when it routes the change.
+     - Goals for the cells and nets that an ECO on the routed top may
+       change, taken from the synthesis count alone, would be missed,
+       because the router moves neighbouring nets and clock trunks when
+       it routes the change.
      - Serious
-     - Only the changed nets are routed, with every other wire held. The
-       targets were set from the patched synthesis's cone and a trial
-       of the ECO (run E1), with no margin, before the final run.
-     - Frozen check and goals of ``ann_top_eco`` (runs E2 and E4)
+     - The change is built from the RTL in a new layout, so no ECO stage
+       or patched copy remains.
+     - Not applicable
    * - 42
      - The bench expected the behaviour of release 1.1, in which a loss of
        lock in test mode sets ``STATUS.core_reset`` and clears
        ``CTRL.enable``. A run on the RTL also sees neither a single scan
        flop's capture nor an unknown lock.
      - Serious
-     - The bench patch of release 1.2 changes the ``apb`` run's
-       expectation. The cases of single flops and an unknown lock go into
-       the netlist scan capture simulation and its four-state case.
-     - The patched ``apb`` run, ``make sim-bench-eco-frozen``, which
-       fails that run on the RTL of release 1.1, and ``make
-       sim-capture-top`` and ``make sim-capture-top-frozen``
+     - The ``apb`` run expects a loss of lock in test mode to leave
+       ``STATUS``, ``CTRL`` and the traffic undisturbed. The cases of
+       single flops and an unknown lock are in the netlist scan capture
+       simulation and its four-state case.
+     - The ``apb`` run and ``make sim-capture-top``
    * - 43
      - Lock taken as 0 in test mode would hold ``ctrl_enable`` and
        ``status_core_reset`` in synchronous reset and ``core_down`` at 1
        for all of test mode, so the APB write and core access paths could
        not be tested.
      - Medium
-     - Lock counts as 1 in test mode.
-     - The patched ``apb`` run and the netlist scan capture simulation
+     - Lock counts as 1 in test mode. The gate is in the RTL of the reset
+       control.
+     - ``make sim-capture-top`` on the top's final netlist (bad input
+       ``make sim-capture-top-unbounded``, which must fail) and the
+       ``apb`` run
    * - 44
-     - CI would not check the ECO's layout.
+     - CI would not check the layout of the changed top.
      - Medium
      - CI runs sign-off's layout, constraint and slack groups, the early
-       check and the project's own layout checks on the ECO's top, within
-       90 minutes and 36 GiB.
+       check and the project's own layout checks on the built top.
      - CI, see the README
    * - 45
      - Top mutant 31 holds the reference clock mux's select inverter
        input at 0, so that in test mode the reference domain and the PLL
        get ``ref_clk`` ORed with ``scan_clk``. Release 1.1's ``apb`` run
-       caught it through the loss of lock that it waited for. The patched
+       caught it through the loss of lock that it waited for. The changed
        run no longer stops ``scan_clk``, lock has no effect in test mode,
-       and the mutant survived the patched bench.
+       and the mutant survived the changed bench.
      - Minor
-     - The patched bench binds a check to each clock mux: in test mode its
-       output must follow ``scan_clk``. The check needs the RTL hierarchy,
-       so sign-off's mutant runs on a flat netlist still count the mutant
-       as a survivor.
-     - ``make sim-bench-eco-cases``, whose copy of the clock mux with the
-       mutant's edit fails the ``apb`` run, while all twelve runs pass on
-       the patched RTL
+     - The bench's unit checks (``tb/ann_unit_checks.sv``) bind a check to
+       each clock mux, whose output must follow ``scan_clk`` in test
+       mode. The check needs the RTL hierarchy, so sign-off's mutant runs
+       on a flat netlist still count the mutant as a survivor.
+     - ``make sim-bench-cases``, case ``ref_mux_functional_leg``
    * - 46
      - The sign-off call built the ECO's layout but not the patched copy
        of the RTL and bench, which only the patched synthesis wrote. A run
@@ -520,11 +520,32 @@ following table.
        the old ``apb`` expectation at gate level and failed it
        (``STATUS did not reach 5``).
      - Serious
-     - ``make signoff`` synthesizes the patched RTL, which writes the
-       copy, and CI writes it once before its parallel steps.
-     - Gate-level runs of ``ann_top_eco`` on a fresh copy (run E3, 24 of
-       24), run E4
-
+     - The change is built from the RTL in a new layout, so no ECO stage
+       or patched copy remains.
+     - Not applicable
+   * - 47
+     - With ``req_ready`` and ``north_ready`` at 1, three queries sent
+       back to back, the first and third with 48 candidates and the
+       second with none, and their vectors returned back to back: a
+       candidate beat of the third query waited with ``south_ready`` at 0
+       for 14 cycles, because each query reserved a result buffer when
+       its first candidate or its empty result started, and the empty
+       query took the second buffer while the first query's list was
+       still being sent. A query with two or three candidates in the
+       middle did the same.
+     - Medium
+     - A query reserves its buffer with its last candidate beat, and a
+       query with no candidate takes none. Its result waits in a
+       four-entry order queue. With two queries of one candidate each
+       after a full one, the third's last beat still waits for the first
+       list to be sent, and the fourth query's beats were refused for 7
+       cycles with ``north_ready`` at 1. That case stays open.
+     - The ``burst`` run's last phase, which fails on any refused
+       candidate beat with ``north_ready`` at 1 for a middle query of
+       none, two or three candidates and for two empty queries in a row
+       (14, 6, 2 and 24 refused cycles on the RTL before the change,
+       none after), and the unit checks of the scorer and results with
+       their bad inputs (``make sim-bench-cases``)
 
 2. Findings against the records
 ===============================

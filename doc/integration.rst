@@ -351,15 +351,18 @@ capacitance check of run T24 reads 2.71 fF at SS and 3.17 fF at FF on
 ``clk_out``.
 
 The 12 configuration inputs come from a register on ``ref_clk`` at the
-spine's south end, beside the APB registers. Lock is asynchronous and is
-synchronized inside the block. Its paths are bounded by one ``pclk``
-period, and have no hold check because the view gives ``lock`` no arc.
+spine's south end, beside the APB registers. Lock is asynchronous. A loss
+of lock resets the core at once through the core reset event, and a
+synchronizer in the APB domain carries lock to ``STATUS``. In the
+functional mode the lock paths are bounded by one ``pclk`` period, and
+have no hold check because the view gives ``lock`` no arc. In test mode
+``test_mode`` holds lock off every register, so the shift constraints
+carry no bound on it, and flat timing checks that no path from
+``u_pll/lock`` reaches a register or port in shift.
+
 Flat timing of run F11 checks every ``cfg`` bit against the PLL's setup and
 hold and times the lock paths, in the functional mode as in the following
-table. In shift the ``cfg`` figures are the same, and the 13 lock paths
-have at least +9,331.0 ps at SS. In release 1.2 the shift constraints
-carry no bound on ``lock``, because with ``test_mode`` at 1 no path from
-it reaches a register.
+table. In shift the ``cfg`` figures are the same.
 
 ============================  ===================  =================  =================
 Check                         Limit                Worst slack at SS  Worst slack at FF
@@ -576,7 +579,7 @@ Scan in               Scan out               Level
 
 Chains are stitched by placement, so their order and lengths are those of
 the final netlist. Each slice chain holds 1,911 to 1,920 flops and each
-spine chain 1,869 or 1,870, as given in the design specification (Test).
+spine chain 1,872, as given in the design specification (Test).
 In test mode ``test_mode`` is 1. Every clock root is then switched to
 ``scan_clk``, the PLL is bypassed, and the reset synchronizers pass the
 reset ports straight through, so the tester controls every domain's reset
@@ -585,18 +588,13 @@ the chains shift, which also forces every clock gate on, and 0 for each
 capture. ``test_mode`` is static and must be 0 in functional operation.
 
 In test mode the PLL still runs from ``scan_clk`` and may lock or lose
-lock at any time. The block takes its ``lock`` output as 1 there, both for
-the core reset event and for the lock synchronizer. A loss of lock then
-changes no register, ``STATUS`` bit 1 (PLL lock) reads 1, and no captured
-value depends on lock, so the tester needs no mask for it.
+lock at any time, but lock has no effect there. The block takes its
+``lock`` output as 1 in test mode, both for the core reset event and for
+the lock synchronizer. A loss of lock changes no register, ``STATUS`` bit 1
+(PLL lock) reads 1, and no captured value depends on lock, so the tester
+needs no mask for it.
 
-In release 1.1 ``lock`` reached three registers of the APB domain
-(``core_down``, ``ctrl_enable`` and ``status_core_reset``) in test mode
-through the bypassed reset synchronizers, and the tester had to mask what
-they captured. Release 1.2 removes this with one gate on the routed top
-(design specification, Release 1.2 change).
-
-``scan_en`` reaches all 95,459 scan flops and 776 clock gates of both levels
+``scan_en`` reaches all 95,484 scan flops and 776 clock gates of both levels
 through a buffer tree in each level. Sign-off times it as an input on
 ``scan_clk`` with the 4 ns outside budget of the other test ports. On the
 current layout the tester must change ``scan_en`` at least 1.5 ns before
@@ -620,11 +618,9 @@ FF      4,788.5 ps    774.2 ps            45.2 ps     338.0 ps
 ---------
 
 The block is handed off as the files in the following table, all under
-``build/ann_top_eco/views/``. The target ``make views-ann_top_eco`` builds
-them from the top after the release 1.2 ECO, after its GDS and the
-extraction of both levels. They hold the ECO's layout, netlist and
-parasitics, and its shift SDC has no bound on ``lock``. ``make
-views-ann_top`` still builds release 1.1's set.
+``build/ann_top/views/``. The target ``make views-ann_top`` builds them
+from the final top, after its GDS and the extraction of both levels. The
+shift SDC has no bound on ``lock`` (section 5.4).
 
 =======================  ==========================================================
 File                     Contents
@@ -740,10 +736,9 @@ views. Both ways take the kit's cells at the corner, and the flat way also
 takes the SRAMs' derate from the slice's SDC of the same mode, because the
 SRAMs have typical views only.
 
-``make check-handoff-eco`` (``make check-handoff`` for release 1.1's set)
-checks the set against its checksum list, which must
-list every file of the folder, and then times the block from a copy of the
-set alone, in both modes at SS and FF. It adds a ``BUFx2_ASAP7_75t_L``
+``make check-handoff`` checks the set against its checksum list, which
+must list every file of the folder, and then times the block from a copy
+of the set alone, in both modes at SS and FF. It adds a ``BUFx2_ASAP7_75t_L``
 driver on every input, as sign-off and flat timing do. It makes the
 comparisons in the following table, each within 3 ps
 (``HANDOFF_TOLERANCE``, and ``HANDOFF_MODEL_TOLERANCE`` at the Liberty

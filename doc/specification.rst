@@ -155,8 +155,7 @@ reads 1. Lock is taken as 1 rather than 0, because a 0 would hold
 ``ctrl_enable`` and ``status_core_reset`` in synchronous reset and
 ``core_down`` at 1 for all of test mode, so the APB write and core access
 paths could not be tested. ``test_mode`` is static and changes only in
-reset. In functional mode lock passes unchanged. This gate is the change
-of release 1.2 (section 6.5).
+reset. In functional mode lock passes unchanged.
 
 3. Slice
 ========
@@ -339,8 +338,8 @@ Identity store       ``u_cand_queue``        404 to 454  4 x 48 request identiti
 Query store          ``u_query_store``       62 to 207   4 queries of 1,024 bits for exact scoring
 Exact scorer         ``u_exact_scorer``      50 to 203   Candidate FIFO, 32-MAC array
 Top-10               ``u_top10``             349 to 387  Top-10 insertion
-Results              ``u_results``           351 to 392  Two result buffers, 10 result beats a query on
-                                                         ``north_*``
+Results              ``u_results``           351 to 392  Two result buffers, result order, 10 result
+                                                         beats a query on ``north_*``
 APB and PLL control  ``u_apb_regs``,         2 to 13     Register file, core register crossing, PLL
                      ``u_core_regs``,                    configuration register, lock synchronizers
                      ``u_pll_ctrl``
@@ -389,9 +388,20 @@ Candidate vectors return in request order and carry no tag. The scorer
 takes each identity from the identity store in order, and a query with no
 valid candidate completes at once with 10 invalid result beats.
 
+A query with candidates reserves a result buffer with its last candidate
+beat, which waits while the lists of two earlier queries fill both
+buffers. Every other candidate beat is taken at once. A query with no
+candidate needs no buffer. Every result, list or not, takes an entry of a
+four-entry order queue until its last beat has left, so the results leave
+in query order. With ``north_ready`` at 0 the scorer therefore stalls once
+both buffers are full. With ``north_ready`` at 1 it stalls only when two
+queries end while an earlier list is still being sent, which takes two
+queries of very few candidates in a row, and then until that list has
+left. Three queries of 48, 1 and 1 candidates, followed by a fourth with
+its vectors back to back, left the fourth's beats refused for 7 cycles.
+
 The scorer's candidate FIFO absorbs the beats in flight when the scorer
-stalls, which it does only while both result buffers are full and
-``north_ready`` is 0. Ingress sends a candidate beat only against a FIFO
+stalls. Ingress sends a candidate beat only against a FIFO
 credit, and a beat that meets an empty FIFO bypasses it. The FIFO depth
 covers the credit round trip. Two broadcast stages up, the FIFO write,
 about three stages back to ingress and the credit decision come to about 8
@@ -412,9 +422,11 @@ ref_clk domain and is loaded from PLL_CFG by a second handshake. It is
 placed at the south end beside the APB registers, about 215 um south of the
 PLL's pins, and its paths to them are timed on ref_clk. After ``ref_rst_n``
 it holds its reset value, then loads PLL_CFG again. Software disables the
-core before it changes the configuration, because the PLL relocks. The lock
-is synchronized in the core domain for the reset and in the APB domain for
-``STATUS.pll_lock``. In test mode both take lock as 1 (section 2.4).
+core before it changes the configuration, because the PLL relocks. A loss
+of lock resets the core at once through the core reset event, and the core
+leaves reset through the core reset synchronizer. The lock synchronizer in
+the APB domain feeds only ``STATUS.pll_lock``. In test mode the event and
+the lock synchronizer both take lock as 1 (section 2.4).
 
 5. Latency
 ==========
@@ -567,10 +579,10 @@ Die                                         500 x 450 um    530.928 x 480.87 um
 The lower slices stand at y = 1.152 um and the upper ones at
 y = 245.376 um. The PLL is placed at (250.476, 228.42) um, so its keep-out
 spans 245.476 to 285.476 um in x and 223.42 to 257.42 um in y, and its
-center lies within 0.02 um of the die's. The final spine of run T24 holds
-60,437 cells without taps and fill, 18,709 of them flops, against the
+center lies within 0.02 um of the die's. The final spine of run T25 holds
+60,580 cells without taps and fill, 18,734 of them flops, against the
 estimate of 35,000 cells in section 2.1 (section 6.4 gives where they are).
-Their 11,516 um2 of cell area fill about 42% of the column's 27,400 um2
+Their 11,541 um2 of cell area fill about 42% of the column's 27,400 um2
 outside the keep-out.
 
 All functional ports except the results are on the south edge of the
@@ -598,36 +610,40 @@ spine column and the channels then give the die of 530.928 x 480.87 um
 
 A later change to the RTL needs a reason from a report, a review finding or
 a failing test, and is listed in this section with that reason. The
-changes made since the freeze are given in the following table. Neither
-changes the slice or the outline.
+changes made since the freeze are given in the following table. None of
+them changes the slice or the outline.
 
-==================  ============================================  ========================================
-Change              RTL and ports                                 Reason
-==================  ============================================  ========================================
-Spine scan chains   ``scan_in`` and ``scan_out`` of ``ann_top``   The top's chain length check failed on
-                    grow from 48 to 50 bits, and the spine's      8 spine chains of 2,325 to 2,420 flops
-                    tie-off covers bits 40 to 49                  (design review, finding 22)
-Lock in test mode   ``ann_reset_ctrl`` takes ``pll_lock |         In test mode lock reached three APB
-                    test_mode`` for the core reset event and      registers in scan capture (design
-                    ``u_lock_sync``. Release 1.2 applies it as a  review, finding 39)
-                    patch to a copy of the frozen RTL and as an
-                    ECO on the routed top (section 6.5)
-==================  ============================================  ========================================
+=========================  ============================================  ========================================
+Change                     RTL and ports                                 Reason
+=========================  ============================================  ========================================
+Spine scan chains          ``scan_in`` and ``scan_out`` of ``ann_top``   The top's chain length check failed on
+                           grow from 48 to 50 bits, and the spine's      8 spine chains of 2,325 to 2,420 flops
+                           tie-off covers bits 40 to 49                  (design review, finding 22)
+Lock in test mode          ``ann_reset_ctrl`` takes ``pll_lock |         In test mode lock reached three APB
+                           test_mode`` for the core reset event and      registers in scan capture (design
+                           ``u_lock_sync``, so lock counts as 1 in       review, finding 39)
+                           test mode
+Result buffer reservation  ``ann_exact_scorer`` reserves a result        Candidate beats of a query were held
+                           buffer with a query's last candidate beat,    with ``north_ready`` at 1 while a full
+                           and a query with no candidate takes none.     query and an empty one held both result
+                           ``ann_results`` keeps the results in query    buffers (design review, finding 47)
+                           order in a four-entry queue
+=========================  ============================================  ========================================
 
 6.4 Cells by unit
 -----------------
 
 Section 2.1 estimates 75,000 cells for a slice, with about 15,500 flops
-(section 6.1), and 35,000 cells for the spine. The frozen RTL
-synthesizes to 78,229 cells and 19,191 flops in the slice and to 52,312
-cells and 18,709 flops in the spine, the netlists of runs S15 and T24. The
-flat synthesis reports no count by module, so each level is synthesized a
-second time with every module kept, while logic is still optimized over
-their borders, and a script counts the cells and flops below each instance
-of the level's top (``make cells-by-unit``). That synthesis gives 74,572
-cells in the slice and 52,355 in the spine, 4.7% below and 0.1% above the
-flat one, with the same flops. Its counts for the slice are given in the
-following table.
+(section 6.1), and 35,000 cells for the spine. The RTL synthesizes to
+78,229 cells and 19,191 flops in the slice, the netlist of run S15, and to
+52,313 cells and 18,734 flops in the spine, the netlist of run
+T25. The flat synthesis reports no count by module, so each level
+is synthesized a second time with every module kept, while logic is still
+optimized over their borders, and a script counts the cells and flops
+below each instance of the level's top (``make cells-by-unit``). That
+synthesis gives 74,572 cells in the slice, 4.7% below the flat one with the
+same flops, and 52,423 cells in the spine, 0.2% above it. Its
+counts for the slice are given in the following table.
 
 ==================  ======================================  ======  ======
 Unit                Instance                                Cells   Flops
@@ -652,103 +668,54 @@ subspaces (2,304 flops) and its eight partial sums (480 flops).
 
 The counts for the spine are given in the following table.
 
-=================  ===================================  ======  ======
-Unit               Instance                             Cells   Flops
-=================  ===================================  ======  ======
-Exact scorer       ``u_exact_scorer``                   14,458  3,706
-Merge              ``u_cand_merge``                     10,826  3,813
-Identity store     ``u_cand_queue``                     10,175  2,931
-Results            ``u_results``                        4,178   1,098
-Query store        ``u_query_store``                    4,141   4,096
-Ingress            ``u_ingress``                        2,015   1,090
-Top-10             ``u_top10``                          1,478   537
-Broadcast          ``u_broadcast``                      1,365   813
-Return             ``u_return``                         666     333
-Core registers     ``u_core_regs``                      251     71
-Request port       ``u_request_out``                    195     66
-APB registers      ``u_apb_regs``                       164     47
-PLL control        ``u_pll_ctrl``                       111     44
-Identity pipeline  ``u_identity_pipe``                  86      44
-Reset control      ``u_reset_ctrl``, ``u_enable_sync``  28      20
-Clock muxes        three of ``ann_clock_mux``           6       0
-Spine top module   ``ann_top``                          2,212   0
-Spine                                                   52,355  18,709
-=================  ===================================  ======  ======
+=================  ===================================  ==========  ==========
+Unit               Instance                             Cells       Flops
+=================  ===================================  ==========  ==========
+Exact scorer       ``u_exact_scorer``                   14,356      3,706
+Merge              ``u_cand_merge``                     10,841      3,813
+Identity store     ``u_cand_queue``                     10,238      2,931
+Results            ``u_results``                        4,310       1,123
+Query store        ``u_query_store``                    4,141       4,096
+Ingress            ``u_ingress``                        2,007       1,090
+Top-10             ``u_top10``                          1,474       537
+Broadcast          ``u_broadcast``                      1,366       813
+Return             ``u_return``                         666         333
+Core registers     ``u_core_regs``                      245         71
+Request port       ``u_request_out``                    196         66
+APB registers      ``u_apb_regs``                       152         47
+PLL control        ``u_pll_ctrl``                       111         44
+Identity pipeline  ``u_identity_pipe``                  86          44
+Reset control      ``u_reset_ctrl``, ``u_enable_sync``  29          20
+Clock muxes        three of ``ann_clock_mux``           6           0
+Spine top module   ``ann_top``                          2,199       0
+Spine                                                   52,423      18,734
+=================  ===================================  ==========  ==========
 
 The spine is where the estimate is off. The storage of its units comes to
-13,208 bits: the query store's 4,096, the merge sets'
-3,456, the identity store's 2,688, the candidate FIFO's 2,048 and the
-result buffers' 920. The kit's plain flop (``DFFHQNx1``) has only an
+13,244 bits: the query store's 4,096, the merge sets'
+3,456, the identity store's 2,688, the candidate FIFO's 2,048, the
+result buffers' 920 and the result order's 36. The kit's plain flop (``DFFHQNx1``) has only an
 inverted output and no enable pin, and synthesis keeps every register's
-polarity. In the flat netlist 8,008 of the spine's flops have an inverter
-at their data pin, and 8,988 an ``AO32`` or ``OAI22`` gate, the form that
-a load enable or a synchronous reset takes in front of such a flop. The
-flops and these cells alone come to 35,705, more than the whole estimate.
+polarity. In the flat netlist 8,106 of the spine's flops have an
+inverter at their data pin, and 8,983 an ``AO32`` or ``OAI22`` gate,
+the form that a load enable or a synchronous reset takes in front of such a
+flop. The flops and these cells alone come to 35,823, against the
+estimate of 35,000 for the whole spine.
 
-The three largest units hold two thirds of the spine's cells. The exact
-scorer holds the candidate FIFO of 8 beats of 256 bits and forms its 32
-int8 products as 64 products of a query nibble and a vector byte, which an
-adder tree sums into eight partial sums a beat. Its cells besides its
-flops are these multipliers and adders and the FIFO's write and read
-multiplexers. The merge holds two sets of 12 candidates of each slice, 96
+The exact scorer, the merge and the identity store hold two thirds of the
+spine's cells. The exact scorer holds the candidate FIFO of 8 beats of 256
+bits and forms its 32 int8 products as 64 products of a query nibble and a
+vector byte, which an adder tree sums into eight partial sums a beat. Its
+cells besides its flops are these multipliers and adders and the FIFO's
+write and read multiplexers. The merge holds two sets of 12 candidates of each slice, 96
 entries of 36 bits, and loads the next head of each slice from that
 slice's 24 entries. The identity store keeps 192 request identities of 14
 bits in flops and reads its head through 12 banks of 16 entries.
 
-The final layout of run T24 holds 60,437 spine cells, 8,125 more than
-synthesis. They are buffers of the timing repairs, hold buffers and the
-clock tree. Nothing in the design was padded or cut to reach either
-figure.
-
-6.5 Release 1.2 change
-----------------------
-
-Release 1.2 adds the lock gate of section 2.4 as an ECO on the routed top
-of release 1.1, so the rest of the signed-off layout is kept. The
-synthesis of the patched RTL shows one new OR2 of ``test_mode`` and lock
-in the cone. It also regroups the AND of the core reset event, which the
-ECO does not copy, because only the OR changes the function.
-
-The ECO adds one ``OR2x2_ASAP7_75t_L``, ``u_reset_ctrl.lock_bounded_or``,
-in the sites of three fill cells at (252.45, 8.64) um, beside the gates it
-drives. Its connections are given in the following table.
-
-=====  =============================  ====================================================
-Pin    Net                            Connected to
-=====  =============================  ====================================================
-A      ``net3``                       Last net of the buffer chain from ``u_pll/lock``
-B      ``net1``                       Buffered ``test_mode`` tree
-Y      ``u_reset_ctrl.lock_bounded``  The former loads of ``net3``: the core reset event
-                                      AND (``_054909_``, pin C), the core reset source
-                                      gate (``_087511_``, pin E) and the first stage of
-                                      ``u_lock_sync`` (pin D)
-=====  =============================  ====================================================
-
-Only these three nets are routed again, and every other wire is held.
-The lock paths keep their 10 ns bound in the functional mode, and
-``test_mode`` is constant in both modes, so no other repair is made. The
-shift constraints of the changed top drop the bound on lock, which would
-match no path there.
-
-Sign-off checks the changed top, ``ann_top_eco``, against the final top of
-release 1.1 with the same limits. Its ports, pins, pin order, outline,
-placement and clock tree must be unchanged. The changes are held to the
-goals in the following table, which were set from the patched synthesis's
-cone and a trial of the ECO before its final run, with no margin. The new
-gate takes sites that only fill held, and fill is not counted. The figures
-are those of run E2.
-
-=================  =========  =======
-Figure             Goal       Run E2
-=================  =========  =======
-``cells_added``    At most 1  1
-``cells_removed``  0          0
-``cells_moved``    0          0
-``cells_resized``  --         0
-``nets_rerouted``  At most 3  3
-=================  =========  =======
-
-The whole sign-off of the changed top is run E4.
+The final layout of run T25 holds 60,580 spine cells, 8,267 more than
+synthesis. They are buffers of the timing repairs,
+hold buffers and the clock tree. Nothing in the design was padded or cut to
+reach either figure.
 
 7. Per-slice timing budgets
 ===========================
@@ -820,7 +787,9 @@ Every SRAM input and the PLL configuration inputs (150 ps setup and 50 ps
 hold to ``ref_clk`` at the PLL pin) need hold padding at the fast corner.
 The crossings between the three functional clocks pass through
 synchronizers or handshakes and keep a maximum-delay bound with no hold
-check. None is cut by a clock group.
+check. None is cut by a clock group. Lock is bounded in the functional mode
+only. In shift ``test_mode`` holds it off every register, so the shift
+constraints carry no bound on it.
 
 9. Power
 ========
@@ -910,8 +879,8 @@ event is a scan flop (``SDFH*``) on one of 50 chains, 10 in each slice and
 Level      Chains  Ports at the top            Scan flops   A chain
 =========  ======  ==========================  ===========  ==========================
 Slice i    10      ``scan_in[10i+9:10i]``      19,191       1,911 to 1,920
-Spine      10      ``scan_in[49:40]``          18,695       1,869 to 1,870
-Block      50      ``scan_in[49:0]``           95,459
+Spine      10      ``scan_in[49:40]``          18,720       1,872
+Block      50      ``scan_in[49:0]``           95,484
 =========  ======  ==========================  ===========  ==========================
 
 ``scan_out`` uses the same bit ranges. The lengths are those of the final
@@ -920,10 +889,10 @@ slices counts them. The simulation shifts through all 50 chains and passes.
 
 Chains are planned at under about 2,000 flops, and no spine chain may be
 longer than the longest slice chain, because the longest chain sets the
-shift time of the block. The spine has 18,709 flops, and the 18,695 of
-them that have scan share its 10 chains. The 95 flops of the reference
-and APB domains open the last spine chain, which takes that many fewer
-core flops, so the spine chains differ by one flop at most. Chains are
+shift time of the block. The spine has 18,734 flops, and the 18,720 of
+them that have scan share its 10 chains, 1,872 each. The 95 flops of the
+reference and APB domains open the last spine chain, which takes that
+many fewer core flops. Chains are
 stitched by placement after global placement, stitched again leaf by leaf
 once the clock tree is built, and stay within one level. No chain ends on a
 synchronizer's first stage.
@@ -934,15 +903,18 @@ the query store entries and the exact scorer are gated. In shift the three
 clock muxes select ``scan_clk``, and the PLL is bypassed.
 
 In test mode lock is taken as 1 (section 2.4), so no scan flop captures a
-value that depends on the PLL's lock. The netlist scan capture simulation
-loads, captures and unloads four patterns with lock steady, with lock
-dropped at a random time between the last shift edge and the capture edge,
-and with lock unknown. On the final netlist of release 1.2 the dropped run
-changes no unloaded bit, and the unknown run leaves no bit unknown that the
-steady run knows. On that of release 1.1 both comparisons fail at
-``u_apb_regs.core_down`` (chain 49). ``ctrl_enable`` and
-``status_core_reset`` showed no difference with these four patterns, so
-the simulation alone does not cover them.
+value that depends on the PLL's lock. The scan capture simulation
+(``make sim-capture-top``) runs on the top's final netlist with its four
+slices. It loads, captures and unloads four patterns with lock steady, with
+lock dropped at a random time between the last shift edge and the capture
+edge, and with lock unknown. It passes when the dropped run changes no
+unloaded bit and the unknown run leaves no bit unknown that the steady run
+knows. Its bad input (``make sim-capture-top-unbounded``) ties the OR's
+``test_mode`` input to 0 in a copy of the netlist, and must fail. On a
+netlist without the bound, these four patterns were seen to expose lock
+only at ``u_apb_regs.core_down`` (chain 49), so the simulation alone does
+not cover ``ctrl_enable`` and ``status_core_reset``. The bench's ``apb``
+run covers them (section 11).
 
 11. Verification
 ================
@@ -952,10 +924,10 @@ interface specification. The bench drives the top's ports, checks every
 result beat against the model and tests the slices where they stand. Its
 runs cover bursts of queries, empty and short lists, long back-pressure on
 ``req_ready`` and ``north_ready``, index loads behind queries, and each
-reset alone and together, in mid-traffic and at its minimum length. In
-release 1.2 the ``apb`` run drops lock at a random time in test mode and
-expects ``STATUS``, ``CTRL`` and the traffic to be undisturbed. It fails on
-the RTL of release 1.1.
+reset alone and together, in mid-traffic and at its minimum length. The
+``apb`` run also enters test mode with every reset low, drops lock at a
+random time in mid-traffic and expects ``STATUS``, ``CTRL`` and the traffic
+to be undisturbed.
 
 The workload run loads a full index with equal partitions and streams
 queries as fast as they are accepted. It prints the figures in the following
@@ -969,11 +941,12 @@ Figure                      Meaning                                      Goal   
 ==========================  ===========================================  =====  ========
 
 The bench also binds a check to the query buffer, each lane and each lane
-list of every slice, for the rules of section 3.6. These checks run in every
-RTL run of the bench. Flat netlists instantiate none of the units, so the
-gate-level runs and the sign-off command's mutant runs go without them. The
-checks are listed in the following table, and each fails the bench on an
-edited copy of the RTL that breaks its rule.
+list of every slice, for the rules of section 3.6, and one to each of the
+three clock muxes. These checks run in every RTL run of the bench. Flat
+netlists instantiate none of the units, so the gate-level runs and the
+sign-off command's mutant runs go without them. The checks are listed in
+the following table, and each fails the bench on an edited copy of the RTL
+that breaks its rule.
 
 =================  =================  ==============================================================
 Check              Unit               Fails when
@@ -985,6 +958,7 @@ Lane preparation   Lane               The lane is not busy in both cycles after 
 Insert and pop     Lane list          A code enters the list in the cycle of a pop
 List order         Lane list          A valid place follows an invalid one, or scores above the
                                       place before it
+Test clock         Clock mux          The output differs from ``scan_clk`` while ``test_mode`` is 1
 =================  =================  ==============================================================
 
 The checks that the sign-off command does not make are short scripts of the
@@ -996,16 +970,11 @@ project:
 - a scan shift simulation through every chain,
 - flat timing across both levels with extracted parasitics,
 - the PLL pair's drop from the top's per-net report,
-- a scan capture simulation of the top netlist with lock steady, dropped
-  and unknown,
-- a proof that the changed top's netlist equals that of release 1.1 with
-  ``test_mode`` and ``scan_en`` at 0, and a proof that its database equals
-  the patched RTL.
+- a scan capture simulation of the top's final netlist with lock steady,
+  dropped and unknown.
 
 The latency simulation measures edges 3 and 5 (section 5), the four-state
 simulation finds no unknown control output after reset, and the scan shift
 simulation passes through all 50 chains (section 10). The capture
-simulation is described in section 10. Both proofs pass on the changed
-top, and the proof against release 1.1 fails with a counterexample on a
-netlist whose core reset event AND is made an OR. The flat timing and the
-PLL pair's drop are given with the layout runs.
+simulation is described in section 10. The flat timing and the PLL pair's
+drop are given with the layout runs.
