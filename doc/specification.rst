@@ -909,12 +909,15 @@ slices. It loads, captures and unloads four patterns with lock steady, with
 lock dropped at a random time between the last shift edge and the capture
 edge, and with lock unknown. It passes when the dropped run changes no
 unloaded bit and the unknown run leaves no bit unknown that the steady run
-knows. Its bad input (``make sim-capture-top-unbounded``) ties the OR's
-``test_mode`` input to 0 in a copy of the netlist, and must fail. On a
-netlist without the bound, these four patterns were seen to expose lock
-only at ``u_apb_regs.core_down`` (chain 49), so the simulation alone does
-not cover ``ctrl_enable`` and ``status_core_reset``. The bench's ``apb``
-run covers them (section 11).
+knows. Its bad input (``make sim-capture-top-unbounded``) gives
+``u_apb_regs.core_down`` the lock net as its data in a copy of the
+netlist, and must fail. A copy with the OR's ``test_mode`` input tied to 0
+changed no capture, because synthesis folds ``test_mode`` into the
+test-mode branch of the core reset event, so lock then reaches only the
+asynchronous pins of the event and lock synchronizers. Four patterns are
+few, and the simulation alone does not show that ``ctrl_enable`` and
+``status_core_reset`` would catch lock. The bench's ``apb`` run covers
+them (section 11).
 
 11. Verification
 ================
@@ -927,7 +930,11 @@ runs cover bursts of queries, empty and short lists, long back-pressure on
 reset alone and together, in mid-traffic and at its minimum length. The
 ``apb`` run also enters test mode with every reset low, drops lock at a
 random time in mid-traffic and expects ``STATUS``, ``CTRL`` and the traffic
-to be undisturbed.
+to be undisturbed. The ``burst`` run ends with queries of 48 candidates
+around a query of none, two or three candidates and around two empty
+queries, with ``north_ready`` at 1 and the vectors held until the requests
+are out and then returned back to back, and fails on any refused candidate
+beat.
 
 The workload run loads a full index with equal partitions and streams
 queries as fast as they are accepted. It prints the figures in the following
@@ -941,8 +948,9 @@ Figure                      Meaning                                      Goal   
 ==========================  ===========================================  =====  ========
 
 The bench also binds a check to the query buffer, each lane and each lane
-list of every slice, for the rules of section 3.6, and one to each of the
-three clock muxes. These checks run in every RTL run of the bench. Flat
+list of every slice, for the rules of section 3.6, one to each of the
+three clock muxes, and one each to the exact scorer and the results unit
+for the rules of section 4.3. These checks run in every RTL run of the bench. Flat
 netlists instantiate none of the units, so the gate-level runs and the
 sign-off command's mutant runs go without them. The checks are listed in
 the following table, and each fails the bench on an edited copy of the RTL
@@ -959,6 +967,10 @@ Insert and pop     Lane list          A code enters the list in the cycle of a p
 List order         Lane list          A valid place follows an invalid one, or scores above the
                                       place before it
 Test clock         Clock mux          The output differs from ``scan_clk`` while ``test_mode`` is 1
+Held beat          Exact scorer       A candidate beat waits that is not a query's last beat with no
+                                      result buffer free, or the count of free buffers leaves 0 to 2
+Result buffers     Results            A list is written into a full buffer, the order queue is
+                                      written while full, or a list at its head finds no full buffer
 =================  =================  ==============================================================
 
 The checks that the sign-off command does not make are short scripts of the
