@@ -91,6 +91,12 @@ E4   ann_top    sign-off     6bd74d4  +32.9     0         +6.5       --        0
 F12  both       flat         6bd74d4  +29.6     0         +6.5       --        --   --
 H7   ann_top    hand-off     6bd74d4  +32.9     --        +6.5       --        --   --
 L3   ann_top    output load  6bd74d4  --        --        --         --        --   --
+S17  ann_slice  sign-off     5386e1b  +28.7     0         +12.1      --        0    14,412
+T25  ann_top    sign-off     d24419a  +23.0     0         +6.2       --        0    11,541
+F13  both       flat         2dea247  +22.9     0         +6.1       --        --   --
+H8   ann_top    hand-off     2dea247  +23.0     --        +6.2       --        --   --
+L4   ann_top    output load  2dea247  --        --        --         --        --   --
+P2   ann_top    power        2dea247  --        --        --         --        --   --
 ===  =========  ===========  =======  ========  ========  =========  ========  ===  ==========
 
 The records of the runs that decided something are in this folder:
@@ -201,3 +207,9 @@ of ``make signoff`` with the release bars, in which the slice passed and
 the shipped top (``ann_top_eco``) failed only its record check, on three
 bench figures that its record lacked (release 1.2 sign-off, first call).
 F12, H7 and L3 ran on the ECO's top. Its layout is that of runs E1 to E3.
+
+Runs S17, T25, F13, H8, L4 and P2 are release 1.3, built by make from the
+RTL at commit ``2dea247`` on the development build, with the sign-off runs
+made at the commits given (release 1.3 sign-off). S17 and T25 are whole
+runs with ``--record``, both in SIGNOFF PASS. T25's layout is new, so its
+figures differ from T24's. The slice's equal S16's.

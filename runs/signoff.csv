@@ -17,32 +17,16 @@ ann_slice,wire_length_um,869926
 ann_top,bench_cycles,15101
 ann_top,bench_query_interval_cycles,256
 ann_top,bench_result_latency_cycles,11
-ann_top,cell_area_um2,11515.9
+ann_top,cell_area_um2,11540.8
 ann_top,core_area_um2,28202.7
 ann_top,die_area_um2,255307
-ann_top,excepted_endpoints,2880
-ann_top,exceptions,18
-ann_top,hold_slack_ns,0.006458
+ann_top,excepted_endpoints,2876
+ann_top,exceptions,17
+ann_top,hold_slack_ns,0.006181
 ann_top,max_delays_ns,15.714
 ann_top,period_ns,10
-ann_top,power_mw,505.833
-ann_top,setup_slack_ns,0.032924
-ann_top,synth_cells,52312
-ann_top,timed_endpoints,96165
-ann_top,wire_length_um,574012
-ann_top_eco,bench_cycles,15101
-ann_top_eco,bench_query_interval_cycles,256
-ann_top_eco,bench_result_latency_cycles,11
-ann_top_eco,cell_area_um2,11516
-ann_top_eco,core_area_um2,28202.7
-ann_top_eco,die_area_um2,255307
-ann_top_eco,excepted_endpoints,2867
-ann_top_eco,exceptions,17
-ann_top_eco,hold_slack_ns,0.006458
-ann_top_eco,max_delays_ns,15.714
-ann_top_eco,period_ns,10
-ann_top_eco,power_mw,505.833
-ann_top_eco,setup_slack_ns,0.032924
-ann_top_eco,synth_cells,52393
-ann_top_eco,timed_endpoints,96163
-ann_top_eco,wire_length_um,574014
+ann_top,power_mw,506.12
+ann_top,setup_slack_ns,0.022957
+ann_top,synth_cells,52313
+ann_top,timed_endpoints,96287
+ann_top,wire_length_um,578951
