@@ -88,23 +88,23 @@ slack of its port paths and the arrival of the forwarded clock at its pin
 against the earliest and latest clock arrival at the interface's port
 registers. Arrivals are from the PLL's output, early to late with the 5%
 derates. The figures are from flat timing of both levels with extracted
-parasitics in the release build (run F11).
+parasitics (run F13).
 
 =========  =========  =========  ==========  ==========  ===============  ===============
 Corner     Interface  Direction  Setup (ps)  Hold (ps)   Pin (ps)         Registers (ps)
 =========  =========  =========  ==========  ==========  ===============  ===============
-SS         South      In              +52.6      +123.9  481.3 to 550.8   457.8 to 530.7
-SS         South      Out            +111.9      +117.9  481.3 to 550.8   459.3 to 528.9
-SS         Request    Out            +207.6       +65.9  481.3 to 550.8   458.3 to 530.3
-SS         Request    In              +78.2      +133.2  481.3 to 550.8   458.3 to 530.3
-SS         Results    Out             +69.6      +118.5  445.9 to 508.6   461.2 to 534.6
-SS         Results    In              +40.5      +141.0  445.9 to 508.6   461.2 to 534.6
-FF         South      In             +182.2       +67.2  293.9 to 335.2   280.6 to 326.7
-FF         South      Out            +213.2       +55.2  293.9 to 335.2   282.3 to 325.7
-FF         Request    Out            +297.4       +30.3  293.9 to 335.2   280.9 to 325.8
-FF         Request    In             +226.6       +66.3  293.9 to 335.2   280.9 to 325.8
-FF         Results    Out            +187.6       +61.0  276.3 to 314.6   286.2 to 331.5
-FF         Results    In             +189.7       +65.1  276.3 to 314.6   286.2 to 331.5
+SS         South      In              +71.4      +101.6  464.3 to 529.0   471.1 to 546.1
+SS         South      Out             +90.1      +144.5  464.3 to 529.0   472.9 to 546.0
+SS         Request    Out            +150.1      +105.9  464.3 to 529.0   472.6 to 546.0
+SS         Request    In              +57.4      +137.3  464.3 to 529.0   472.6 to 543.9
+SS         Results    Out             +54.2      +113.1  469.6 to 534.7   477.9 to 551.7
+SS         Results    In              +57.7      +127.7  469.6 to 534.7   477.9 to 551.7
+FF         South      In             +189.7       +50.6  289.5 to 329.3   294.2 to 341.4
+FF         South      Out            +197.6       +71.4  289.5 to 329.3   295.9 to 340.7
+FF         Request    Out            +272.8       +53.5  289.5 to 329.3   294.8 to 340.7
+FF         Request    In             +201.7       +68.9  289.5 to 329.3   294.8 to 339.2
+FF         Results    Out            +190.3       +58.0  293.2 to 333.4   296.8 to 345.0
+FF         Results    In             +198.5       +62.5  293.2 to 333.4   298.4 to 345.0
 =========  =========  =========  ==========  ==========  ===============  ===============
 
 2.3 Output loads
@@ -127,24 +127,25 @@ hold, and the step to the first miss is then halved down to 1 fF. A load
 passes when every interface check of section 2.2 is met and no port driver
 exceeds its Liberty limit of transition or capacitance.
 
-The limits of run L2, on the release build, are given in the following
-table. Every limit was set by the functional mode, at SS. The transition
+The limits of run L4 are given in the following table. Every limit was
+set by an interface check of the functional mode, at SS. The transition
 is the slowest at the port at that load.
 
 ==================  ==========  ==============  ======================================
 Outputs             Load        Transition      First miss
 ==================  ==========  ==============  ======================================
-``clk_south``       43 fF       158.0 ps        South input setup at 44 fF, SS
-``clk_north``       35 fF       128.2 ps        Result input setup at 36 fF, SS
-Data outputs        49 fF       322.2 ps        Driver transition limit at 50 fF, SS
+``clk_south``       46 fF       168.7 ps        Request input setup at 47 fF, SS
+``clk_north``       47 fF       170.9 ps        Result input setup at 48 fF, SS
+Data outputs        43 fF       283.2 ps        South output setup at 44 fF, SS
 ==================  ==========  ==============  ======================================
 
-The data outputs reach 322.2 ps at the port while their drivers stay
-within the 320 ps limit, because the wire to the port adds to the
-transition.
+The port drivers stay within their Liberty limits up to these loads. In
+shift at SS the data outputs reach 321.1 ps at the port at 49 fF while
+their drivers stay within the 320 ps limit, because the wire to the port
+adds to the transition.
 
 The cost of each femtofarad above 10 fF is given in the following table,
-from the loads of 10 and 40 fF in run L2. On a forwarded clock it is the
+from the loads of 10 and 40 fF in run L4. On a forwarded clock it is the
 delay of the edge at the pin, which each losing check gives up in full.
 
 ==================  ==========  ==========  ======================================
@@ -153,7 +154,7 @@ Outputs             SS          FF          Checks that lose it
 ``clk_south``       1.57 ps/fF  0.79 ps/fF  South and request input setup,
                                             south and request output hold
 ``clk_north``       1.56 ps/fF  0.78 ps/fF  Result input setup, result output hold
-Data outputs        2.74 ps/fF  1.27 ps/fF  Output setup of the loaded port
+Data outputs        2.74 ps/fF  1.28 ps/fF  Output setup of the loaded port
 ==================  ==========  ==========  ======================================
 
 Above about 92 fF the port drivers are beyond the loads of their Liberty
@@ -319,7 +320,7 @@ open only in a 0.192 um slot at each of the 15 signal pins. The PLL's own
 signal nets are ``ref_clk``, ``cfg[11:0]``, ``lock`` and ``clk_out``. Each
 crosses the ring straight, at right angles to the PLL's edge, on the
 shortest path to its pin. On the placed and routed top of the build that
-run T24 signed off, the project's own layout checks find no cell in the
+run T25 signed off, the project's own layout checks find no cell in the
 keep-out, the 15 PLL nets as the only nets that cross the ring on M5, and
 no other net over the keep-out on any of M1 to M7. The broadcast bus passes the keep-out in two halves through the 10 um
 passages on either side.
@@ -336,7 +337,7 @@ and M9 is cut out around the keep-out and both pads with 2 um of clearance.
 The chip connects the two bumps to its PLL supply at the core voltage.
 
 The pair draws 4 mW, which is 6.3 mA at 0.63 V, and must stay within 2.0%
-(12.6 mV) of static drop. In run T24 the drop is 3.35 mV (0.53%) on
+(12.6 mV) of static drop. In run T25 the drop is 3.35 mV (0.53%) on
 ``VDDPLL`` and 7.23 mV (1.15%) on ``VSSPLL``, read by the project's own
 check from sign-off's per-net report.
 
@@ -346,8 +347,8 @@ check from sign-off's per-net report.
 ``clk_out`` may drive at most 15 fF. It leads only to the core clock mux,
 which is fixed just outside the ring below the pin. As built, the tree
 builder puts one ``BUFx16f`` between the two, beside the mux, and
-``clk_out`` drives that buffer's input and 0.46 fF of wire. Sign-off's
-capacitance check of run T24 reads 2.71 fF at SS and 3.17 fF at FF on
+``clk_out`` drives that buffer's input and 0.54 fF of wire. Sign-off's
+capacitance check of run T25 reads 2.80 fF at SS and 3.26 fF at FF on
 ``clk_out``.
 
 The 12 configuration inputs come from a register on ``ref_clk`` at the
@@ -360,16 +361,16 @@ have no hold check because the view gives ``lock`` no arc. In test mode
 carry no bound on it, and flat timing checks that no path from
 ``u_pll/lock`` reaches a register or port in shift.
 
-Flat timing of run F11 checks every ``cfg`` bit against the PLL's setup and
+Flat timing of run F13 checks every ``cfg`` bit against the PLL's setup and
 hold and times the lock paths, in the functional mode as in the following
 table. In shift the ``cfg`` figures are the same.
 
 ============================  ===================  =================  =================
 Check                         Limit                Worst slack at SS  Worst slack at FF
 ============================  ===================  =================  =================
-``cfg`` setup to ``ref_clk``  150 ps               +9,498.4 ps        +9,657.8 ps
-``cfg`` hold to ``ref_clk``   50 ps                +143.0 ps          +55.2 ps
-``lock``, 11 paths            10 ns maximum delay  +9,428.2 ps        +9,678.0 ps
+``cfg`` setup to ``ref_clk``  150 ps               +9,495.4 ps        +9,651.2 ps
+``cfg`` hold to ``ref_clk``   50 ps                +141.0 ps          +55.2 ps
+``lock``, 10 paths            10 ns maximum delay  +9,213.1 ps        +9,559.5 ps
 ============================  ===================  =================  =================
 
 6. Slices
@@ -397,24 +398,24 @@ Every functional and scan port  func   393 / 0 ps                296 ps
 Every port                      shift  5,036 / 0 ps              4,939 ps
 ==============================  =====  ========================  =====================
 
-Flat timing of run F11 times the top with the four slice netlists and their
+Flat timing of run F13 times the top with the four slice netlists and their
 parasitics in place of the slice's views. Its worst slack across each
 slice boundary is given in the following table, in ps, with setup at SS
 and hold at FF in func mode unless the column says otherwise. "In" runs
 from a spine register to a slice input register, "out" from a slice
 output register to a spine register. In shift every setup slack exceeds
-3.9 ns, and the hold out of each slice is the same as in func mode.
+4.5 ns, and the hold out of each slice is the same as in func mode.
 
 ============  ========  =========  =======  ========  ==============
 Slice         Setup in  Setup out  Hold in  Hold out  Hold in, shift
 ============  ========  =========  =======  ========  ==============
-``u_slice0``    +121.7     +412.7    +77.4     +16.2           +39.5
-``u_slice1``    +122.3     +422.0    +79.1     +17.2           +24.7
-``u_slice2``    +122.1     +360.1    +76.2     +36.3           +76.2
-``u_slice3``    +127.1     +369.2    +75.8     +30.2           +75.8
+``u_slice0``    +138.3     +414.7    +81.1     +26.5           +37.7
+``u_slice1``     +90.2     +407.9    +77.5     +25.8           +28.7
+``u_slice2``    +133.8     +363.1    +83.0     +52.1           +83.0
+``u_slice3``    +136.9     +375.5    +81.8     +32.0           +81.8
 ============  ========  =========  =======  ========  ==============
 
-Slice 0 has the least setup slack into it and the least hold slack out
+Slice 1 has the least setup slack into it and the least hold slack out
 of it. No path across a slice boundary fails in
 either mode at SS or FF.
 
@@ -446,7 +447,7 @@ Columns and rows are 50 um apart. The VDD array leaves out its site at
 (265.476, 240.42), over the PLL, and the VSS array leaves out the two sites
 of the PLL pair. After a build, ``build/ann_top/bumps.tsv`` lists every
 bump with its net, center (x, y) and pad size of 16 um, from which the
-chip's bump map can be made. In the build of run T24 it lists these 208
+chip's bump map can be made. In the build of run T25 it lists these 208
 bumps. The hand-off set carries the same file as ``ann_top_bumps.tsv``
 (section 9.1).
 
@@ -469,27 +470,27 @@ and ``VSSPLL`` to its PLL supply, apart from the core's.
 7.2 Current and drop
 --------------------
 
-The block draws 505.8 mW at SS on the workload run of run T24, which is
-about 0.80 A at 0.63 V, or 8.2 mA for each VDD bump. Each slice counts with the 116.5 mW of
-its own run, and the SRAMs and the PLL count with their stated power, so
-the figure is an estimate in that sense. It is taken at SS, where the cells
-leak several times what they leak at TT. It lies well above the estimate of
-about 0.3 W in the design specification (Power), mainly because the SRAMs
-count 375 mW in it against 156 mW in the estimate. Section 7.3 breaks the
-figure down by source and gives the figure on which the chip should plan
-its supply.
+The block draws 506.1 mW at SS on the workload run of run T25, which is
+about 0.80 A at 0.63 V, or 8.2 mA for each VDD bump. Each slice counts
+with the 116.5 mW of its own run (run S17), and the SRAMs and the PLL
+count with their stated power, so the figure is an estimate in that sense.
+It is taken at SS, where the cells leak several times what they leak at
+TT. It lies well above the estimate of about 0.3 W in the design
+specification (Power), mainly because the SRAMs count 375 mW in it
+against 156 mW in the estimate. Section 7.3 breaks the figure down by
+source and gives the figure on which the chip should plan its supply.
 
-The static drop is taken at SS, at the 505.8 mW above, with an ideal supply
+The static drop is taken at SS, at the 506.1 mW above, with an ideal supply
 on every bump pin shape.
 The drop in the package and the chip's own grid comes on top of it. The
 figures from sign-off are given in the following table, the slice's from
-run S15 and the top's from run T24.
+run S17 and the top's from run T25.
 
 =============================  ======  =================
 Net                            Limit   Measured
 =============================  ======  =================
 VDD, top                       2.5%    2.02% (12.7 mV)
-VSS, top                       2.5%    1.99% (12.5 mV)
+VSS, top                       2.5%    1.82% (11.5 mV)
 VDD and VSS inside a slice     0.5%    0.41% and 0.37%
 VDDPLL                         2.0%    0.53% (3.35 mV)
 VSSPLL                         2.0%    1.15% (7.23 mV)
@@ -498,53 +499,55 @@ VSSPLL                         2.0%    1.15% (7.23 mV)
 7.3 Power by source
 -------------------
 
-``make power-sources`` times both levels flat at one corner and gives every
-pin the activity of sign-off's workload run, the top's run on the spine and
-the slice's run on each of the four slices, as sign-off counts them. It
-reports the timer's groups of standard cells and the Liberty power of the
-SRAMs and the PLL, and adds the stated power of each SRAM and of the PLL
-from the sign-off limits. At SS the same sum gives the 505.8 mW of run T24
-within 0.01 mW.
+``make power-sources`` times both levels flat at each corner of
+``POWER_CORNERS`` (TT unless set) and gives every pin the activity of
+sign-off's workload run, the top's run on the spine and the slice's run on
+each of the four slices, as sign-off counts them. It reports the timer's
+groups of standard cells and the Liberty power of the SRAMs and the PLL,
+and adds the stated power of each SRAM and of the PLL from the sign-off
+limits. On release 1.1's build the same sum at SS gave the power of
+sign-off within 0.01 mW (runs P1 and T24). That comparison was not made
+again, because run P2 ran at TT only.
 
-Run P1 is ``make power-sources`` at SS, TT and FF on the build of the
-first release 1.1 call, whose layout the final call built again unchanged.
-The final call's own step gave the same TT figures. Its
-breakdown at TT (0.70 V, 25 C), on the layout and the workload activity of
-run T24, is given in the following table, in mW.
+Run P2 is ``make power-sources`` on the layout of run T25, with the
+workload activity of runs T25 and S17. Its breakdown at TT (0.70 V, 25 C)
+is given in the following table, in mW.
 
 ==================================  =====  ========  ========  ========
 Source                              Count  Dynamic   Leakage   Total
 ==================================  =====  ========  ========  ========
-Standard cells, sequential          --     74.4      0.3       74.7
-Standard cells, clock tree          --     39.0      0.0       39.0
-Standard cells, combinational       --     32.6      0.6       33.2
+Standard cells, sequential          --     74.4      0.3       74.6
+Standard cells, clock tree          --     39.7      0.0       39.7
+Standard cells, combinational       --     32.6      0.6       33.1
 ``fakeram_256x128``, Liberty        48     181.3     6.2       187.5
 ``fakeram7_64x256``, Liberty        8      30.6      1.0       31.6
 PLL, Liberty                        1      0.0       0.0       0.0
-Liberty total                       --     357.9     8.1       366.0
+Liberty total                       --     358.6     8.1       366.7
 ``fakeram_256x128``, stated 3 mW    48     --        --        144.0
 ``fakeram7_64x256``, stated 1.5 mW  8      --        --        12.0
 PLL, stated                         1      --        --        4.0
-Block                               --     --        --        526.0
+Block                               --     --        --        526.7
 ==================================  =====  ========  ========  ========
 
-The block's power at each corner of run P1 is given in the following
-table, with the current that it draws at the corner's supply.
+The block's power at each corner is given in the following table, with
+the current that it draws at the corner's supply. The SS row is
+sign-off's power check, with each slice from its own run. FF was not
+measured on this build, and its row is that of run P1 on release 1.1's
+build.
 
-======  ==============  ==============  =======  ========  =======
-Corner  Supply          Standard cells  Leakage  Block     Current
-======  ==============  ==============  =======  ========  =======
-SS      0.63 V, 100 C   126.7 mW        14.7 mW  505.8 mW  0.80 A
-TT      0.70 V, 25 C    146.9 mW        8.1 mW   526.0 mW  0.75 A
-FF      0.77 V, 0 C     191.5 mW        7.7 mW   570.7 mW  0.74 A
-======  ==============  ==============  =======  ========  =======
+======  ==============  ==============  =======  ========  =======  ==============
+Corner  Supply          Standard cells  Leakage  Block     Current  Run
+======  ==============  ==============  =======  ========  =======  ==============
+SS      0.63 V, 100 C   127.0 mW        14.6 mW  506.1 mW  0.80 A   T25 and S17
+TT      0.70 V, 25 C    147.5 mW        8.1 mW   526.7 mW  0.75 A   P2
+FF      0.77 V, 0 C     191.5 mW        7.7 mW   570.7 mW  0.74 A   P1, release 1.1
+======  ==============  ==============  =======  ========  =======  ==============
 
 The chip should plan its supply current on the SS figure of section 7.2,
-505.8 mW or 0.80 A, because the block draws the most current there and
-the static drop is taken at it. The power is largest at FF, 570.7 mW,
-because the cells' dynamic power grows with the supply while their
-leakage stays small, so the chip's power and thermal budget should take
-that figure.
+506.1 mW or 0.80 A, because the block draws the most current there and
+the static drop is taken at it. The power is largest at FF, because the
+cells' dynamic power grows with the supply while their leakage stays
+small, so the chip's power and thermal budget should take the FF figure.
 
 Some parts cannot be separated further:
 
@@ -597,18 +600,18 @@ needs no mask for it.
 ``scan_en`` reaches all 95,484 scan flops and 776 clock gates of both levels
 through a buffer tree in each level. Sign-off times it as an input on
 ``scan_clk`` with the 4 ns outside budget of the other test ports. On the
-current layout the tester must change ``scan_en`` at least 1.5 ns before
+current layout the tester must change ``scan_en`` at least 1.0 ns before
 the next rising edge of ``scan_clk`` at the ports, and no sooner than
 0.6 ns after the last one. These limits are taken from flat timing across
-both levels (run F11), whose figures are given in the following table and
+both levels (run F13), whose figures are given in the following table and
 count from a change at the port. They belong to this layout, and flat
 timing reports them again for every new one.
 
 ======  ============  ==================  ==========  ==================
 Corner  Setup slack   Change before edge  Hold slack  Change after edge
 ======  ============  ==================  ==========  ==================
-SS      3,860.3 ps    1,440.5 ps          102.1 ps    507.1 ps
-FF      4,788.5 ps    774.2 ps            45.2 ps     338.0 ps
+SS      4,312.9 ps    969.0 ps            92.0 ps     530.5 ps
+FF      5,039.6 ps    509.7 ps            42.2 ps     353.3 ps
 ======  ============  ==================  ==========  ==================
 
 9. Hand-off views
@@ -763,31 +766,35 @@ Liberty view at its ports   Each of ann_top_ss.lib, _tt and _ff   ann_top.v and 
                                                                   the same corner
 ==========================  ====================================  ================================
 
-The worst slack of run H6, on the release build, is given in the
-following table, in ps, with the figures that each part is compared with.
+The worst slack of run H8 is given in the following table, in ps, with
+the figures that each part is compared with.
 
 =====  ======  ===========  ========  ==========  ========  ===========  ========  ==========  ========
 Mode   Corner  Setup,       Sign-off  Setup,      Flat      Hold,        Sign-off  Hold,       Flat
                views                  flat        timing    views                  flat        timing
 =====  ======  ===========  ========  ==========  ========  ===========  ========  ==========  ========
-func   SS      +32.9        +32.9     +29.6       +29.6     +15.1        +15.1     +15.1       +15.1
-func   FF      +182.1       +182.1    +182.2      +182.2    +6.5         +6.5      +6.5        +6.5
-shift  SS      +1,240.3     +1,240.3  +1,149.0    +1,150.1  +15.1        +15.1     +15.1       +15.1
-shift  FF      +1,592.3     +1,592.3  +1,538.5    +1,538.1  +6.5         +6.5      +6.5        +6.5
+func   SS      +23.0        +23.0     +22.9       +22.9     +18.8        +18.8     +18.8       +18.8
+func   FF      +189.7       +189.7    +189.7      +189.7    +6.2         +6.2      +6.1        +6.1
+shift  SS      +1,318.8     +1,318.8  +1,221.5    +1,222.8  +18.8        +18.8     +18.8       +18.8
+shift  FF      +1,586.8     +1,586.8  +1,531.8    +1,531.5  +6.2         +6.2      +6.1        +6.1
 =====  ======  ===========  ========  ==========  ========  ===========  ========  ==========  ========
 
 The part on the slice's views gives sign-off's figures exactly, and the
-flat part agrees with flat timing within 1.1 ps. The flat figures of
-setup lie below sign-off's because the project's timer, which flat
-timing also uses, gives 2.2 ps more delay and 1.1 ps less reconvergence
-credit on the worst path of the functional mode at SS, and credits an
-input-to-output path in shift mode nothing for the spread of late and
-early arrival at its budgets' reference pin. The constraint files name
-the reference registers that sign-off's timer finds, one set for each
-corner.
+flat part agrees with flat timing within 1.4 ps. In the functional mode
+the flat figures of setup lie within 0.1 ps of sign-off's, and at SS both
+timers find the same worst path, from ``u_exact_scorer.low_product[30][0]``
+to ``u_exact_scorer.partial[7][17]``. In shift mode the flat figures lie
+about 96 ps (SS) and 55 ps (FF) below sign-off's on the path from
+``rst_n`` to ``north_valid``, because the project's timer, which flat
+timing also uses, credits an input-to-output path nothing for the spread
+of late and early arrival at its budgets' reference pin. The constraint
+files name the reference registers that sign-off's timer finds, one set
+for each corner.
 
-The top's Liberty views agree with the netlist within 0.8 ps at every port
-in the project's timer. Timed in sign-off's timer, they are up to 11.1 ps
-pessimistic at the hold checks of ``north_valid``, ``req_valid`` and
-``south_ready``, which have more than 90 ps of slack, because the netlist
-gets reconvergence credit there that the views were written without.
+The top's Liberty views agree with the netlist within 0.5 ps at every port
+in the project's timer, at SS, TT and FF. Timed in sign-off's timer on
+release 1.1's build, they were up to 11.1 ps pessimistic at the hold
+checks of ``north_valid``, ``req_valid`` and ``south_ready``, which had
+more than 90 ps of slack, because the netlist gets reconvergence credit
+there that the views were written without (run record Hand-off check in
+sign-off's timer). That comparison was not made again.

@@ -82,8 +82,8 @@ jitter, and hold uncertainty is 8 ps on every clock. Cells and nets carry
 The PLL's output leads only to ``u_core_clk_mux``, which is placed at the
 edge of the PLL's ring to keep the load on ``clk_out`` under 15 fF. As
 built, the tree builder puts one ``BUFx16f`` between the two, beside the
-mux, so in run T24 ``clk_out`` drives that buffer and its wire, 2.71 fF at
-SS and 3.17 fF at FF. The core tree starts at the mux, at the die center,
+mux, so in run T25 ``clk_out`` drives that buffer and its wire, 2.80 fF at
+SS and 3.26 fF at FF. The core tree starts at the mux, at the die center,
 and reaches the four slice clock pins and the spine's registers. The top
 balances its tree against the insertion delay of each slice as given by
 the slice's timing view. ``clk_south`` and
@@ -323,38 +323,41 @@ exact scorer. The units of the spine are listed in the following table.
 ===================  ======================  ==========  ===================================================
 Unit                 Instances               Place (um)  Function
 ===================  ======================  ==========  ===================================================
-Ingress              ``u_ingress``           14 to 138   South input register, skid buffer, kind decode,
+Ingress              ``u_ingress``           4 to 133    South input register, skid buffer, kind decode,
                                                          query store and slice credits, candidate FIFO
                                                          credits, load hold, ``south_ready``
-Broadcast            ``u_broadcast``         38 to 244   Fixed-latency stages with taps for the lower
+Broadcast            ``u_broadcast``         35 to 415   Fixed-latency stages with taps for the lower
                                                          slices, the upper slices and the scorer
-Return               ``u_return``            100 to 327  Slice credits, scan ends and candidate lists
+Return               ``u_return``            19 to 160   Slice credits, scan ends and candidate lists
                                                          carried along the spine
-Merge                ``u_cand_merge``        263 to 338  Candidate sets of two queries, merge of the four
+Merge                ``u_cand_merge``        37 to 122   Candidate sets of two queries, merge of the four
                                                          lists
-Request port         ``u_request_out``       8 to 292    One request a valid candidate on ``req_*``
-Identity store       ``u_cand_queue``        404 to 454  4 x 48 request identities and a candidate count
+Request port         ``u_request_out``       3 to 70     One request a valid candidate on ``req_*``
+Identity store       ``u_cand_queue``        358 to 408  4 x 48 request identities and a candidate count
                                                          per query
-Query store          ``u_query_store``       62 to 207   4 queries of 1,024 bits for exact scoring
-Exact scorer         ``u_exact_scorer``      50 to 203   Candidate FIFO, 32-MAC array
-Top-10               ``u_top10``             349 to 387  Top-10 insertion
-Results              ``u_results``           351 to 392  Two result buffers, result order, 10 result
+Query store          ``u_query_store``       166 to 338  4 queries of 1,024 bits for exact scoring
+Exact scorer         ``u_exact_scorer``      152 to 314  Candidate FIFO, 32-MAC array
+Top-10               ``u_top10``             421 to 452  Top-10 insertion
+Results              ``u_results``           424 to 461  Two result buffers, result order, 10 result
                                                          beats a query on ``north_*``
-APB and PLL control  ``u_apb_regs``,         2 to 13     Register file, core register crossing, PLL
+APB and PLL control  ``u_apb_regs``,         4 to 12     Register file, core register crossing, PLL
                      ``u_core_regs``,                    configuration register, lock synchronizers
                      ``u_pll_ctrl``
-Reset control        ``u_reset_ctrl``        8 to 180    Reset synchronizers, latched reset event, core
+Reset control        ``u_reset_ctrl``        6 to 209    Reset synchronizers, latched reset event, core
                                                          hold
 ===================  ======================  ==========  ===================================================
 
 The place of a unit is the span, north of the die's south edge, that holds
-the middle 80% of its registers in the placed top. The die is 480.87 um
-high, and the PLL's keep-out spans 223.42 to 257.42 um. No unit is given a
-region, so the timing-driven placer puts each unit where its connections
-pull it. The query store and the exact scorer's FIFO and MAC array stand in
-the south half beside ingress, and the merge stands just north of the
-keep-out. Most reset synchronizers are at the south end, and those of the
-core reset and the north port reset stand at about 180 um.
+the middle 80% of its registers in the placed top of run T25. The die is
+480.87 um high, and the PLL's keep-out spans 223.42 to 257.42 um. No unit
+is given a region, so the timing-driven placer puts each unit where its
+connections pull it. The merge and the request port stand in the south
+half beside ingress, the query store and the exact scorer's FIFO and MAC
+array from about 150 to 340 um around the keep-out, and the identity
+store, the top-10 and the results near the north edge. Most reset
+synchronizers are at the south end. The core reset's synchronizer stands
+at about 188 um, and the north port reset's just north of the keep-out, at
+about 258 um.
 
 4.2 Ingress and broadcast
 -------------------------
@@ -476,11 +479,12 @@ Measured  Transfer on north                             Edge 11 in the bench (wo
 ========  ============================================  ===========================================
 
 The stage counts above are planned, and the measured rows come from the
-latency simulation and the bench's figure ``result_latency_cycles``. The
-built spine places every broadcast register below about 270 um, so the
-third stage is not near 340 um as planned, but the counts at the slice
-input registers are those of the plan. A result comes two edges inside its
-budget.
+latency simulation and the bench's figure ``result_latency_cycles``. In
+the placed top of run T25 the data registers of each broadcast stage
+spread over 200 um or more of the spine, those of the third stage from
+about 260 to 464 um, so no stage stands at its planned distance, but the
+counts at the slice input registers are those of the plan. A result comes
+two edges inside its budget.
 
 6. Floorplan
 ============
@@ -511,7 +515,7 @@ at 62%, so the top's sizes below move with it.
 Synthesis gave 13,446 um2 of logic, with every flop counted as its scan
 twin, against the 11,250 um2 above. At 62% this makes a core of 232.2 um,
 and with margins of 1.08 um the built slice is 234.36 um square. The final
-slice of run S15 holds 88,069 cells without taps and fill, 19,191 of them
+slice of run S17 holds 88,069 cells without taps and fill, 19,191 of them
 flops.
 
 .. figure:: figures/ann_slice_route.png
@@ -635,7 +639,7 @@ Result buffer reservation  ``ann_exact_scorer`` reserves a result        Candida
 
 Section 2.1 estimates 75,000 cells for a slice, with about 15,500 flops
 (section 6.1), and 35,000 cells for the spine. The RTL synthesizes to
-78,229 cells and 19,191 flops in the slice, the netlist of run S15, and to
+78,229 cells and 19,191 flops in the slice, the netlist of run S17, and to
 52,313 cells and 18,734 flops in the spine, the netlist of run
 T25. The flat synthesis reports no count by module, so each level
 is synthesized a second time with every module kept, while logic is still
@@ -746,10 +750,9 @@ delay of 10,000 - (5,000 - 36) = 5,036 ps. A register's clock to output or
 setup and a few tens of um of wire use a small part of 296 ps.
 
 The hold across the boundary depends on both clock trees and is checked by
-flat timing. In run F11 every path across a slice boundary has at least
-121.7 ps of setup slack at SS and 16.2 ps of hold slack at FF in func
-mode, and 16.2 ps of hold slack at FF in shift. The integration notes
-(Slices) give the slack of each slice.
+flat timing. In run F13 every path across a slice boundary has at least
+90.2 ps of setup slack at SS and 25.8 ps of hold slack at FF, in func mode
+and in shift. The integration notes (Slices) give the slack of each slice.
 
 8. Timing plan
 ==============
@@ -762,7 +765,7 @@ The top's port budgets leave the inside paths in the following table, after
 the 25 ps setup uncertainty. The south, request and result budgets count
 from ``clk_south`` and ``clk_north`` at their pins, so the inside path also
 gains or loses the offset between the forwarded clock and its port
-registers, which the clock tree holds within a few ps (integration notes,
+registers, which flat timing puts at 4 to 17 ps (integration notes,
 section 2.2). The APB budget counts from the mean arrival of ``pclk`` and
 is taken before the skew of the port registers.
 
@@ -796,7 +799,7 @@ constraints carry no bound on it.
 
 The power estimate is built up in the following table at the slow corner,
 beside the figures of the top's sign-off power check on the workload run
-(run T24, with each slice from run S15).
+(run T25, with each slice from run S17).
 
 ==========================  ======  ===========  ============  ===========
 Item                        Count   Each         Estimate      Measured
@@ -804,13 +807,13 @@ Item                        Count   Each         Estimate      Measured
 fakeram_256x128             48      3 mW         144 mW        331.5 mW
 fakeram7_64x256             8       1.5 mW       12 mW         43.6 mW
 PLL                         1       4 mW         4 mW          4.0 mW
-Logic and clock tree        --      --           About 140 mW  126.7 mW
-Block                       --      --           About 0.3 W   505.8 mW
+Logic and clock tree        --      --           About 140 mW  127.0 mW
+Block                       --      --           About 0.3 W   506.1 mW
 ==========================  ======  ===========  ============  ===========
 
 The measured figures are taken at SS, where the cells leak several times
-what they leak at TT. Leakage is still a small part, 1.3 mW in the spine and
-3.4 mW in each slice. Each slice counts with the 116.5 mW of its own run. An
+what they leak at TT. Leakage is still a small part, 1.2 mW in the spine and
+3.3 mW in each slice. Each slice counts with the 116.5 mW of its own run. An
 SRAM counts its Liberty power at the workload's activity plus the stated
 power in the Each column, and the PLL counts its stated 4 mW only, so the
 SRAM and PLL rows and the block's total are estimates in that sense. The
@@ -855,14 +858,14 @@ gives the drop measured in sign-off.
 ==============  ========  ==========  =============================  ===================
 Net             Limit     At 0.63 V   Measured                       Read from
 ==============  ========  ==========  =============================  ===================
-Core, slice     0.5%      3.2 mV      VDD 0.41%, VSS 0.37%           Run S15
-Core, top       2.5%      15.8 mV     VDD 2.02%, VSS 1.99%           Run T24
-PLL pair        2.0%      12.6 mV     VDDPLL 0.53%, VSSPLL 1.15%     Run T24, per net
+Core, slice     0.5%      3.2 mV      VDD 0.41%, VSS 0.37%           Run S17
+Core, top       2.5%      15.8 mV     VDD 2.02%, VSS 1.82%           Run T25
+PLL pair        2.0%      12.6 mV     VDDPLL 0.53%, VSSPLL 1.15%     Run T25, per net
 ==============  ========  ==========  =============================  ===================
 
 The top's worst VDD drop, 12.7 mV, is near the center of slice 0, and its
-worst VSS drop, 12.5 mV, is at the core clock mux just south of the
-keep-out.
+worst VSS drop, 11.5 mV, is at the ``BUFx16f`` beside the core clock mux,
+just south of the keep-out.
 The PLL draws 6.3 mA, so 12.6 mV allows about 2 ohm from each of its bumps
 to its pins, and the measured drop is 3.35 mV on ``VDDPLL`` and 7.23 mV on
 ``VSSPLL``. The drop figures rest on the stated power of the SRAMs and the
