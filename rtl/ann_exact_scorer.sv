@@ -97,12 +97,17 @@ module ann_exact_scorer
   // A query with candidates reserves a result buffer with its last beat, so
   // that its list can always be written out. Only that beat waits for a
   // free buffer; the beats before it are taken at once. A query with no
-  // candidate takes no buffer, since its result holds no list.
+  // candidate takes no buffer, since its result holds no list. The results
+  // unit has a buffer for each query slot, so the beat waits only while the
+  // lists of RESULT_BUFFERS earlier queries fill every buffer.
+  localparam int RESULT_BUFFERS = QUERY_SLOTS;
+  localparam int FREE_BITS = $clog2(RESULT_BUFFERS + 1);
+
   logic       query_active;
   logic [1:0] beat;
   logic [5:0] index;
   logic [7:0] query_number;
-  logic [1:0] buffers_free;
+  logic [FREE_BITS-1:0] buffers_free;
   logic       buffer_ok;
   logic       empty_next;
   logic       empty_start;
@@ -110,7 +115,7 @@ module ann_exact_scorer
   logic       candidate_end;
   logic       query_end;
 
-  assign buffer_ok = buffers_free != 2'd0;
+  assign buffer_ok = buffers_free != '0;
   assign empty_next = count_valid && count_empty;
   assign empty_start = !query_active && empty_next;
 
@@ -130,7 +135,7 @@ module ann_exact_scorer
       beat <= '0;
       index <= '0;
       query_number <= '0;
-      buffers_free <= 2'd2;
+      buffers_free <= FREE_BITS'(RESULT_BUFFERS);
     end else begin
       if (consume) begin
         beat <= beat + 2'd1;
@@ -147,7 +152,7 @@ module ann_exact_scorer
       if (query_end || empty_start) begin
         query_number <= query_number + 8'd1;
       end
-      buffers_free <= buffers_free - {1'b0, query_end} + {1'b0, buffer_release};
+      buffers_free <= buffers_free - FREE_BITS'(query_end) + FREE_BITS'(buffer_release);
     end
   end
 

@@ -1,5 +1,5 @@
 // ===========================================================================
-// ann_results.sv  Two result buffers, result order and the north port
+// ann_results.sv  Four result buffers, result order and the north port
 // ===========================================================================
 
 module ann_results
@@ -26,18 +26,22 @@ module ann_results
   // ==========================================================================
 
   // Every result takes an entry of the order queue until its last beat has
-  // left. A list also takes one of the two result buffers; a query with no
-  // candidate takes none, since its 10 beats are all invalid. The scorer
-  // reserves a buffer for each list, and at most QUERY_SLOTS queries are
-  // outstanding, so neither a buffer nor the queue is written while full.
+  // left. A list also takes one of the RESULT_BUFFERS result buffers, one
+  // for each query slot; a query with no candidate takes none, since its 10
+  // beats are all invalid. The scorer reserves a buffer for each list, and
+  // at most QUERY_SLOTS queries are outstanding, so neither a buffer nor the
+  // queue is written while full, and a query's list always finds a free
+  // buffer while the lists of the other outstanding queries wait for north.
+  localparam int RESULT_BUFFERS = QUERY_SLOTS;
   localparam int ORDER_BITS = $clog2(QUERY_SLOTS);
+  localparam int BUFFER_BITS = $clog2(RESULT_BUFFERS);
 
-  logic [1:0]                           full;
-  logic [RESULTS-1:0]                   valid [2];
-  logic [RESULTS-1:0][EXACT_BITS-1:0]   score [2];
-  logic [RESULTS-1:0][CODE_ID_BITS-1:0] code [2];
-  logic                                 write_select;
-  logic                                 read_select;
+  logic [RESULT_BUFFERS-1:0]            full;
+  logic [RESULTS-1:0]                   valid [RESULT_BUFFERS];
+  logic [RESULTS-1:0][EXACT_BITS-1:0]   score [RESULT_BUFFERS];
+  logic [RESULTS-1:0][CODE_ID_BITS-1:0] code [RESULT_BUFFERS];
+  logic [BUFFER_BITS-1:0]               write_select;
+  logic [BUFFER_BITS-1:0]               read_select;
   logic [QUERY_SLOTS-1:0]               order_empty;
   logic [7:0]                           order_query [QUERY_SLOTS];
   logic [ORDER_BITS-1:0]                order_write;
@@ -75,8 +79,8 @@ module ann_results
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       full <= '0;
-      write_select <= 1'b0;
-      read_select <= 1'b0;
+      write_select <= '0;
+      read_select <= '0;
       order_write <= '0;
       order_read <= '0;
       order_count <= '0;
@@ -85,11 +89,11 @@ module ann_results
     end else begin
       if (result_write && !result_empty) begin
         full[write_select] <= 1'b1;
-        write_select <= !write_select;
+        write_select <= write_select + BUFFER_BITS'(1);
       end
       if (push && rank_last && !head_empty) begin
         full[read_select] <= 1'b0;
-        read_select <= !read_select;
+        read_select <= read_select + BUFFER_BITS'(1);
       end
       if (result_write) begin
         order_write <= order_write + ORDER_BITS'(1);

@@ -1082,6 +1082,7 @@ module ann_tb;
   localparam int FULL_CODES      = 32;
   localparam int SMALL_CODES     = 3;
   localparam int CASE_CYCLES     = 8000;
+  localparam int RANDOM_ROUNDS   = 8;
 
   function automatic void small_query_index();
     foreach (image.centroid[s, p, d]) begin
@@ -1212,10 +1213,11 @@ module ann_tb;
     end
   endtask
 
-  // Four back-to-back queries, four with both result buffers full, eight
-  // with a short host latency, then small queries between full ones
+  // Four back-to-back queries, five with north_ready low, eight with a
+  // short host latency, then small queries between full ones
   task automatic test_burst();
     int stalls;
+    int accepted;
     bring_up(6);
     image.fill_random(random, 100, 16);
     image.random_partitions(random, 10);
@@ -1224,13 +1226,23 @@ module ann_tb;
     queue_random_queries(4, 100);
     wait_idle();
 
+    // With north_ready low the lists of the four outstanding queries fill
+    // the four result buffers. No candidate beat waits, since each query
+    // has a buffer, and the host's limit holds the fifth query back.
     north_hold_low = 1;
     stalls = vector_stall_cycles;
-    queue_random_queries(4, 100);
+    accepted = accepted_queries;
+    queue_random_queries(QUERY_SLOTS + 1, 100);
     wait_cycles(3000);
-    $display("candidate vectors held for %0d cycles while north_ready was low", vector_stall_cycles - stalls);
-    if (vector_stall_cycles == stalls) begin
-      fail("candidate vectors never held with both result buffers full");
+    $display("north_ready low: %0d queries accepted, candidate vectors held for %0d cycles",
+             accepted_queries - accepted, vector_stall_cycles - stalls);
+    if (vector_stall_cycles != stalls) begin
+      fail($sformatf("candidate vectors held for %0d cycles with north_ready low and a result buffer for each query",
+                     vector_stall_cycles - stalls));
+    end
+    if (accepted_queries - accepted != QUERY_SLOTS) begin
+      fail($sformatf("%0d queries accepted with north_ready low, expected %0d",
+                     accepted_queries - accepted, QUERY_SLOTS));
     end
     north_hold_low = 0;
     wait_idle();
@@ -1250,8 +1262,21 @@ module ann_tb;
     small_query_case("FSF", 2, 1);
     small_query_case("FSF", SMALL_CODES, 1);
     small_query_case("FSSF", 0, 1);
-    small_query_case("FSSF", 1, 0);
-    small_query_case("FSSSF", 1, 0);
+    small_query_case("FSSF", 1, 1);
+    small_query_case("FSSF", 2, 1);
+    small_query_case("FSSSF", 0, 1);
+    small_query_case("FSSSF", 1, 1);
+    small_query_case("FSSSF", 2, 1);
+
+    // Random rounds of four to six full and small queries
+    for (int round = 0; round < RANDOM_ROUNDS; round++) begin
+      string pattern;
+      pattern = "";
+      repeat (random.range(4, 6)) begin
+        pattern = {pattern, (random.range(0, 4) < 2) ? "F" : "S"};
+      end
+      small_query_case(pattern, random.range(0, SMALL_CODES), 1);
+    end
     apb_expect(ADDR_QUERY_COUNT, completed_queries);
   endtask
 

@@ -34,7 +34,7 @@ bind ann_lane_list ann_lane_order_check u_order_check (
   .score        (score)
 );
 
-bind ann_exact_scorer ann_scorer_buffer_check u_buffer_check (
+bind ann_exact_scorer ann_scorer_buffer_check #(.RESULT_BUFFERS (RESULT_BUFFERS)) u_buffer_check (
   .clk            (clk),
   .rst_n          (rst_n),
   .available      (available),
@@ -49,7 +49,7 @@ bind ann_exact_scorer ann_scorer_buffer_check u_buffer_check (
   .buffer_release (buffer_release)
 );
 
-bind ann_results ann_results_order_check u_results_check (
+bind ann_results ann_results_order_check #(.RESULT_BUFFERS (RESULT_BUFFERS)) u_results_check (
   .clk          (clk),
   .rst_n        (rst_n),
   .result_write (result_write),
@@ -218,7 +218,11 @@ endmodule
 // Exact scorer and its result buffers
 // ---------------------------------------------------------------------------
 
-module ann_scorer_buffer_check (
+module ann_scorer_buffer_check
+  import ann_pkg::*;
+#(
+  parameter int RESULT_BUFFERS = QUERY_SLOTS
+) (
   input logic       clk,
   input logic       rst_n,
   input logic       available,
@@ -229,15 +233,17 @@ module ann_scorer_buffer_check (
   input logic       count_valid,
   input logic       count_empty,
   input logic [5:0] count_last,
-  input logic [1:0] buffers_free,
+  input logic [$clog2(RESULT_BUFFERS+1)-1:0] buffers_free,
   input logic       buffer_release
 );
 
   localparam int SHOWN = 4;
 
-  bit         reset_seen = 1'b0;
-  bit         free_known = 1'b0;
-  logic [1:0] free_before;
+  localparam int FREE_BITS = $clog2(RESULT_BUFFERS + 1);
+
+  bit                   reset_seen = 1'b0;
+  bit                   free_known = 1'b0;
+  logic [FREE_BITS-1:0] free_before;
   logic       empty_start;
   logic       last_beat;
   int         failures = 0;
@@ -249,17 +255,20 @@ module ann_scorer_buffer_check (
     if (reset_seen && rst_n === 1'b1) begin
       // Only the last beat of a query waits, and only for a result buffer
       if (available === 1'b1 && consume !== 1'b1 && empty_start !== 1'b1) begin
-        assert (last_beat === 1'b1 && buffers_free === 2'd0)
+        assert (last_beat === 1'b1 && buffers_free === '0)
         else if (++failures <= SHOWN)
           $error("BENCH FAIL scorer held beat %0d of candidate %0d (last %b) with %0d result buffers free",
                  beat, index, last_beat, buffers_free);
       end
 
-      assert (buffers_free !== 2'd3)
-      else if (++failures <= SHOWN) $error("BENCH FAIL scorer counts 3 free result buffers");
+      assert (buffers_free <= FREE_BITS'(RESULT_BUFFERS))
+      else if (++failures <= SHOWN)
+        $error("BENCH FAIL scorer counts %0d free result buffers of %0d", buffers_free, RESULT_BUFFERS);
 
+      // The count moves by one at most a cycle, so a larger step is a wrap
       if (free_known) begin
-        assert (!(free_before == 2'd0 && buffers_free == 2'd3) && !(free_before == 2'd3 && buffers_free == 2'd0))
+        assert (buffers_free == free_before || buffers_free == free_before + FREE_BITS'(1)
+                || buffers_free == free_before - FREE_BITS'(1))
         else if (++failures <= SHOWN)
           $error("BENCH FAIL scorer free result buffers wrap from %0d to %0d", free_before, buffers_free);
       end
@@ -273,14 +282,16 @@ endmodule
 
 module ann_results_order_check
   import ann_pkg::*;
-(
+#(
+  parameter int RESULT_BUFFERS = QUERY_SLOTS
+) (
   input logic                         clk,
   input logic                         rst_n,
   input logic                         result_write,
   input logic                         result_empty,
-  input logic [1:0]                   full,
-  input logic                         write_select,
-  input logic                         read_select,
+  input logic [RESULT_BUFFERS-1:0]    full,
+  input logic [$clog2(RESULT_BUFFERS)-1:0] write_select,
+  input logic [$clog2(RESULT_BUFFERS)-1:0] read_select,
   input logic [$clog2(QUERY_SLOTS):0] order_count,
   input logic                         head_empty
 );

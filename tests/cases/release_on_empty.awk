@@ -3,7 +3,7 @@
 # ===========================================================================
 
 # file: rtl/ann_results.sv
-# check: BENCH FAIL scorer counts 3 free result buffers
+# check: BENCH FAIL scorer counts
 
 # An empty result returns a buffer that it never took
 /^      buffer_release <= push && rank_last && !head_empty;$/ {

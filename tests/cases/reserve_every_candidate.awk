@@ -3,10 +3,11 @@
 # ===========================================================================
 
 # file: rtl/ann_exact_scorer.sv
-# check: BENCH FAIL scorer free result buffers wrap
+# check: BENCH FAIL scorer counts
 
-# The count of free buffers drops on the last beat of each candidate
-/^      buffers_free <= buffers_free - \{1'b0, query_end\} \+ \{1'b0, buffer_release\};$/ {
+# The count of free buffers drops on the last beat of each candidate, so it
+# leaves 0 to 4 within a query of more than four candidates
+/^      buffers_free <= buffers_free - FREE_BITS'\(query_end\) \+ FREE_BITS'\(buffer_release\);$/ {
     sub(/query_end/, "candidate_end")
     edits++
 }

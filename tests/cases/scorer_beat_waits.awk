@@ -1,13 +1,13 @@
 # ===========================================================================
-# scorer_beat_waits.awk  Every candidate beat waits for a result buffer
+# scorer_beat_waits.awk  Last candidate beat waits with a result buffer free
 # ===========================================================================
 
 # file: rtl/ann_exact_scorer.sv
 # check: BENCH FAIL scorer held beat
 
-# The beats before a query's last one are held while both buffers are full
-/^  assign consume = available && \(query_active \|\| !empty_next\) && \(!last_beat \|\| buffer_ok\);$/ {
-    sub(/\(!last_beat \|\| buffer_ok\)/, "buffer_ok")
+# A query's last beat then waits while one buffer is still free
+/^  assign buffer_ok = buffers_free != '0;$/ {
+    sub(/!= '0/, "> FREE_BITS'(1)")
     edits++
 }
 
