@@ -8,8 +8,10 @@ LEVELS := ann_slice ann_top
 
 all: test
 
-# Tool-specific targets: simulation, synthesis, layout, equivalence
-include $(wildcard tools/*.mk)
+# Tool-specific targets: simulation, synthesis, layout, equivalence. The
+# simulation includes of the release 1.2 ECO are kept for reference only and
+# run at that release's commit (README, Release 1.2 ECO files).
+include $(filter-out tools/sim_eco%.mk,$(wildcard tools/*.mk))
 
 # Own checks of the layout, timing and power, and proofs of edited RTL
 -include tests/checks.mk
