@@ -119,7 +119,7 @@ sim-bench-verilator: $(SIM_DIR)/verilator/Vann_tb
 # that must fail. The edited copy replaces the file in the run's list, and
 # the case passes when some run of the bench prints that message.
 SIM_CASES := slot_release_inverted lane_valid_held lane_valid_kept lane_busy_late \
-             lane_busy_short list_compare_unsigned scorer_beat_waits write_select_skips \
+             lane_busy_short list_compare_unsigned scorer_beat_waits single_result_buffer \
              reserve_every_candidate release_on_empty empty_count_kept read_select_on_empty \
              ref_mux_functional_leg
 
