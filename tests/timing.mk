@@ -90,6 +90,7 @@ eval "sdc=\$$sdc_$${level}_$$mode"; eval "view=\$$view_$$corner"; eval "netlists
 TIMING_LEVEL=$$level TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_PLATFORM=$(TIMING_PLATFORM) \
   TIMING_NETLISTS="$$netlists" TIMING_SDC="$$sdc $(TIMING_EXTRA_SDC)" \
   TIMING_VIEWS="$$( [ $$level = ann_top ] && echo $$view )" TIMING_REPORTS=$$reports TIMING_REFERENCE="$$reference" \
+  TIMING_REFERENCE_SDC="$$reference_sdc" \
   TIMING_SPEF_ann_slice=$(TIMING_DIR)/ann_slice.spef TIMING_SPEF_ann_top=$(TIMING_DIR)/ann_top.spef \
   $(if $(TIMING_LOCK_HELD_MODES),TIMING_LOCK_HELD_MODES="$(TIMING_LOCK_HELD_MODES)" )$(TIMING_RUN) tests/timing/$(1).tcl > $$reports.log 2>&1; code=$$?; \
 if grep -q '^$(1) ' $$reports.log; then \
@@ -119,6 +120,11 @@ endef
 # port budgets.
 TIMING_REFERENCE_DIR ?= $(TIMING_DIR)/port_reference
 
+# The top's hand-off constraints of each mode and corner, whose reference
+# register flat timing takes for the port budgets that count from the mean
+# clock arrival, so that both time the ports from the same register
+TIMING_REFERENCE_SDC_DIR ?= $(TIMING_BUILD_ann_top)/views
+
 flat-timing:
 	@$(timing_settings); status=0; rm -f $(TIMING_DIR)/flat_timing/*/summary.tsv; \
 	{ $(call timing_snapshot,ann_slice); } || status=1; \
@@ -126,8 +132,9 @@ flat-timing:
 	level=ann_top; \
 	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
 	  reference=; rm -f $(TIMING_DIR)/port_reference/$$level-$$mode-$$corner/reference.tcl; \
+	  reference_sdc=$(TIMING_REFERENCE_SDC_DIR)/$${level}_$${mode}_$$corner.sdc; \
 	  { $(call timing_session,port_reference); } || status=1; \
-	  reference=$(TIMING_REFERENCE_DIR)/$$level-$$mode-$$corner/reference.tcl; \
+	  reference=$(TIMING_REFERENCE_DIR)/$$level-$$mode-$$corner/reference.tcl; reference_sdc=; \
 	  { $(call timing_session,flat_timing); } || status=1; \
 	done; done; \
 	printf '\n%-6s %-6s %12s %12s %12s %12s\n' mode corner "setup wns" "setup tns" "hold wns" "hold tns"; \
@@ -151,8 +158,9 @@ worst-paths:
 	{ $(call timing_snapshot,ann_top); } || status=1; \
 	level=ann_top; mode=func; corner=ss; \
 	reference=; rm -f $(TIMING_DIR)/port_reference/$$level-$$mode-$$corner/reference.tcl; \
+	reference_sdc=$(TIMING_REFERENCE_SDC_DIR)/$${level}_$${mode}_$$corner.sdc; \
 	{ $(call timing_session,port_reference); } || status=1; \
-	reference=$(TIMING_REFERENCE_DIR)/$$level-$$mode-$$corner/reference.tcl; \
+	reference=$(TIMING_REFERENCE_DIR)/$$level-$$mode-$$corner/reference.tcl; reference_sdc=; \
 	{ $(call timing_session,worst_paths); } || status=1; \
 	if [ $$status -eq 0 ]; then echo "$@: PASS, table in $(TIMING_DIR)/worst_paths/$$level-$$mode-$$corner/worst_paths.tsv"; \
 	else echo "$@: FAIL"; fi; \
@@ -297,7 +305,7 @@ TIMING_BAD_CASES := \
   flat_missing_spef flat_swapped_corner flat_setup_tight flat_scan_in_free \
   flat_reference_missing flat_clock_stopped flat_south_from_mean flat_scan_en_held \
   clock_slew_tight boundary_skew_slow pll_drop_over pll_drop_missing worst_paths_missing_spef \
-  flat_lock_not_held
+  flat_lock_not_held flat_reference_sdc_missing
 
 flat_missing_spef.case     := flat-timing TIMING_SPEF_ann_top=$(TIMING_DIR)/cases/absent.spef
 flat_swapped_corner.case   := flat-timing TIMING_VIEW_ss=views/ann_pll_ff.lib TIMING_CORNERS=ss TIMING_MODES=func
@@ -314,6 +322,7 @@ pll_drop_missing.case      := check-pll-drop PLL_DROP_DIR=tests/cases/pll_drop_m
 worst_paths_missing_spef.case := worst-paths TIMING_SPEF_ann_slice=$(TIMING_DIR)/cases/absent.spef
 
 flat_lock_not_held.case    := flat-timing TIMING_EXTRA_SDC=tests/cases/lock_or_open.sdc TIMING_CORNERS=ss TIMING_MODES=shift
+flat_reference_sdc_missing.case := flat-timing TIMING_REFERENCE_SDC_DIR=$(TIMING_DIR)/cases/absent TIMING_CORNERS=ss TIMING_MODES=shift
 
 flat_missing_spef.expect   := ^snapshot ann_top: FAIL, no parasitics .*absent\.spef
 flat_swapped_corner.expect := ^FAIL  liberty +ss +corner needs 0\.63 V 100 C, read ann_pll_ff\.lib
@@ -329,6 +338,7 @@ pll_drop_over.expect       := ^FAIL  drop +VDDPLL +1[3-9]\.[0-9]+ mV
 pll_drop_missing.expect    := ^FAIL  drop +VSSPLL +no .*VSSPLL\.voltage\.csv
 worst_paths_missing_spef.expect := ^snapshot ann_slice: FAIL, no parasitics .*absent\.spef
 flat_lock_not_held.expect  := ^FAIL  pll_lock +u_pll/lock +held off in shift, [1-9][0-9]* registers or ports reached
+flat_reference_sdc_missing.expect := ^FAIL  reference +sdc +no hand-off constraints .*absent/ann_top_shift_ss\.sdc
 
 .PHONY: check-timing-bad-inputs
 

@@ -62,6 +62,55 @@ run_check port_reference "$::env(TIMING_MODE) $::env(TIMING_CORNER)" {
             $name $arrival $mean [dict size $spine] $slice_count]
     }
 
+    # The top's hand-off constraints of this mode and corner, written by
+    # the sign-off timer with the slices as macros, name the register that
+    # its mean arrival gave. Several registers lie about as near the mean
+    # with early and late arrivals a few ps apart, so flat timing takes that
+    # register wherever the hand-off file names one for a clock.
+    set source [expr {[info exists ::env(TIMING_REFERENCE_SDC)] ? $::env(TIMING_REFERENCE_SDC) : ""}]
+    if {$source ne ""} {
+        if {![file readable $source]} {
+            result 0 reference sdc "no hand-off constraints $source"
+        } else {
+            set named {}
+            set channel [open $source]
+            set number 0
+            while {[gets $channel line] >= 0} {
+                incr number
+                if {[string first -reference_pin $line] < 0} {
+                    continue
+                }
+                if {![regexp -- {-clock \[get_clocks \{([^\}]+)\}\]} $line -> clock]
+                    || ![regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin]} {
+                    result 0 reference sdc "line $number of $source not read: [string range $line 0 80]"
+                    continue
+                }
+                dict lappend named $clock $pin
+            }
+            close $channel
+            dict for {clock pins} $named {
+                set pins [lsort -unique $pins]
+                if {[llength $pins] != 1} {
+                    result 0 reference $clock "[llength $pins] registers named in [file tail $source]: [join $pins {, }]"
+                    continue
+                }
+                set pin [lindex $pins 0]
+                if {![dict exists $reference $clock]} {
+                    result 0 reference $clock "[file tail $source] names $pin for a clock with no spine register"
+                    continue
+                }
+                if {[llength [get_pins -quiet $pin]] != 1} {
+                    result 0 reference $clock "[file tail $source] names $pin, which is not in the design"
+                    continue
+                }
+                set arrival [rise_arrival $clock $pin]
+                result 1 reference $clock [format "%s at %s ps from %s, in place of %s" \
+                    $pin [expr {$arrival eq "" ? "no arrival" : [format %.1f $arrival]}] [file tail $source] [dict get $reference $clock]]
+                dict set reference $clock $pin
+            }
+        }
+    }
+
     set channel [open $::reports/reference.tcl w]
     puts $channel "set ::port_reference [list $reference]"
     close $channel
