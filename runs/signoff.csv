@@ -17,16 +17,16 @@ ann_slice,wire_length_um,869926
 ann_top,bench_cycles,15101
 ann_top,bench_query_interval_cycles,256
 ann_top,bench_result_latency_cycles,11
-ann_top,cell_area_um2,11540.8
+ann_top,cell_area_um2,12219.7
 ann_top,core_area_um2,28202.7
 ann_top,die_area_um2,255307
-ann_top,excepted_endpoints,2876
+ann_top,excepted_endpoints,2882
 ann_top,exceptions,17
-ann_top,hold_slack_ns,0.006181
+ann_top,hold_slack_ns,0.006179
 ann_top,max_delays_ns,15.714
 ann_top,period_ns,10
-ann_top,power_mw,506.12
-ann_top,setup_slack_ns,0.022957
-ann_top,synth_cells,52313
-ann_top,timed_endpoints,96287
-ann_top,wire_length_um,578951
+ann_top,power_mw,509.012
+ann_top,setup_slack_ns,0.020162
+ann_top,synth_cells,56152
+ann_top,timed_endpoints,101002
+ann_top,wire_length_um,604065
