@@ -51,8 +51,9 @@ output-loads:
 	for mode in $(LOADS_MODES); do for corner in $(LOADS_CORNERS); do \
 	  labels="$$labels $$mode-$$corner"; \
 	  rm -f $(TIMING_REFERENCE_DIR)/$$level-$$mode-$$corner/reference.tcl; \
+	  reference_sdc=$(TIMING_REFERENCE_SDC_DIR)/$${level}_$${mode}_$$corner.sdc; \
 	  { $(call timing_session,port_reference); } || status=1; \
-	  fixed=; { $(call loads_session,$(LOADS_DIR)); } || status=1; \
+	  reference_sdc=; fixed=; { $(call loads_session,$(LOADS_DIR)); } || status=1; \
 	done; done; \
 	if ! fixed=$$(python3 tests/timing/output_loads_table.py limits --root $(LOADS_DIR) --labels $$labels); then \
 	  echo "$$fixed"; echo "$@: FAIL"; exit 1; \
