@@ -23,8 +23,10 @@ release 1.1 left open, and findings 40 to 44 came from the review of the
 plan for the change that fixes it. Finding 45 came from the sign-off
 command's mutant check of the changed bench, finding 46 from the first
 sign-off runs of the changed top, and finding 47 from a case of the
-flow-control rules worked through the built block. The findings are listed
-in the following table.
+flow-control rules worked through the built block. Finding 48 came from a
+further case of the same rule, findings 49 to 53 from the review of the
+change that mends it, and finding 54 from the hand-off check of the top
+built with that change. The findings are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -536,16 +538,106 @@ in the following table.
      - Medium
      - A query reserves its buffer with its last candidate beat, and a
        query with no candidate takes none. Its result waits in a
-       four-entry order queue. With two queries of one candidate each
-       after a full one, the third's last beat still waits for the first
-       list to be sent, and the fourth query's beats were refused for 7
-       cycles with ``north_ready`` at 1. That case stays open.
+       four-entry order queue. The case of finding 48 needed four result
+       buffers as well.
      - The ``burst`` run's last phase, which fails on any refused
        candidate beat with ``north_ready`` at 1 for a middle query of
        none, two or three candidates and for two empty queries in a row
        (14, 6, 2 and 24 refused cycles on the RTL before the change,
        none after), and the unit checks of the scorer and results with
        their bad inputs (``make sim-bench-cases``)
+   * - 48
+     - With ``req_ready`` and ``north_ready`` at 1, four queries sent back
+       to back, the first and fourth with 48 candidates and the second and
+       third with one, and their vectors returned back to back: a
+       candidate beat of the fourth query waited with ``south_ready`` at 0
+       for 7 cycles. The first list was being sent and the second held the
+       other of two result buffers, so the third query's last beat waited
+       for the first list to leave, and the fourth's beats filled the
+       candidate FIFO behind it. With four queries outstanding, up to
+       three lists wait for north while a fourth query is scored, so two
+       buffers can't keep the rule.
+     - Medium
+     - ``ann_results`` holds four result buffers, one for each query slot,
+       and ``ann_exact_scorer`` counts four. A query's last beat then
+       always finds a buffer free, and with ``north_ready`` at 0 the four
+       lists wait while the host's limit holds a fifth query back.
+     - The ``burst`` run's small-query cases, each of which fails on any
+       refused candidate beat with ``north_ready`` at 1: 48,1,1,48 (7
+       refused cycles with two buffers, none with four), 48,2,2,48,
+       48,0,0,0,48, 48,1,1,1,48, 48,2,2,2,48 and eight random rounds of
+       four to six queries, and its phase with ``north_ready`` at 0, which
+       fails on any held candidate beat (1,664 held cycles with two
+       buffers, none with four)
+   * - 49
+     - The two added buffers hold 920 more bits in the spine, which adds
+       943 flops to the top. The storage of the spine's units goes
+       from 13,244 to 14,164 bits.
+     - Low
+     - None needed. The top's cell area is 12,219.7 um2 in a core of
+       28,202.7 um2, and the die and the outline stay as they are.
+     - Synthesis and placement in run T26 (sign-off's size and placement
+       groups)
+   * - 50
+     - The spine's 10 scan chains grow from 1,872 flops to 1,966 and 1,967
+       flops, 33 under the project's chain length bound of 2,000 and 47
+       over the longest slice chain of 1,920, which the design
+       specification asked no spine chain to pass. The shift of the block
+       grows by those 47 cycles, 2.4%.
+     - Low
+     - The design specification (Test) now states that the spine's chains
+       set the shift length. An 11th spine chain would change the top's
+       scan ports, which the plan fixes at 50 bits.
+     - ``make check-layout-ann_top`` in run T26
+   * - 51
+     - The north beat now selects its place from one of four buffers, a
+       wider multiplexer in front of the north port's register, and the
+       placer moved the results unit from 424 to 461 um to 347 to 398 um,
+       about 70 um further from the north pins.
+     - Low
+     - None needed. The top meets its timing. Its worst setup path at SS
+       runs from ``north_ready`` to the north port's output register,
+       through about 196 ps of hold buffers that the port's hold budget
+       asks for, and not through the buffers' multiplexer. With 20.0 ps
+       there, ``clk_north`` takes at most 22 fF of load in place of 47 fF
+       (integration notes, Output loads, run L5).
+     - Sign-off's slack group and flat timing in runs T26 and F14
+       (+20.2 ps setup at SS and +6.2 ps hold at FF in sign-off, +20.0 and +6.3 ps flat)
+   * - 52
+     - The added flops draw clock and internal power.
+     - Low
+     - None needed. The top's power estimate is 509.0 mW against
+       506.1 mW with two buffers.
+     - Sign-off's power group in run T26
+   * - 53
+     - With a buffer for each query slot, a query's last beat never meets a
+       full set of buffers, so the scorer's wait for a buffer can't act.
+       Dropping it changed no run of the bench, and the bad input that
+       dropped it no longer failed. A mutant of that wait can't be caught
+       by any test.
+     - Low
+     - The wait stays as the guard of the buffer count. The held-beat
+       check's bad input now makes the last beat wait with one buffer
+       free, and the result buffers' write check has a bad input that
+       holds both selects at buffer 0.
+     - ``make sim-bench-cases`` (``scorer_beat_waits``,
+       ``single_result_buffer``)
+   * - 54
+     - The hand-off check's flat part timed shift setup at SS 8.3 ps below
+       flat timing, against its bound of 3 ps, on the path from ``rst_n``
+       to ``north_valid``. The hand-off constraints, written by sign-off's
+       timer with the slices as macros, count the port budgets from
+       ``u_exact_scorer.high_product[10][8]``, and flat timing's own
+       search chose ``u_cand_queue.empty[2]``. Both sit at the 616 ps mean
+       arrival, but their early and late arrivals differ by about 4 ps
+       each, and an input-to-output path adds both.
+     - Medium
+     - Flat timing and the output load sweep take the reference register
+       that the hand-off constraints of the same mode and corner name, and
+       fail when the file is missing or names more than one register for a
+       clock.
+     - Hand-off check in run H9 (1185.5 ps in both), flat timing's bad
+       input ``flat_reference_sdc_missing``
 
 2. Findings against the records
 ===============================

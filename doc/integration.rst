@@ -88,23 +88,23 @@ slack of its port paths and the arrival of the forwarded clock at its pin
 against the earliest and latest clock arrival at the interface's port
 registers. Arrivals are from the PLL's output, early to late with the 5%
 derates. The figures are from flat timing of both levels with extracted
-parasitics (run F13).
+parasitics (run F14).
 
 =========  =========  =========  ==========  ==========  ===============  ===============
 Corner     Interface  Direction  Setup (ps)  Hold (ps)   Pin (ps)         Registers (ps)
 =========  =========  =========  ==========  ==========  ===============  ===============
-SS         South      In              +71.4      +101.6  464.3 to 529.0   471.1 to 546.1
-SS         South      Out             +90.1      +144.5  464.3 to 529.0   472.9 to 546.0
-SS         Request    Out            +150.1      +105.9  464.3 to 529.0   472.6 to 546.0
-SS         Request    In              +57.4      +137.3  464.3 to 529.0   472.6 to 543.9
-SS         Results    Out             +54.2      +113.1  469.6 to 534.7   477.9 to 551.7
-SS         Results    In              +57.7      +127.7  469.6 to 534.7   477.9 to 551.7
-FF         South      In             +189.7       +50.6  289.5 to 329.3   294.2 to 341.4
-FF         South      Out            +197.6       +71.4  289.5 to 329.3   295.9 to 340.7
-FF         Request    Out            +272.8       +53.5  289.5 to 329.3   294.8 to 340.7
-FF         Request    In             +201.7       +68.9  289.5 to 329.3   294.8 to 339.2
-FF         Results    Out            +190.3       +58.0  293.2 to 333.4   296.8 to 345.0
-FF         Results    In             +198.5       +62.5  293.2 to 333.4   298.4 to 345.0
+SS         South      In              +40.8       +97.4  441.8 to 505.6   444.1 to 516.6
+SS         South      Out            +118.4      +137.0  441.8 to 505.6   444.1 to 515.4
+SS         Request    Out            +163.9       +95.1  441.8 to 505.6   444.6 to 515.9
+SS         Request    In              +58.7       +86.0  441.8 to 505.6   444.6 to 515.9
+SS         Results    Out             +95.3       +76.3  461.6 to 528.6   449.7 to 531.9
+SS         Results    In              +20.0      +143.5  461.6 to 528.6   449.7 to 531.9
+FF         South      In             +164.5       +46.5  270.8 to 309.1   272.2 to 317.5
+FF         South      Out            +214.3       +67.5  270.8 to 309.1   273.6 to 316.3
+FF         Request    Out            +277.6       +48.1  270.8 to 309.1   273.8 to 316.5
+FF         Request    In             +217.3       +43.8  270.8 to 309.1   273.8 to 316.5
+FF         Results    Out            +219.1       +34.9  287.8 to 328.5   280.3 to 329.9
+FF         Results    In             +177.6       +72.7  287.8 to 328.5   280.3 to 329.9
 =========  =========  =========  ==========  ==========  ===============  ===============
 
 2.3 Output loads
@@ -115,8 +115,9 @@ The interfaces are closed with 10 fF on every output, ``clk_south`` and
 at the pin, and because the budgets count from that edge, both sides of
 every check of its interfaces move. The inputs lose setup and the outputs
 lose hold by the delay that the load adds, while the inputs gain hold and
-the outputs gain setup by the same amount. A larger load on a data output
-delays only that output's own path.
+the outputs gain setup by about 10% less, because those checks take the
+early edge. A larger load on a data output delays only that output's own
+path.
 
 ``make output-loads`` times both levels flat, in both modes at SS and FF,
 with the load on one group of outputs raised and every other output left
@@ -127,25 +128,26 @@ hold, and the step to the first miss is then halved down to 1 fF. A load
 passes when every interface check of section 2.2 is met and no port driver
 exceeds its Liberty limit of transition or capacitance.
 
-The limits of run L4 are given in the following table. Every limit was
-set by an interface check of the functional mode, at SS. The transition
-is the slowest at the port at that load.
+The limits of run L5 are given in the following table. The limits of the
+forwarded clocks were set by an interface check of the functional mode,
+and that of the data outputs by the transition limit of their port
+drivers, all at SS. The transition is the slowest at the port at that
+load.
 
 ==================  ==========  ==============  ======================================
 Outputs             Load        Transition      First miss
 ==================  ==========  ==============  ======================================
-``clk_south``       46 fF       168.7 ps        Request input setup at 47 fF, SS
-``clk_north``       47 fF       170.9 ps        Result input setup at 48 fF, SS
-Data outputs        43 fF       283.2 ps        South output setup at 44 fF, SS
+``clk_south``       35 fF       129.6 ps        South input setup at 36 fF, SS
+``clk_north``       22 fF       81.9 ps         Result input setup at 23 fF, SS
+Data outputs        48 fF       318.7 ps        Driver transition limit at 49 fF, SS
 ==================  ==========  ==============  ======================================
 
-The port drivers stay within their Liberty limits up to these loads. In
-shift at SS the data outputs reach 321.1 ps at the port at 49 fF while
-their drivers stay within the 320 ps limit, because the wire to the port
-adds to the transition.
+The port drivers stay within their Liberty limits up to these loads. At
+49 fF the drivers of ``north_data[26]`` and ``north_data[27]`` exceed the
+320 ps transition limit at SS, in both modes.
 
 The cost of each femtofarad above 10 fF is given in the following table,
-from the loads of 10 and 40 fF in run L4. On a forwarded clock it is the
+from the loads of 10 and 40 fF in run L5. On a forwarded clock it is the
 delay of the edge at the pin, which each losing check gives up in full.
 
 ==================  ==========  ==========  ======================================
@@ -154,15 +156,17 @@ Outputs             SS          FF          Checks that lose it
 ``clk_south``       1.57 ps/fF  0.79 ps/fF  South and request input setup,
                                             south and request output hold
 ``clk_north``       1.56 ps/fF  0.78 ps/fF  Result input setup, result output hold
-Data outputs        2.74 ps/fF  1.28 ps/fF  Output setup of the loaded port
+Data outputs        2.72 ps/fF  1.26 ps/fF  Output setup of the loaded port
 ==================  ==========  ==========  ======================================
 
 Above about 92 fF the port drivers are beyond the loads of their Liberty
 tables, so the timer's figures there are extrapolated. The groups were
 loaded one at a time, and a load on a clock and its data together was not
-timed. In shift the forwarded clocks carry no budget, and the load changed
-no hold slack. In shift the budgets held up to 160 fF, so the limits
-above come from the functional mode.
+timed. In shift the forwarded clocks carry no budget, so their load
+changed no slack, and a load on the data outputs raised their hold slack.
+In shift the budgets held up to 160 fF, and the drivers' Liberty limits
+stopped the forwarded clocks at 88 fF and the data outputs at 48 fF, at
+SS. The data outputs' limit above therefore holds in both modes.
 
 3. Host rules
 =============
@@ -319,9 +323,9 @@ blockages on M1 to M7 over the ring. On M5 the ring's south side is left
 open only in a 0.192 um slot at each of the 15 signal pins. The PLL's own
 signal nets are ``ref_clk``, ``cfg[11:0]``, ``lock`` and ``clk_out``. Each
 crosses the ring straight, at right angles to the PLL's edge, on the
-shortest path to its pin. On the placed and routed top of the build that
-run T25 signed off, the project's own layout checks find no cell in the
-keep-out, the 15 PLL nets as the only nets that cross the ring on M5, and
+shortest path to its pin. On the placed and routed top of run T26, the
+project's own layout checks find no cell in the keep-out, the 15 PLL nets
+as the only nets that cross the ring on M5, and
 no other net over the keep-out on any of M1 to M7. The broadcast bus passes the keep-out in two halves through the 10 um
 passages on either side.
 
@@ -347,9 +351,9 @@ check from sign-off's per-net report.
 ``clk_out`` may drive at most 15 fF. It leads only to the core clock mux,
 which is fixed just outside the ring below the pin. As built, the tree
 builder puts one ``BUFx16f`` between the two, beside the mux, and
-``clk_out`` drives that buffer's input and 0.54 fF of wire. Sign-off's
-capacitance check of run T25 reads 2.80 fF at SS and 3.26 fF at FF on
-``clk_out``.
+``clk_out`` drives that buffer's input and 1.03 fF of wire. Sign-off's
+capacitance check of run T25 reads 2.80 fF at SS and 3.26 fF at
+FF on ``clk_out``.
 
 The 12 configuration inputs come from a register on ``ref_clk`` at the
 spine's south end, beside the APB registers. Lock is asynchronous. A loss
@@ -361,16 +365,16 @@ have no hold check because the view gives ``lock`` no arc. In test mode
 carry no bound on it, and flat timing checks that no path from
 ``u_pll/lock`` reaches a register or port in shift.
 
-Flat timing of run F13 checks every ``cfg`` bit against the PLL's setup and
+Flat timing of run F14 checks every ``cfg`` bit against the PLL's setup and
 hold and times the lock paths, in the functional mode as in the following
 table. In shift the ``cfg`` figures are the same.
 
 ============================  ===================  =================  =================
 Check                         Limit                Worst slack at SS  Worst slack at FF
 ============================  ===================  =================  =================
-``cfg`` setup to ``ref_clk``  150 ps               +9,495.4 ps        +9,651.2 ps
-``cfg`` hold to ``ref_clk``   50 ps                +141.0 ps          +55.2 ps
-``lock``, 10 paths            10 ns maximum delay  +9,213.1 ps        +9,559.5 ps
+``cfg`` setup to ``ref_clk``  150 ps               +9,488.1 ps        +9,651.6 ps
+``cfg`` hold to ``ref_clk``   50 ps                +127.4 ps          +51.4 ps
+``lock``, 10 paths            10 ns maximum delay  +9,227.3 ps        +9,560.0 ps
 ============================  ===================  =================  =================
 
 6. Slices
@@ -398,25 +402,25 @@ Every functional and scan port  func   393 / 0 ps                296 ps
 Every port                      shift  5,036 / 0 ps              4,939 ps
 ==============================  =====  ========================  =====================
 
-Flat timing of run F13 times the top with the four slice netlists and their
+Flat timing of run F14 times the top with the four slice netlists and their
 parasitics in place of the slice's views. Its worst slack across each
 slice boundary is given in the following table, in ps, with setup at SS
 and hold at FF in func mode unless the column says otherwise. "In" runs
 from a spine register to a slice input register, "out" from a slice
 output register to a spine register. In shift every setup slack exceeds
-4.5 ns, and the hold out of each slice is the same as in func mode.
+3.7 ns, and the hold out of each slice is the same as in func mode.
 
 ============  ========  =========  =======  ========  ==============
 Slice         Setup in  Setup out  Hold in  Hold out  Hold in, shift
 ============  ========  =========  =======  ========  ==============
-``u_slice0``    +138.3     +414.7    +81.1     +26.5           +37.7
-``u_slice1``     +90.2     +407.9    +77.5     +25.8           +28.7
-``u_slice2``    +133.8     +363.1    +83.0     +52.1           +83.0
-``u_slice3``    +136.9     +375.5    +81.8     +32.0           +81.8
+``u_slice0``    +134.8     +407.4    +76.0     +14.1           +36.1
+``u_slice1``    +125.2     +317.6    +76.0     +17.4           +27.1
+``u_slice2``    +157.3     +284.7    +73.9     +68.9           +73.9
+``u_slice3``    +153.0     +294.7    +69.8     +46.3           +69.8
 ============  ========  =========  =======  ========  ==============
 
-Slice 1 has the least setup slack into it and the least hold slack out
-of it. No path across a slice boundary fails in
+Slice 1 has the least setup slack into it, and slice 0 the least hold
+slack out of it. No path across a slice boundary fails in
 either mode at SS or FF.
 
 7. Power
@@ -447,7 +451,7 @@ Columns and rows are 50 um apart. The VDD array leaves out its site at
 (265.476, 240.42), over the PLL, and the VSS array leaves out the two sites
 of the PLL pair. After a build, ``build/ann_top/bumps.tsv`` lists every
 bump with its net, center (x, y) and pad size of 16 um, from which the
-chip's bump map can be made. In the build of run T25 it lists these 208
+chip's bump map can be made. In the build of run T26 it lists these 208
 bumps. The hand-off set carries the same file as ``ann_top_bumps.tsv``
 (section 9.1).
 
@@ -470,8 +474,8 @@ and ``VSSPLL`` to its PLL supply, apart from the core's.
 7.2 Current and drop
 --------------------
 
-The block draws 506.1 mW at SS on the workload run of run T25, which is
-about 0.80 A at 0.63 V, or 8.2 mA for each VDD bump. Each slice counts
+The block draws 509.0 mW at SS on the workload run of run T26, which is
+about 0.81 A at 0.63 V, or 8.2 mA for each VDD bump. Each slice counts
 with the 116.5 mW of its own run (run S17), and the SRAMs and the PLL
 count with their stated power, so the figure is an estimate in that sense.
 It is taken at SS, where the cells leak several times what they leak at
@@ -480,8 +484,8 @@ specification (Power), mainly because the SRAMs count 375 mW in it
 against 156 mW in the estimate. Section 7.3 breaks the figure down by
 source and gives the figure on which the chip should plan its supply.
 
-The static drop is taken at SS, at the 506.1 mW above, with an ideal supply
-on every bump pin shape.
+The static drop is taken at SS, at the 506.1 mW of run T25, with an
+ideal supply on every bump pin shape.
 The drop in the package and the chip's own grid comes on top of it. The
 figures from sign-off are given in the following table, the slice's from
 run S17 and the top's from run T25.
@@ -509,9 +513,9 @@ limits. On release 1.1's build the same sum at SS gave the power of
 sign-off within 0.01 mW (runs P1 and T24). That comparison was not made
 again, because run P2 ran at TT only.
 
-Run P2 is ``make power-sources`` on the layout of run T25, with the
-workload activity of runs T25 and S17. Its breakdown at TT (0.70 V, 25 C)
-is given in the following table, in mW.
+Run P2 is ``make power-sources`` on the layout of run T25, with
+the workload activity of runs T25 and S17. Its breakdown at TT
+(0.70 V, 25 C) is given in the following table, in mW.
 
 ==================================  =====  ========  ========  ========
 Source                              Count  Dynamic   Leakage   Total
@@ -538,13 +542,13 @@ build.
 ======  ==============  ==============  =======  ========  =======  ==============
 Corner  Supply          Standard cells  Leakage  Block     Current  Run
 ======  ==============  ==============  =======  ========  =======  ==============
-SS      0.63 V, 100 C   127.0 mW        14.6 mW  506.1 mW  0.80 A   T25 and S17
+SS      0.63 V, 100 C   129.9 mW        14.6 mW  509.0 mW  0.81 A   T26 and S17
 TT      0.70 V, 25 C    147.5 mW        8.1 mW   526.7 mW  0.75 A   P2
 FF      0.77 V, 0 C     191.5 mW        7.7 mW   570.7 mW  0.74 A   P1, release 1.1
 ======  ==============  ==============  =======  ========  =======  ==============
 
 The chip should plan its supply current on the SS figure of section 7.2,
-506.1 mW or 0.80 A, because the block draws the most current there and
+509.0 mW or 0.81 A, because the block draws the most current there and
 the static drop is taken at it. The power is largest at FF, because the
 cells' dynamic power grows with the supply while their leakage stays
 small, so the chip's power and thermal budget should take the FF figure.
@@ -582,7 +586,7 @@ Scan in               Scan out               Level
 
 Chains are stitched by placement, so their order and lengths are those of
 the final netlist. Each slice chain holds 1,911 to 1,920 flops and each
-spine chain 1,872, as given in the design specification (Test).
+spine chain 1,966 or 1,967, as given in the design specification (Test).
 In test mode ``test_mode`` is 1. Every clock root is then switched to
 ``scan_clk``, the PLL is bypassed, and the reset synchronizers pass the
 reset ports straight through, so the tester controls every domain's reset
@@ -597,21 +601,21 @@ the lock synchronizer. A loss of lock changes no register, ``STATUS`` bit 1
 (PLL lock) reads 1, and no captured value depends on lock, so the tester
 needs no mask for it.
 
-``scan_en`` reaches all 95,484 scan flops and 776 clock gates of both levels
+``scan_en`` reaches all 96,427 scan flops and 776 clock gates of both levels
 through a buffer tree in each level. Sign-off times it as an input on
 ``scan_clk`` with the 4 ns outside budget of the other test ports. On the
-current layout the tester must change ``scan_en`` at least 1.0 ns before
+current layout the tester must change ``scan_en`` at least 1.7 ns before
 the next rising edge of ``scan_clk`` at the ports, and no sooner than
-0.6 ns after the last one. These limits are taken from flat timing across
-both levels (run F13), whose figures are given in the following table and
+0.5 ns after the last one. These limits are taken from flat timing across
+both levels (run F14), whose figures are given in the following table and
 count from a change at the port. They belong to this layout, and flat
 timing reports them again for every new one.
 
 ======  ============  ==================  ==========  ==================
 Corner  Setup slack   Change before edge  Hold slack  Change after edge
 ======  ============  ==================  ==========  ==================
-SS      4,312.9 ps    969.0 ps            92.0 ps     530.5 ps
-FF      5,039.6 ps    509.7 ps            42.2 ps     353.3 ps
+SS      3,727.3 ps    1,609.4 ps          77.2 ps     491.4 ps
+FF      4,651.6 ps    935.4 ps            34.9 ps     324.0 ps
 ======  ============  ==================  ==========  ==================
 
 9. Hand-off views
@@ -766,25 +770,25 @@ Liberty view at its ports   Each of ann_top_ss.lib, _tt and _ff   ann_top.v and 
                                                                   the same corner
 ==========================  ====================================  ================================
 
-The worst slack of run H8 is given in the following table, in ps, with
+The worst slack of run H9 is given in the following table, in ps, with
 the figures that each part is compared with.
 
 =====  ======  ===========  ========  ==========  ========  ===========  ========  ==========  ========
 Mode   Corner  Setup,       Sign-off  Setup,      Flat      Hold,        Sign-off  Hold,       Flat
                views                  flat        timing    views                  flat        timing
 =====  ======  ===========  ========  ==========  ========  ===========  ========  ==========  ========
-func   SS      +23.0        +23.0     +22.9       +22.9     +18.8        +18.8     +18.8       +18.8
-func   FF      +189.7       +189.7    +189.7      +189.7    +6.2         +6.2      +6.1        +6.1
-shift  SS      +1,318.8     +1,318.8  +1,221.5    +1,222.8  +18.8        +18.8     +18.8       +18.8
-shift  FF      +1,586.8     +1,586.8  +1,531.8    +1,531.5  +6.2         +6.2      +6.1        +6.1
+func   SS      +20.2        +20.2     +20.0       +20.0     +22.0        +22.0     +22.0       +22.0
+func   FF      +164.3       +164.3    +164.5      +164.5    +6.2         +6.2      +6.3        +6.3
+shift  SS      +1,280.4     +1,280.4  +1,185.5    +1,185.5  +22.0        +22.0     +22.0       +22.0
+shift  FF      +1,579.6     +1,579.6  +1,525.2    +1,525.2  +6.2         +6.2      +6.3        +6.3
 =====  ======  ===========  ========  ==========  ========  ===========  ========  ==========  ========
 
 The part on the slice's views gives sign-off's figures exactly, and the
-flat part agrees with flat timing within 1.4 ps. In the functional mode
-the flat figures of setup lie within 0.1 ps of sign-off's, and at SS both
-timers find the same worst path, from ``u_exact_scorer.low_product[30][0]``
-to ``u_exact_scorer.partial[7][17]``. In shift mode the flat figures lie
-about 96 ps (SS) and 55 ps (FF) below sign-off's on the path from
+flat part gives those of flat timing exactly. In the functional mode the
+flat figures of setup lie within 0.2 ps of sign-off's, and at SS both
+timers find the same worst path, from the input ``north_ready`` to
+``u_results.u_north_out.port_data[63]``. In shift mode the flat figures lie
+about 95 ps (SS) and 54 ps (FF) below sign-off's on the path from
 ``rst_n`` to ``north_valid``, because the project's timer, which flat
 timing also uses, credits an input-to-output path nothing for the spread
 of late and early arrival at its budgets' reference pin. The constraint

@@ -236,11 +236,7 @@ them on its side, and the host must keep its own.
   query with no valid candidate returns its 10 invalid result beats without
   any candidate vector.
 - Candidate beats are accepted against free room at the exact scorer, which
-  is never short while a result buffer is free. With ``north_ready`` at 1
-  it is short only when the last candidate beat of a query arrives while
-  the lists of two earlier queries fill both result buffers, which takes
-  two queries of very few candidates in a row, and then only until the
-  older list's result beats have left.
+  is never short while a result buffer is free or ``north_ready`` is 1.
 - An index load waits at its header until every slice has finished scanning
   for every query accepted before it. A query sees every load accepted
   before it and none after.

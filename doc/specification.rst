@@ -323,41 +323,41 @@ exact scorer. The units of the spine are listed in the following table.
 ===================  ======================  ==========  ===================================================
 Unit                 Instances               Place (um)  Function
 ===================  ======================  ==========  ===================================================
-Ingress              ``u_ingress``           4 to 133    South input register, skid buffer, kind decode,
+Ingress              ``u_ingress``           5 to 127    South input register, skid buffer, kind decode,
                                                          query store and slice credits, candidate FIFO
                                                          credits, load hold, ``south_ready``
-Broadcast            ``u_broadcast``         35 to 415   Fixed-latency stages with taps for the lower
+Broadcast            ``u_broadcast``         43 to 400   Fixed-latency stages with taps for the lower
                                                          slices, the upper slices and the scorer
-Return               ``u_return``            19 to 160   Slice credits, scan ends and candidate lists
+Return               ``u_return``            17 to 145   Slice credits, scan ends and candidate lists
                                                          carried along the spine
-Merge                ``u_cand_merge``        37 to 122   Candidate sets of two queries, merge of the four
+Merge                ``u_cand_merge``        29 to 110   Candidate sets of two queries, merge of the four
                                                          lists
-Request port         ``u_request_out``       3 to 70     One request a valid candidate on ``req_*``
-Identity store       ``u_cand_queue``        358 to 408  4 x 48 request identities and a candidate count
+Request port         ``u_request_out``       3 to 65     One request a valid candidate on ``req_*``
+Identity store       ``u_cand_queue``        411 to 462  4 x 48 request identities and a candidate count
                                                          per query
-Query store          ``u_query_store``       166 to 338  4 queries of 1,024 bits for exact scoring
-Exact scorer         ``u_exact_scorer``      152 to 314  Candidate FIFO, 32-MAC array
-Top-10               ``u_top10``             421 to 452  Top-10 insertion
-Results              ``u_results``           424 to 461  Two result buffers, result order, 10 result
+Query store          ``u_query_store``       163 to 326  4 queries of 1,024 bits for exact scoring
+Exact scorer         ``u_exact_scorer``      144 to 300  Candidate FIFO, 32-MAC array
+Top-10               ``u_top10``             356 to 395  Top-10 insertion
+Results              ``u_results``           347 to 398  Four result buffers, result order, 10 result
                                                          beats a query on ``north_*``
-APB and PLL control  ``u_apb_regs``,         4 to 12     Register file, core register crossing, PLL
+APB and PLL control  ``u_apb_regs``,         3 to 11     Register file, core register crossing, PLL
                      ``u_core_regs``,                    configuration register, lock synchronizers
                      ``u_pll_ctrl``
-Reset control        ``u_reset_ctrl``        6 to 209    Reset synchronizers, latched reset event, core
+Reset control        ``u_reset_ctrl``        8 to 159    Reset synchronizers, latched reset event, core
                                                          hold
 ===================  ======================  ==========  ===================================================
 
 The place of a unit is the span, north of the die's south edge, that holds
-the middle 80% of its registers in the placed top of run T25. The die is
+the middle 80% of its registers in the placed top of run T26. The die is
 480.87 um high, and the PLL's keep-out spans 223.42 to 257.42 um. No unit
 is given a region, so the timing-driven placer puts each unit where its
 connections pull it. The merge and the request port stand in the south
 half beside ingress, the query store and the exact scorer's FIFO and MAC
-array from about 150 to 340 um around the keep-out, and the identity
-store, the top-10 and the results near the north edge. Most reset
-synchronizers are at the south end. The core reset's synchronizer stands
-at about 188 um, and the north port reset's just north of the keep-out, at
-about 258 um.
+array from about 145 to 325 um around the keep-out, the results and the
+top-10 from about 350 to 400 um, and the identity store at the north edge.
+Most reset synchronizers are at the south end. The core reset's
+synchronizer stands at about 155 um, and the north port reset's north of
+the keep-out, at about 330 um.
 
 4.2 Ingress and broadcast
 -------------------------
@@ -392,22 +392,21 @@ takes each identity from the identity store in order, and a query with no
 valid candidate completes at once with 10 invalid result beats.
 
 A query with candidates reserves a result buffer with its last candidate
-beat, which waits while the lists of two earlier queries fill both
-buffers. Every other candidate beat is taken at once. A query with no
-candidate needs no buffer. Every result, list or not, takes an entry of a
-four-entry order queue until its last beat has left, so the results leave
-in query order. With ``north_ready`` at 0 the scorer therefore stalls once
-both buffers are full. With ``north_ready`` at 1 it stalls only when two
-queries end while an earlier list is still being sent, which takes two
-queries of very few candidates in a row, and then until that list has
-left. Three queries of 48, 1 and 1 candidates, followed by a fourth with
-its vectors back to back, left the fourth's beats refused for 7 cycles.
+beat, and a query with no candidate needs none. The results unit has four
+result buffers, one for each query that the host may keep outstanding, so
+the lists of three earlier queries leave a buffer free for the fourth's.
+Every result, list or not, takes an entry of a four-entry order queue
+until its last beat has left, so the results leave in query order.
 
 The scorer's candidate FIFO absorbs the beats in flight when the scorer
-stalls. Ingress sends a candidate beat only against a FIFO
-credit, and a beat that meets an empty FIFO bypasses it. The FIFO depth
-covers the credit round trip. Two broadcast stages up, the FIFO write,
-about three stages back to ingress and the credit decision come to about 8
+stalls, which it does only while all four result buffers are full and
+``north_ready`` is 0, and for one cycle for each result with no candidate
+that starts ahead of a beat. With at most four queries outstanding, no
+candidate beat is left to arrive while all four buffers are full. Ingress
+sends a candidate beat only against a FIFO credit, and a beat that meets an
+empty FIFO bypasses it. The FIFO depth covers the credit round trip. Two
+broadcast stages up, the FIFO write, about three stages back to ingress and
+the credit decision come to about 8
 cycles, so the planned depth is 8 beats, or two candidates.
 
 The 32-MAC array takes one beat of 32 int8 a cycle and accumulates the four
@@ -480,10 +479,11 @@ Measured  Transfer on north                             Edge 11 in the bench (wo
 
 The stage counts above are planned, and the measured rows come from the
 latency simulation and the bench's figure ``result_latency_cycles``. In
-the placed top of run T25 the data registers of each broadcast stage
-spread over 200 um or more of the spine, those of the third stage from
-about 260 to 464 um, so no stage stands at its planned distance, but the
-counts at the slice input registers are those of the plan. A result comes
+the placed top of run T26 the broadcast unit's data registers spread over
+18 to 222 um (``lower_data``), 184 to 292 um (``east_data``) and 222 to
+469 um (``upper_data``) of the spine, so no stage stands at its planned
+distance, but the counts at the slice input registers are those of the
+plan. A result comes
 two edges inside its budget.
 
 6. Floorplan
@@ -583,10 +583,10 @@ Die                                         500 x 450 um    530.928 x 480.87 um
 The lower slices stand at y = 1.152 um and the upper ones at
 y = 245.376 um. The PLL is placed at (250.476, 228.42) um, so its keep-out
 spans 245.476 to 285.476 um in x and 223.42 to 257.42 um in y, and its
-center lies within 0.02 um of the die's. The final spine of run T25 holds
-60,580 cells without taps and fill, 18,734 of them flops, against the
+center lies within 0.02 um of the die's. The final spine of run T26 holds
+65,528 cells without taps and fill, 19,677 of them flops, against the
 estimate of 35,000 cells in section 2.1 (section 6.4 gives where they are).
-Their 11,541 um2 of cell area fill about 42% of the column's 27,400 um2
+Their 12,220 um2 of cell area fill about 45% of the column's 27,400 um2
 outside the keep-out.
 
 All functional ports except the results are on the south edge of the
@@ -632,6 +632,10 @@ Result buffer reservation  ``ann_exact_scorer`` reserves a result        Candida
                            and a query with no candidate takes none.     query and an empty one held both result
                            ``ann_results`` keeps the results in query    buffers (design review, finding 47)
                            order in a four-entry queue
+Four result buffers        ``ann_results`` holds four result buffers,    Candidate beats were held with
+                           one for each query slot, in place of two,     ``north_ready`` at 1 while a full query
+                           and ``ann_exact_scorer`` counts four          and two of one candidate held both
+                                                                         buffers (design review, finding 48)
 =========================  ============================================  ========================================
 
 6.4 Cells by unit
@@ -640,13 +644,13 @@ Result buffer reservation  ``ann_exact_scorer`` reserves a result        Candida
 Section 2.1 estimates 75,000 cells for a slice, with about 15,500 flops
 (section 6.1), and 35,000 cells for the spine. The RTL synthesizes to
 78,229 cells and 19,191 flops in the slice, the netlist of run S17, and to
-52,313 cells and 18,734 flops in the spine, the netlist of run
-T25. The flat synthesis reports no count by module, so each level
+56,152 cells and 19,677 flops in the spine, the netlist of run
+T26. The flat synthesis reports no count by module, so each level
 is synthesized a second time with every module kept, while logic is still
 optimized over their borders, and a script counts the cells and flops
 below each instance of the level's top (``make cells-by-unit``). That
 synthesis gives 74,572 cells in the slice, 4.7% below the flat one with the
-same flops, and 52,423 cells in the spine, 0.2% above it. Its
+same flops, and 55,849 cells in the spine, 0.5% below it. Its
 counts for the slice are given in the following table.
 
 ==================  ======================================  ======  ======
@@ -675,39 +679,40 @@ The counts for the spine are given in the following table.
 =================  ===================================  ==========  ==========
 Unit               Instance                             Cells       Flops
 =================  ===================================  ==========  ==========
-Exact scorer       ``u_exact_scorer``                   14,356      3,706
-Merge              ``u_cand_merge``                     10,841      3,813
-Identity store     ``u_cand_queue``                     10,238      2,931
-Results            ``u_results``                        4,310       1,123
-Query store        ``u_query_store``                    4,141       4,096
-Ingress            ``u_ingress``                        2,007       1,090
-Top-10             ``u_top10``                          1,474       537
-Broadcast          ``u_broadcast``                      1,366       813
+Exact scorer       ``u_exact_scorer``                   14,518      3,707
+Merge              ``u_cand_merge``                     10,850      3,813
+Identity store     ``u_cand_queue``                     10,141      2,931
+Results            ``u_results``                        7,624       2,065
+Query store        ``u_query_store``                    4,142       4,096
+Ingress            ``u_ingress``                        2,011       1,090
+Top-10             ``u_top10``                          1,470       537
+Broadcast          ``u_broadcast``                      1,367       813
 Return             ``u_return``                         666         333
-Core registers     ``u_core_regs``                      245         71
-Request port       ``u_request_out``                    196         66
-APB registers      ``u_apb_regs``                       152         47
+Core registers     ``u_core_regs``                      250         71
+Request port       ``u_request_out``                    195         66
+APB registers      ``u_apb_regs``                       155         47
 PLL control        ``u_pll_ctrl``                       111         44
-Identity pipeline  ``u_identity_pipe``                  86          44
+Identity pipeline  ``u_identity_pipe``                  85          44
 Reset control      ``u_reset_ctrl``, ``u_enable_sync``  29          20
 Clock muxes        three of ``ann_clock_mux``           6           0
-Spine top module   ``ann_top``                          2,199       0
-Spine                                                   52,423      18,734
+Spine top module   ``ann_top``                          2,229       0
+Spine                                                   55,849      19,677
 =================  ===================================  ==========  ==========
 
 The spine is where the estimate is off. The storage of its units comes to
-13,244 bits: the query store's 4,096, the merge sets'
-3,456, the identity store's 2,688, the candidate FIFO's 2,048, the
-result buffers' 920 and the result order's 36. The kit's plain flop (``DFFHQNx1``) has only an
+14,164 bits: the query store's 4,096, the merge sets'
+3,456, the identity store's 2,688, the candidate FIFO's 2,048, the four
+result buffers' 1,840 and the result order's 36. The kit's plain flop (``DFFHQNx1``) has only an
 inverted output and no enable pin, and synthesis keeps every register's
-polarity. In the flat netlist 8,106 of the spine's flops have an
-inverter at their data pin, and 8,983 an ``AO32`` or ``OAI22`` gate,
+polarity. In the flat netlist 8,109 of the spine's flops have an
+inverter at their data pin, and 9,859 an ``AO32`` or ``OAI22`` gate,
 the form that a load enable or a synchronous reset takes in front of such a
-flop. The flops and these cells alone come to 35,823, against the
+flop. The flops and these cells alone come to 37,645, against the
 estimate of 35,000 for the whole spine.
 
-The exact scorer, the merge and the identity store hold two thirds of the
-spine's cells. The exact scorer holds the candidate FIFO of 8 beats of 256
+The exact scorer, the merge and the identity store hold 64% of the
+spine's cells, and the results unit, with its four lists of 10 places of 46
+bits and the multiplexer that picks the north beat's place, another 14%. The exact scorer holds the candidate FIFO of 8 beats of 256
 bits and forms its 32 int8 products as 64 products of a query nibble and a
 vector byte, which an adder tree sums into eight partial sums a beat. Its
 cells besides its flops are these multipliers and adders and the FIFO's
@@ -716,7 +721,7 @@ entries of 36 bits, and loads the next head of each slice from that
 slice's 24 entries. The identity store keeps 192 request identities of 14
 bits in flops and reads its head through 12 banks of 16 entries.
 
-The final layout of run T25 holds 60,580 spine cells, 8,267 more than
+The final layout of run T26 holds 65,528 spine cells, 9,376 more than
 synthesis. They are buffers of the timing repairs,
 hold buffers and the clock tree. Nothing in the design was padded or cut to
 reach either figure.
@@ -750,8 +755,8 @@ delay of 10,000 - (5,000 - 36) = 5,036 ps. A register's clock to output or
 setup and a few tens of um of wire use a small part of 296 ps.
 
 The hold across the boundary depends on both clock trees and is checked by
-flat timing. In run F13 every path across a slice boundary has at least
-90.2 ps of setup slack at SS and 25.8 ps of hold slack at FF, in func mode
+flat timing. In run F14 every path across a slice boundary has at least
+125.2 ps of setup slack at SS and 14.1 ps of hold slack at FF, in func mode
 and in shift. The integration notes (Slices) give the slack of each slice.
 
 8. Timing plan
@@ -799,7 +804,7 @@ constraints carry no bound on it.
 
 The power estimate is built up in the following table at the slow corner,
 beside the figures of the top's sign-off power check on the workload run
-(run T25, with each slice from run S17).
+(run T26, with each slice from run S17).
 
 ==========================  ======  ===========  ============  ===========
 Item                        Count   Each         Estimate      Measured
@@ -807,8 +812,8 @@ Item                        Count   Each         Estimate      Measured
 fakeram_256x128             48      3 mW         144 mW        331.5 mW
 fakeram7_64x256             8       1.5 mW       12 mW         43.6 mW
 PLL                         1       4 mW         4 mW          4.0 mW
-Logic and clock tree        --      --           About 140 mW  127.0 mW
-Block                       --      --           About 0.3 W   506.1 mW
+Logic and clock tree        --      --           About 140 mW  129.9 mW
+Block                       --      --           About 0.3 W   509.0 mW
 ==========================  ======  ===========  ============  ===========
 
 The measured figures are taken at SS, where the cells leak several times
@@ -821,7 +826,7 @@ SRAMs make up the difference from the estimate (93.8 mW a slice against
 39 mW), while the logic comes close to it. The activity comes from a run
 without cell delays, so glitch power is left out.
 
-At 0.63 V the block draws about 0.80 A, or 2.0 W/mm2 over the die.
+At 0.63 V the block draws about 0.81 A, or 2.0 W/mm2 over the die.
 
 The top's grid is a mesh on M8 and M9 fed from micro-bumps of 16 um on a
 50 um pitch. The VDD and VSS arrays stand on the same 11 columns, and the
@@ -860,7 +865,7 @@ Net             Limit     At 0.63 V   Measured                       Read from
 ==============  ========  ==========  =============================  ===================
 Core, slice     0.5%      3.2 mV      VDD 0.41%, VSS 0.37%           Run S17
 Core, top       2.5%      15.8 mV     VDD 2.02%, VSS 1.82%           Run T25
-PLL pair        2.0%      12.6 mV     VDDPLL 0.53%, VSSPLL 1.15%     Run T25, per net
+PLL pair        2.0%      12.6 mV     VDDPLL 0.53%, VSSPLL 1.15%     Run T25
 ==============  ========  ==========  =============================  ===================
 
 The top's worst VDD drop, 12.7 mV, is near the center of slice 0, and its
@@ -882,18 +887,19 @@ event is a scan flop (``SDFH*``) on one of 50 chains, 10 in each slice and
 Level      Chains  Ports at the top            Scan flops   A chain
 =========  ======  ==========================  ===========  ==========================
 Slice i    10      ``scan_in[10i+9:10i]``      19,191       1,911 to 1,920
-Spine      10      ``scan_in[49:40]``          18,720       1,872
-Block      50      ``scan_in[49:0]``           95,484
+Spine      10      ``scan_in[49:40]``          19,663       1,966 to 1,967
+Block      50      ``scan_in[49:0]``           96,427
 =========  ======  ==========================  ===========  ==========================
 
 ``scan_out`` uses the same bit ranges. The lengths are those of the final
 netlists, as the scan shift simulation of the top netlist with its four
 slices counts them. The simulation shifts through all 50 chains and passes.
 
-Chains are planned at under about 2,000 flops, and no spine chain may be
-longer than the longest slice chain, because the longest chain sets the
-shift time of the block. The spine has 18,734 flops, and the 18,720 of
-them that have scan share its 10 chains, 1,872 each. The 95 flops of the
+Chains are planned at under about 2,000 flops. The longest chain sets the
+shift time of the block, and since the four result buffers the spine's
+chains are the longest, 47 flops longer than the longest slice chain
+(design review, finding 50). The spine has 19,677 flops, and the 19,663 of
+them that have scan share its 10 chains, 1,966 or 1,967 each. The 95 flops of the
 reference and APB domains open the last spine chain, which takes that
 many fewer core flops. Chains are
 stitched by placement after global placement, stitched again leaf by leaf
@@ -933,11 +939,14 @@ runs cover bursts of queries, empty and short lists, long back-pressure on
 reset alone and together, in mid-traffic and at its minimum length. The
 ``apb`` run also enters test mode with every reset low, drops lock at a
 random time in mid-traffic and expects ``STATUS``, ``CTRL`` and the traffic
-to be undisturbed. The ``burst`` run ends with queries of 48 candidates
-around a query of none, two or three candidates and around two empty
-queries, with ``north_ready`` at 1 and the vectors held until the requests
-are out and then returned back to back, and fails on any refused candidate
-beat.
+to be undisturbed. The ``burst`` run holds ``north_ready`` at 0 while five
+queries are sent and fails if any candidate beat waits, since the four
+lists fit the four result buffers. It ends with queries of 48 candidates
+around one query of none, two or three candidates and around two or three
+queries of none, one or two, and with eight random rounds of four to six
+full and small queries, with ``north_ready`` at 1
+and the vectors held until the requests are out and then returned back to
+back, and fails on any refused candidate beat.
 
 The workload run loads a full index with equal partitions and streams
 queries as fast as they are accepted. It prints the figures in the following
@@ -971,7 +980,8 @@ List order         Lane list          A valid place follows an invalid one, or s
                                       place before it
 Test clock         Clock mux          The output differs from ``scan_clk`` while ``test_mode`` is 1
 Held beat          Exact scorer       A candidate beat waits that is not a query's last beat with no
-                                      result buffer free, or the count of free buffers leaves 0 to 2
+                                      result buffer free, or the count of free buffers leaves 0 to 4
+                                      or steps by more than one
 Result buffers     Results            A list is written into a full buffer, the order queue is
                                       written while full, or a list at its head finds no full buffer
 =================  =================  ==============================================================
