@@ -58,6 +58,10 @@ set spine_width    60.0
 set slice_channel  10.0
 set pll_ring       5.0
 
+# The M5 straps stop this far short of the ring's south side, so that the
+# PLL's nets can climb to their pins on M5 tracks
+set pll_crossing_gap 2.0
+
 # A margin of four rows keeps the grid's straps clear of the edge pins. The
 # slices sit on the common grid of the M4 and M6 tracks, so the channel is
 # the largest multiple of that grid not over its limit.

@@ -220,9 +220,8 @@ foreach slice [instances_of ann_slice] {
 # The PLL's own nets climb to its pins on M5 tracks, and an M5 strap that
 # ended at the ring on one of those tracks would stand in their way. The
 # M5 straps therefore stop short of the ring's south side.
-set crossing_gap 2.0
 lappend cutout_obstructions [odb::dbObstruction_create $block [$tech findLayer M5] \
-    [um [expr {$pll_x0 - $pll_ring}]] [um [expr {$pll_y0 - $pll_ring - $crossing_gap}]] \
+    [um [expr {$pll_x0 - $pll_ring}]] [um [expr {$pll_y0 - $pll_ring - $pll_crossing_gap}]] \
     [um [expr {$pll_x1 + $pll_ring}]] [um [expr {$pll_y0 - $pll_ring}]]]
 
 # ---------------------------------------------------------------------------
