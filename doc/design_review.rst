@@ -25,8 +25,8 @@ command's mutant check of the changed bench, finding 46 from the first
 sign-off runs of the changed top, and finding 47 from a case of the
 flow-control rules worked through the built block. Finding 48 came from a
 further case of the same rule, findings 49 to 53 from the review of the
-change that mends it, and finding 54 from the hand-off check of the top
-built with that change. The findings are listed in the following table.
+change that mends it, finding 54 from the hand-off check of the top
+built with that change, and finding 55 from its release sign-off run. The findings are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -638,6 +638,20 @@ built with that change. The findings are listed in the following table.
        clock.
      - Hand-off check in run H9 (1185.5 ps in both), flat timing's bad
        input ``flat_reference_sdc_missing``
+   * - 55
+     - The static drop of the top with four result buffers was 3.22% on
+       VDD and 4.49% on VSS, against 2.5%, at clock buffers in the eight
+       rows under the PLL ring's south side. The M5 straps stop 2 um short
+       of the ring there, so that the PLL's nets can climb to their pins,
+       and the rails draw their supply from straps beyond the keep-out's
+       width. The clock tree's root buffers beside the fixed core clock mux
+       stood in those rows, where release 1.3's layout had 11.5 mV.
+     - Serious
+     - Placement keeps movable cells out of those rows across the
+       keep-out's width, except in the columns of the fixed mux and taps.
+     - Sign-off's IR group on the rebuilt top, run T28 (VDD 2.02%, VSS
+       1.32%), with its layout groups and the own layout and timing
+       checks. No whole sign-off run of that layout was made.
 
 2. Findings against the records
 ===============================

@@ -341,7 +341,7 @@ and M9 is cut out around the keep-out and both pads with 2 um of clearance.
 The chip connects the two bumps to its PLL supply at the core voltage.
 
 The pair draws 4 mW, which is 6.3 mA at 0.63 V, and must stay within 2.0%
-(12.6 mV) of static drop. In run T25 the drop is 3.35 mV (0.53%) on
+(12.6 mV) of static drop. In runs T27 and T28 the drop is 3.35 mV (0.53%) on
 ``VDDPLL`` and 7.23 mV (1.15%) on ``VSSPLL``, read by the project's own
 check from sign-off's per-net report.
 
@@ -352,8 +352,8 @@ check from sign-off's per-net report.
 which is fixed just outside the ring below the pin. As built, the tree
 builder puts one ``BUFx16f`` between the two, beside the mux, and
 ``clk_out`` drives that buffer's input and 1.03 fF of wire. Sign-off's
-capacitance check of run T25 reads 2.80 fF at SS and 3.26 fF at
-FF on ``clk_out``.
+capacitance check of run T27 reads 3.29 fF at SS and 3.75 fF at FF on
+``clk_out``.
 
 The 12 configuration inputs come from a register on ``ref_clk`` at the
 spine's south end, beside the APB registers. Lock is asynchronous. A loss
@@ -484,17 +484,19 @@ specification (Power), mainly because the SRAMs count 375 mW in it
 against 156 mW in the estimate. Section 7.3 breaks the figure down by
 source and gives the figure on which the chip should plan its supply.
 
-The static drop is taken at SS, at the 506.1 mW of run T25, with an
+The static drop is taken at SS, at the 509.0 mW of run T27, with an
 ideal supply on every bump pin shape.
 The drop in the package and the chip's own grid comes on top of it. The
 figures from sign-off are given in the following table, the slice's from
-run S17 and the top's from run T25.
+run S18 and the top's from run T28, the layout that keeps cells out of
+the rows under the PLL ring's south side. Run T27, before that change,
+measured 3.22% (20.3 mV) on VDD and 4.49% (28.3 mV) on VSS there.
 
 =============================  ======  =================
 Net                            Limit   Measured
 =============================  ======  =================
 VDD, top                       2.5%    2.02% (12.7 mV)
-VSS, top                       2.5%    1.82% (11.5 mV)
+VSS, top                       2.5%    1.32% (8.31 mV)
 VDD and VSS inside a slice     0.5%    0.41% and 0.37%
 VDDPLL                         2.0%    0.53% (3.35 mV)
 VSSPLL                         2.0%    1.15% (7.23 mV)
@@ -511,26 +513,26 @@ groups of standard cells and the Liberty power of the SRAMs and the PLL,
 and adds the stated power of each SRAM and of the PLL from the sign-off
 limits. On release 1.1's build the same sum at SS gave the power of
 sign-off within 0.01 mW (runs P1 and T24). That comparison was not made
-again, because run P2 ran at TT only.
+again, because run P3 ran at TT only.
 
-Run P2 is ``make power-sources`` on the layout of run T25, with
-the workload activity of runs T25 and S17. Its breakdown at TT
+Run P3 is ``make power-sources`` on the layout of run T27, with
+the workload activity of runs T27 and S18. Its breakdown at TT
 (0.70 V, 25 C) is given in the following table, in mW.
 
 ==================================  =====  ========  ========  ========
 Source                              Count  Dynamic   Leakage   Total
 ==================================  =====  ========  ========  ========
-Standard cells, sequential          --     74.4      0.3       74.6
-Standard cells, clock tree          --     39.7      0.0       39.7
-Standard cells, combinational       --     32.6      0.6       33.1
+Standard cells, sequential          --     76.0      0.3       76.3
+Standard cells, clock tree          --     41.3      0.0       41.4
+Standard cells, combinational       --     32.9      0.6       33.4
 ``fakeram_256x128``, Liberty        48     181.3     6.2       187.5
 ``fakeram7_64x256``, Liberty        8      30.6      1.0       31.6
 PLL, Liberty                        1      0.0       0.0       0.0
-Liberty total                       --     358.6     8.1       366.7
+Liberty total                       --     362.1     8.1       370.2
 ``fakeram_256x128``, stated 3 mW    48     --        --        144.0
 ``fakeram7_64x256``, stated 1.5 mW  8      --        --        12.0
 PLL, stated                         1      --        --        4.0
-Block                               --     --        --        526.7
+Block                               --     --        --        530.2
 ==================================  =====  ========  ========  ========
 
 The block's power at each corner is given in the following table, with
@@ -542,8 +544,8 @@ build.
 ======  ==============  ==============  =======  ========  =======  ==============
 Corner  Supply          Standard cells  Leakage  Block     Current  Run
 ======  ==============  ==============  =======  ========  =======  ==============
-SS      0.63 V, 100 C   129.9 mW        14.6 mW  509.0 mW  0.81 A   T26 and S17
-TT      0.70 V, 25 C    147.5 mW        8.1 mW   526.7 mW  0.75 A   P2
+SS      0.63 V, 100 C   129.9 mW        14.6 mW  509.0 mW  0.81 A   T27 and S18
+TT      0.70 V, 25 C    151.1 mW        8.1 mW   530.2 mW  0.76 A   P3
 FF      0.77 V, 0 C     191.5 mW        7.7 mW   570.7 mW  0.74 A   P1, release 1.1
 ======  ==============  ==============  =======  ========  =======  ==============
 

@@ -82,8 +82,8 @@ jitter, and hold uncertainty is 8 ps on every clock. Cells and nets carry
 The PLL's output leads only to ``u_core_clk_mux``, which is placed at the
 edge of the PLL's ring to keep the load on ``clk_out`` under 15 fF. As
 built, the tree builder puts one ``BUFx16f`` between the two, beside the
-mux, so in run T25 ``clk_out`` drives that buffer and its wire, 2.80 fF at
-SS and 3.26 fF at FF. The core tree starts at the mux, at the die center,
+mux, so in run T27 ``clk_out`` drives that buffer and its wire, 3.29 fF at
+SS and 3.75 fF at FF. The core tree starts at the mux, at the die center,
 and reaches the four slice clock pins and the spine's registers. The top
 balances its tree against the insertion delay of each slice as given by
 the slice's timing view. ``clk_south`` and
@@ -864,13 +864,17 @@ gives the drop measured in sign-off.
 Net             Limit     At 0.63 V   Measured                       Read from
 ==============  ========  ==========  =============================  ===================
 Core, slice     0.5%      3.2 mV      VDD 0.41%, VSS 0.37%           Run S17
-Core, top       2.5%      15.8 mV     VDD 2.02%, VSS 1.82%           Run T25
-PLL pair        2.0%      12.6 mV     VDDPLL 0.53%, VSSPLL 1.15%     Run T25
+Core, top       2.5%      15.8 mV     VDD 2.02%, VSS 1.32%           Run T28
+PLL pair        2.0%      12.6 mV     VDDPLL 0.53%, VSSPLL 1.15%     Runs T27, T28
 ==============  ========  ==========  =============================  ===================
 
-The top's worst VDD drop, 12.7 mV, is near the center of slice 0, and its
-worst VSS drop, 11.5 mV, is at the ``BUFx16f`` beside the core clock mux,
-just south of the keep-out.
+In run T28 the top's worst drops, 12.7 mV on VDD and 8.3 mV on VSS, are
+near the center of slice 0. The rows under the PLL ring's south side, where
+the M5 straps stop 2 um short of the ring, draw their supply along the
+rails from straps beyond the keep-out's width, so placement keeps cells
+out of them but for the columns of the fixed mux and taps. Before that, the
+clock tree's root buffers stood there, and run T27 measured 20.3 mV on VDD
+and 28.3 mV on VSS, 3.22% and 4.49% (design review, finding 55).
 The PLL draws 6.3 mA, so 12.6 mV allows about 2 ohm from each of its bumps
 to its pins, and the measured drop is 3.35 mV on ``VDDPLL`` and 7.23 mV on
 ``VSSPLL``. The drop figures rest on the stated power of the SRAMs and the

@@ -97,6 +97,17 @@ F13  both       flat         2dea247  +22.9     0         +6.1       --        -
 H8   ann_top    hand-off     2dea247  +23.0     --        +6.2       --        --   --
 L4   ann_top    output load  2dea247  --        --        --         --        --   --
 P2   ann_top    power        2dea247  --        --        --         --        --   --
+T26  ann_top    sign-off     462d142  +20.2     0         +6.2       --        --   12,220
+F14  both       flat         6fcf351  +20.0     0         +6.3       --        --   --
+H9   ann_top    hand-off     6fcf351  +20.2     --        +6.2       --        --   --
+L5   ann_top    output load  ba7a8c3  --        --        --         --        --   --
+S18  ann_slice  sign-off     e511c3e  +28.7     0         +12.1      --        0    14,412
+T27  ann_top    sign-off     e511c3e  +20.2     0         +6.2       --        0    12,220
+F15  both       flat         e511c3e  +20.0     0         +6.3       --        --   --
+H10  ann_top    hand-off     e511c3e  +20.2     --        +6.2       --        --   --
+L6   ann_top    output load  e511c3e  --        --        --         --        --   --
+P3   ann_top    power        e511c3e  --        --        --         --        --   --
+T28  ann_top    route        cc27b9c  +36.8     0         +6.9       --        --   12,117
 ===  =========  ===========  =======  ========  ========  =========  ========  ===  ==========
 
 The records of the runs that decided something are in this folder:
@@ -213,3 +224,19 @@ RTL at commit ``2dea247`` on the development build, with the sign-off runs
 made at the commits given (release 1.3 sign-off). S17 and T25 are whole
 runs with ``--record``, both in SIGNOFF PASS. T25's layout is new, so its
 figures differ from T24's. The slice's equal S16's.
+
+Runs T26, F14, H9 and L5 are the top with four result buffers, built by
+make from the RTL at commit ``462d142`` on the development build (release
+1.4 sign-off). T26 is sign-off's groups whose figures the record holds,
+run with ``--record``. Its route stage gave +20.0 ps of setup at SS, +6.3
+ps of hold at FF and no violation. F14 and L5 take their port reference
+register from the hand-off constraints, which the first hand-off check of
+this layout showed was needed.
+
+Runs S18, T27, F15, H10, L6 and P3 are the release call of ``make
+signoff`` with the release bars on a clean clone of commit ``e511c3e``
+(release 1.4 sign-off). S18 passed, and T27 failed only its IR check, on
+the layout of T26. Run T28 is the top built with the rows under the PLL
+ring's south side kept free of cells, with sign-off's IR and layout
+groups, flat timing and the own checks of its layout. Its row gives the
+flow's route stage and sign-off's slack group, which agree.
