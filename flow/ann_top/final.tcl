@@ -55,6 +55,33 @@ puts $channel [join $swapped \n]
 close $channel
 report_checks -path_delay max -group_path_count 5 -digits 1 >> $build_dir/reports/final.eco.rpt
 
+# The placement blockages of the rows under the PLL ring's south side
+# (place.tcl) go before the fill. Left in, they keep the fill out of those
+# rows, and the n-wells of the cells in the open columns reach no tap.
+# The band is found as place.tcl finds it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pll_box [[$block findInst u_pll] getBBox]
+set band_x0 [expr {[$pll_box xMin] - round($pll_ring * $dbu)}]
+set band_x1 [expr {[$pll_box xMax] + round($pll_ring * $dbu)}]
+set band_y1 [expr {[$pll_box yMin] - round($pll_ring * $dbu)}]
+set band_y0 [expr {$band_y1 - round($pll_crossing_gap * $dbu)}]
+set band_blockages {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMin] == $band_y0 && [$box yMax] == $band_y1 &&
+        [$box xMin] >= $band_x0 && [$box xMax] <= $band_x1} {
+        lappend band_blockages $blockage
+    }
+}
+if {![llength $band_blockages]} {
+    error "no placement blockage of the PLL ring rows found"
+}
+foreach blockage $band_blockages {
+    odb::dbBlockage_destroy $blockage
+}
+puts "PLL ring rows: [llength $band_blockages] blockages removed for the fill"
+
 # Plain fillers only. They carry nothing but the rails, so they can go in
 # after routing; the decap cells have M1 inside that the routed wires do
 # not keep clear of.
