@@ -26,7 +26,9 @@ sign-off runs of the changed top, and finding 47 from a case of the
 flow-control rules worked through the built block. Finding 48 came from a
 further case of the same rule, findings 49 to 53 from the review of the
 change that mends it, finding 54 from the hand-off check of the top
-built with that change, and finding 55 from its release sign-off run. The findings are listed in the following table.
+built with that change, finding 55 from its release sign-off run, and
+finding 56 from the output load sweep of the top built with the fix of
+finding 55. The findings are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -595,20 +597,19 @@ built with that change, and finding 55 from its release sign-off run. The findin
        placer moved the results unit from 424 to 461 um to 347 to 398 um,
        about 70 um further from the north pins.
      - Low
-     - None needed. The top meets its timing. Its worst setup path at SS
-       runs from ``north_ready`` to the north port's output register,
-       through about 196 ps of hold buffers that the port's hold budget
-       asks for, and not through the buffers' multiplexer. With 20.0 ps
-       there, ``clk_north`` takes at most 22 fF of load in place of 47 fF
-       (integration notes, Output loads, run L5).
-     - Sign-off's slack group and flat timing in runs T26 and F14
-       (+20.2 ps setup at SS and +6.2 ps hold at FF in sign-off, +20.0 and +6.3 ps flat)
+     - None needed. The top meets its timing. The path from
+       ``north_ready`` to the north port's output register runs through
+       the hold buffers that the port's hold budget asks for, and not
+       through the buffers' multiplexer. In the release layout it has
+       +61.5 ps at SS, and ``clk_north`` takes up to 49 fF of load
+       (integration notes, Output loads, run L7).
+     - Sign-off's slack check and flat timing in runs T30 and F16
    * - 52
      - The added flops draw clock and internal power.
      - Low
-     - None needed. The top's power estimate is 509.0 mW against
+     - None needed. The top's power estimate is 508.1 mW against
        506.1 mW with two buffers.
-     - Sign-off's power group in run T26
+     - Sign-off's power check in run T30
    * - 53
      - With a buffer for each query slot, a query's last beat never meets a
        full set of buffers, so the scorer's wait for a buffer can't act.
@@ -649,9 +650,27 @@ built with that change, and finding 55 from its release sign-off run. The findin
      - Serious
      - Placement keeps movable cells out of those rows across the
        keep-out's width, except in the columns of the fixed mux and taps.
-     - Sign-off's IR group on the rebuilt top, run T28 (VDD 2.02%, VSS
-       1.32%), with its layout groups and the own layout and timing
-       checks. No whole sign-off run of that layout was made.
+       The final stage removes those blockages before the fill, so that
+       the rows are filled and the n-wells of the cells in the open
+       columns reach a tap.
+     - Sign-off's IR check in the release run T30 (VDD 2.02%, VSS
+       1.32%)
+   * - 56
+     - In the top built with the fix of finding 55, the hold repair of the
+       clock tree stage put an ``HB1xp67`` hold buffer between the port
+       buffer of ``req_valid`` and its pin, where the pin's load is the
+       buffer's only load. Every other output is driven by its port
+       buffer. The hold buffer's transition passes the 320 ps limit at
+       18 fF at SS, so the data outputs take at most 17 fF, and each
+       femtofarad above 10 fF costs ``req_valid`` 8.0 ps of setup at SS.
+     - Low
+     - Not fixed in this release. The interfaces are closed at 10 fF, and
+       the integration notes (Output loads) give 17 fF with the advice
+       to buffer ``req_valid`` next to the pin above it. A fix would keep
+       the hold padding of an output ahead of its port buffer, for
+       example by barring the repair from the nets between the port
+       buffers and the pins. That was not tried.
+     - ``make output-loads``, run L7
 
 2. Findings against the records
 ===============================

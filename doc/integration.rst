@@ -88,23 +88,23 @@ slack of its port paths and the arrival of the forwarded clock at its pin
 against the earliest and latest clock arrival at the interface's port
 registers. Arrivals are from the PLL's output, early to late with the 5%
 derates. The figures are from flat timing of both levels with extracted
-parasitics (run F14).
+parasitics (run F16).
 
 =========  =========  =========  ==========  ==========  ===============  ===============
 Corner     Interface  Direction  Setup (ps)  Hold (ps)   Pin (ps)         Registers (ps)
 =========  =========  =========  ==========  ==========  ===============  ===============
-SS         South      In              +40.8       +97.4  441.8 to 505.6   444.1 to 516.6
-SS         South      Out            +118.4      +137.0  441.8 to 505.6   444.1 to 515.4
-SS         Request    Out            +163.9       +95.1  441.8 to 505.6   444.6 to 515.9
-SS         Request    In              +58.7       +86.0  441.8 to 505.6   444.6 to 515.9
-SS         Results    Out             +95.3       +76.3  461.6 to 528.6   449.7 to 531.9
-SS         Results    In              +20.0      +143.5  461.6 to 528.6   449.7 to 531.9
-FF         South      In             +164.5       +46.5  270.8 to 309.1   272.2 to 317.5
-FF         South      Out            +214.3       +67.5  270.8 to 309.1   273.6 to 316.3
-FF         Request    Out            +277.6       +48.1  270.8 to 309.1   273.8 to 316.5
-FF         Request    In             +217.3       +43.8  270.8 to 309.1   273.8 to 316.5
-FF         Results    Out            +219.1       +34.9  287.8 to 328.5   280.3 to 329.9
-FF         Results    In             +177.6       +72.7  287.8 to 328.5   280.3 to 329.9
+SS         South      In              +80.8      +105.7  464.8 to 529.9   471.4 to 548.4
+SS         South      Out             +77.9      +172.6  464.8 to 529.9   472.0 to 546.6
+SS         Request    Out            +114.3      +106.4  464.8 to 529.9   473.1 to 546.9
+SS         Request    In              +88.2      +108.7  464.8 to 529.9   473.0 to 546.9
+SS         Results    Out             +71.2       +86.2  457.3 to 522.0   459.6 to 538.0
+SS         Results    In              +61.5      +107.2  457.3 to 522.0   459.6 to 537.9
+FF         South      In             +195.5       +50.5  282.4 to 321.2   286.5 to 333.5
+FF         South      Out            +189.9       +89.2  282.4 to 321.2   287.6 to 332.2
+FF         Request    Out            +246.9       +55.1  282.4 to 321.2   288.1 to 333.5
+FF         Request    In             +223.0       +53.3  282.4 to 321.2   288.0 to 333.5
+FF         Results    Out            +191.4       +40.8  282.0 to 321.1   283.7 to 331.4
+FF         Results    In             +198.3       +54.4  282.0 to 321.1   283.7 to 331.4
 =========  =========  =========  ==========  ==========  ===============  ===============
 
 2.3 Output loads
@@ -128,27 +128,32 @@ hold, and the step to the first miss is then halved down to 1 fF. A load
 passes when every interface check of section 2.2 is met and no port driver
 exceeds its Liberty limit of transition or capacitance.
 
-The limits of run L5 are given in the following table. The limits of the
+The limits of run L7 are given in the following table. The limits of the
 forwarded clocks were set by an interface check of the functional mode,
-and that of the data outputs by the transition limit of their port
-drivers, all at SS. The transition is the slowest at the port at that
-load.
+and that of the data outputs by the transition limit of the driver of
+``req_valid``, all at SS. The transition is the slowest at the port at
+that load.
 
 ==================  ==========  ==============  ======================================
 Outputs             Load        Transition      First miss
 ==================  ==========  ==============  ======================================
-``clk_south``       35 fF       129.6 ps        South input setup at 36 fF, SS
-``clk_north``       22 fF       81.9 ps         Result input setup at 23 fF, SS
-Data outputs        48 fF       318.7 ps        Driver transition limit at 49 fF, SS
+``clk_south``       61 fF       222.8 ps        South input setup at 62 fF, SS
+``clk_north``       49 fF       178.3 ps        Result input setup at 50 fF, SS
+Data outputs        17 fF       314.4 ps        Driver transition limit at 18 fF, SS
 ==================  ==========  ==============  ======================================
 
-The port drivers stay within their Liberty limits up to these loads. At
-49 fF the drivers of ``north_data[26]`` and ``north_data[27]`` exceed the
-320 ps transition limit at SS, in both modes.
+The port drivers stay within their Liberty limits up to these loads.
+``req_valid`` is driven by an ``HB1xp67`` hold buffer, which the hold
+repair put between the port's buffer and its pin. At 18 fF its transition
+exceeds the 320 ps limit at SS, and at 23 fF its capacitance exceeds the
+23.04 fF limit at FF, in both modes (design review, finding 56). The other
+data outputs are driven by their port buffers. A chip that loads
+``req_valid`` with more than 17 fF should buffer it next to the pin.
 
 The cost of each femtofarad above 10 fF is given in the following table,
-from the loads of 10 and 40 fF in run L5. On a forwarded clock it is the
+from the loads of 10 and 40 fF in run L7. On a forwarded clock it is the
 delay of the edge at the pin, which each losing check gives up in full.
+On the data outputs it is the setup slack lost by ``req_valid``.
 
 ==================  ==========  ==========  ======================================
 Outputs             SS          FF          Checks that lose it
@@ -156,7 +161,7 @@ Outputs             SS          FF          Checks that lose it
 ``clk_south``       1.57 ps/fF  0.79 ps/fF  South and request input setup,
                                             south and request output hold
 ``clk_north``       1.56 ps/fF  0.78 ps/fF  Result input setup, result output hold
-Data outputs        2.72 ps/fF  1.26 ps/fF  Output setup of the loaded port
+Data outputs        8.02 ps/fF  3.64 ps/fF  Output setup of the loaded port
 ==================  ==========  ==========  ======================================
 
 Above about 92 fF the port drivers are beyond the loads of their Liberty
@@ -165,8 +170,9 @@ loaded one at a time, and a load on a clock and its data together was not
 timed. In shift the forwarded clocks carry no budget, so their load
 changed no slack, and a load on the data outputs raised their hold slack.
 In shift the budgets held up to 160 fF, and the drivers' Liberty limits
-stopped the forwarded clocks at 88 fF and the data outputs at 48 fF, at
-SS. The data outputs' limit above therefore holds in both modes.
+stopped ``clk_south`` at 88 fF, ``clk_north`` at 88 fF and the data
+outputs at 17 fF, at SS. The data outputs' limit above therefore holds in
+both modes.
 
 3. Host rules
 =============
@@ -323,7 +329,7 @@ blockages on M1 to M7 over the ring. On M5 the ring's south side is left
 open only in a 0.192 um slot at each of the 15 signal pins. The PLL's own
 signal nets are ``ref_clk``, ``cfg[11:0]``, ``lock`` and ``clk_out``. Each
 crosses the ring straight, at right angles to the PLL's edge, on the
-shortest path to its pin. On the placed and routed top of run T26, the
+shortest path to its pin. On the placed and routed top of run T30, the
 project's own layout checks find no cell in the keep-out, the 15 PLL nets
 as the only nets that cross the ring on M5, and
 no other net over the keep-out on any of M1 to M7. The broadcast bus passes the keep-out in two halves through the 10 um
@@ -341,7 +347,7 @@ and M9 is cut out around the keep-out and both pads with 2 um of clearance.
 The chip connects the two bumps to its PLL supply at the core voltage.
 
 The pair draws 4 mW, which is 6.3 mA at 0.63 V, and must stay within 2.0%
-(12.6 mV) of static drop. In runs T27 and T28 the drop is 3.35 mV (0.53%) on
+(12.6 mV) of static drop. In run T30 the drop is 3.35 mV (0.53%) on
 ``VDDPLL`` and 7.23 mV (1.15%) on ``VSSPLL``, read by the project's own
 check from sign-off's per-net report.
 
@@ -351,9 +357,10 @@ check from sign-off's per-net report.
 ``clk_out`` may drive at most 15 fF. It leads only to the core clock mux,
 which is fixed just outside the ring below the pin. As built, the tree
 builder puts one ``BUFx16f`` between the two, beside the mux, and
-``clk_out`` drives that buffer's input and 1.03 fF of wire. Sign-off's
-capacitance check of run T27 reads 3.29 fF at SS and 3.75 fF at FF on
-``clk_out``.
+``clk_out`` drives only that buffer's input and its wire. Sign-off's
+capacitance check of run T30 reads 3.39 fF on ``clk_out`` at FF, where it
+is the pin nearest its limit. At SS and TT other pins are nearer their
+own limits, so the check names no figure for ``clk_out`` there.
 
 The 12 configuration inputs come from a register on ``ref_clk`` at the
 spine's south end, beside the APB registers. Lock is asynchronous. A loss
@@ -365,16 +372,16 @@ have no hold check because the view gives ``lock`` no arc. In test mode
 carry no bound on it, and flat timing checks that no path from
 ``u_pll/lock`` reaches a register or port in shift.
 
-Flat timing of run F14 checks every ``cfg`` bit against the PLL's setup and
+Flat timing of run F16 checks every ``cfg`` bit against the PLL's setup and
 hold and times the lock paths, in the functional mode as in the following
 table. In shift the ``cfg`` figures are the same.
 
 ============================  ===================  =================  =================
 Check                         Limit                Worst slack at SS  Worst slack at FF
 ============================  ===================  =================  =================
-``cfg`` setup to ``ref_clk``  150 ps               +9,488.1 ps        +9,651.6 ps
-``cfg`` hold to ``ref_clk``   50 ps                +127.4 ps          +51.4 ps
-``lock``, 10 paths            10 ns maximum delay  +9,227.3 ps        +9,560.0 ps
+``cfg`` setup to ``ref_clk``  150 ps               +9,509.3 ps        +9,655.8 ps
+``cfg`` hold to ``ref_clk``   50 ps                +141.3 ps          +53.2 ps
+``lock``, 10 paths            10 ns maximum delay  +9,337.1 ps        +9,625.9 ps
 ============================  ===================  =================  =================
 
 6. Slices
@@ -402,25 +409,25 @@ Every functional and scan port  func   393 / 0 ps                296 ps
 Every port                      shift  5,036 / 0 ps              4,939 ps
 ==============================  =====  ========================  =====================
 
-Flat timing of run F14 times the top with the four slice netlists and their
+Flat timing of run F16 times the top with the four slice netlists and their
 parasitics in place of the slice's views. Its worst slack across each
 slice boundary is given in the following table, in ps, with setup at SS
 and hold at FF in func mode unless the column says otherwise. "In" runs
 from a spine register to a slice input register, "out" from a slice
 output register to a spine register. In shift every setup slack exceeds
-3.7 ns, and the hold out of each slice is the same as in func mode.
+4.3 ns, and the hold out of each slice is the same as in func mode.
 
 ============  ========  =========  =======  ========  ==============
 Slice         Setup in  Setup out  Hold in  Hold out  Hold in, shift
 ============  ========  =========  =======  ========  ==============
-``u_slice0``    +134.8     +407.4    +76.0     +14.1           +36.1
-``u_slice1``    +125.2     +317.6    +76.0     +17.4           +27.1
-``u_slice2``    +157.3     +284.7    +73.9     +68.9           +73.9
-``u_slice3``    +153.0     +294.7    +69.8     +46.3           +69.8
+``u_slice0``    +113.6     +415.2    +71.9     +21.2           +33.0
+``u_slice1``    +115.6     +416.3    +78.1     +21.2           +21.6
+``u_slice2``    +146.4     +342.9    +75.4     +51.4           +75.4
+``u_slice3``    +138.2     +360.0    +75.7     +27.5           +75.7
 ============  ========  =========  =======  ========  ==============
 
-Slice 1 has the least setup slack into it, and slice 0 the least hold
-slack out of it. No path across a slice boundary fails in
+Slice 0 has the least setup slack into it, and slices 0 and 1 the least
+hold slack out of them. No path across a slice boundary fails in
 either mode at SS or FF.
 
 7. Power
@@ -451,7 +458,7 @@ Columns and rows are 50 um apart. The VDD array leaves out its site at
 (265.476, 240.42), over the PLL, and the VSS array leaves out the two sites
 of the PLL pair. After a build, ``build/ann_top/bumps.tsv`` lists every
 bump with its net, center (x, y) and pad size of 16 um, from which the
-chip's bump map can be made. In the build of run T26 it lists these 208
+chip's bump map can be made. In the build of run T30 it lists these 208
 bumps. The hand-off set carries the same file as ``ann_top_bumps.tsv``
 (section 9.1).
 
@@ -474,9 +481,9 @@ and ``VSSPLL`` to its PLL supply, apart from the core's.
 7.2 Current and drop
 --------------------
 
-The block draws 509.0 mW at SS on the workload run of run T26, which is
+The block draws 508.1 mW at SS on the workload run of run T30, which is
 about 0.81 A at 0.63 V, or 8.2 mA for each VDD bump. Each slice counts
-with the 116.5 mW of its own run (run S17), and the SRAMs and the PLL
+with the 116.5 mW of its own run (run S20), and the SRAMs and the PLL
 count with their stated power, so the figure is an estimate in that sense.
 It is taken at SS, where the cells leak several times what they leak at
 TT. It lies well above the estimate of about 0.3 W in the design
@@ -484,13 +491,11 @@ specification (Power), mainly because the SRAMs count 375 mW in it
 against 156 mW in the estimate. Section 7.3 breaks the figure down by
 source and gives the figure on which the chip should plan its supply.
 
-The static drop is taken at SS, at the 509.0 mW of run T27, with an
+The static drop is taken at SS, at the 508.1 mW of run T30, with an
 ideal supply on every bump pin shape.
 The drop in the package and the chip's own grid comes on top of it. The
 figures from sign-off are given in the following table, the slice's from
-run S18 and the top's from run T28, the layout that keeps cells out of
-the rows under the PLL ring's south side. Run T27, before that change,
-measured 3.22% (20.3 mV) on VDD and 4.49% (28.3 mV) on VSS there.
+run S20 and the top's from run T30.
 
 =============================  ======  =================
 Net                            Limit   Measured
@@ -513,26 +518,26 @@ groups of standard cells and the Liberty power of the SRAMs and the PLL,
 and adds the stated power of each SRAM and of the PLL from the sign-off
 limits. On release 1.1's build the same sum at SS gave the power of
 sign-off within 0.01 mW (runs P1 and T24). That comparison was not made
-again, because run P3 ran at TT only.
+again, because run P4 ran at TT only.
 
-Run P3 is ``make power-sources`` on the layout of run T27, with
-the workload activity of runs T27 and S18. Its breakdown at TT
+Run P4 is ``make power-sources`` on the layout of run T30, with
+the workload activity of runs T30 and S20. Its breakdown at TT
 (0.70 V, 25 C) is given in the following table, in mW.
 
 ==================================  =====  ========  ========  ========
 Source                              Count  Dynamic   Leakage   Total
 ==================================  =====  ========  ========  ========
 Standard cells, sequential          --     76.0      0.3       76.3
-Standard cells, clock tree          --     41.3      0.0       41.4
-Standard cells, combinational       --     32.9      0.6       33.4
+Standard cells, clock tree          --     40.4      0.0       40.5
+Standard cells, combinational       --     32.6      0.6       33.1
 ``fakeram_256x128``, Liberty        48     181.3     6.2       187.5
 ``fakeram7_64x256``, Liberty        8      30.6      1.0       31.6
 PLL, Liberty                        1      0.0       0.0       0.0
-Liberty total                       --     362.1     8.1       370.2
+Liberty total                       --     360.9     8.1       369.0
 ``fakeram_256x128``, stated 3 mW    48     --        --        144.0
 ``fakeram7_64x256``, stated 1.5 mW  8      --        --        12.0
 PLL, stated                         1      --        --        4.0
-Block                               --     --        --        530.2
+Block                               --     --        --        529.0
 ==================================  =====  ========  ========  ========
 
 The block's power at each corner is given in the following table, with
@@ -544,13 +549,13 @@ build.
 ======  ==============  ==============  =======  ========  =======  ==============
 Corner  Supply          Standard cells  Leakage  Block     Current  Run
 ======  ==============  ==============  =======  ========  =======  ==============
-SS      0.63 V, 100 C   129.9 mW        14.6 mW  509.0 mW  0.81 A   T27 and S18
-TT      0.70 V, 25 C    151.1 mW        8.1 mW   530.2 mW  0.76 A   P3
+SS      0.63 V, 100 C   129.0 mW        14.7 mW  508.1 mW  0.81 A   T30 and S20
+TT      0.70 V, 25 C    149.9 mW        8.1 mW   529.0 mW  0.76 A   P4
 FF      0.77 V, 0 C     191.5 mW        7.7 mW   570.7 mW  0.74 A   P1, release 1.1
 ======  ==============  ==============  =======  ========  =======  ==============
 
 The chip should plan its supply current on the SS figure of section 7.2,
-509.0 mW or 0.81 A, because the block draws the most current there and
+508.1 mW or 0.81 A, because the block draws the most current there and
 the static drop is taken at it. The power is largest at FF, because the
 cells' dynamic power grows with the supply while their leakage stays
 small, so the chip's power and thermal budget should take the FF figure.
@@ -606,18 +611,18 @@ needs no mask for it.
 ``scan_en`` reaches all 96,427 scan flops and 776 clock gates of both levels
 through a buffer tree in each level. Sign-off times it as an input on
 ``scan_clk`` with the 4 ns outside budget of the other test ports. On the
-current layout the tester must change ``scan_en`` at least 1.7 ns before
+current layout the tester must change ``scan_en`` at least 1.2 ns before
 the next rising edge of ``scan_clk`` at the ports, and no sooner than
 0.5 ns after the last one. These limits are taken from flat timing across
-both levels (run F14), whose figures are given in the following table and
+both levels (run F16), whose figures are given in the following table and
 count from a change at the port. They belong to this layout, and flat
 timing reports them again for every new one.
 
 ======  ============  ==================  ==========  ==================
 Corner  Setup slack   Change before edge  Hold slack  Change after edge
 ======  ============  ==================  ==========  ==================
-SS      3,727.3 ps    1,609.4 ps          77.2 ps     491.4 ps
-FF      4,651.6 ps    935.4 ps            34.9 ps     324.0 ps
+SS      4,138.9 ps    1,172.8 ps          122.1 ps    471.0 ps
+FF      4,953.5 ps    622.4 ps            54.1 ps     317.9 ps
 ======  ============  ==================  ==========  ==================
 
 9. Hand-off views
@@ -772,33 +777,34 @@ Liberty view at its ports   Each of ann_top_ss.lib, _tt and _ff   ann_top.v and 
                                                                   the same corner
 ==========================  ====================================  ================================
 
-The worst slack of run H9 is given in the following table, in ps, with
+The worst slack of run H11 is given in the following table, in ps, with
 the figures that each part is compared with.
 
 =====  ======  ===========  ========  ==========  ========  ===========  ========  ==========  ========
 Mode   Corner  Setup,       Sign-off  Setup,      Flat      Hold,        Sign-off  Hold,       Flat
                views                  flat        timing    views                  flat        timing
 =====  ======  ===========  ========  ==========  ========  ===========  ========  ==========  ========
-func   SS      +20.2        +20.2     +20.0       +20.0     +22.0        +22.0     +22.0       +22.0
-func   FF      +164.3       +164.3    +164.5      +164.5    +6.2         +6.2      +6.3        +6.3
-shift  SS      +1,280.4     +1,280.4  +1,185.5    +1,185.5  +22.0        +22.0     +22.0       +22.0
-shift  FF      +1,579.6     +1,579.6  +1,525.2    +1,525.2  +6.2         +6.2      +6.3        +6.3
+func   SS      +36.8        +36.8     +36.8       +36.8     +18.6        +18.6     +18.6       +18.6
+func   FF      +192.9       +192.9    +189.9      +189.9    +6.9         +6.9      +6.9        +6.9
+shift  SS      +1,412.9     +1,412.9  +1,317.0    +1,317.0  +18.6        +18.6     +18.6       +18.6
+shift  FF      +1,687.2     +1,687.2  +1,635.0    +1,635.0  +6.9         +6.9      +6.9        +6.9
 =====  ======  ===========  ========  ==========  ========  ===========  ========  ==========  ========
 
 The part on the slice's views gives sign-off's figures exactly, and the
 flat part gives those of flat timing exactly. In the functional mode the
-flat figures of setup lie within 0.2 ps of sign-off's, and at SS both
-timers find the same worst path, from the input ``north_ready`` to
-``u_results.u_north_out.port_data[63]``. In shift mode the flat figures lie
-about 95 ps (SS) and 54 ps (FF) below sign-off's on the path from
-``rst_n`` to ``north_valid``, because the project's timer, which flat
-timing also uses, credits an input-to-output path nothing for the spread
-of late and early arrival at its budgets' reference pin. The constraint
-files name the reference registers that sign-off's timer finds, one set
-for each corner.
+flat setup figure equals sign-off's at SS and lies 3.0 ps below it at FF.
+At SS the worst setup path of both levels runs inside the exact scorer,
+from ``u_exact_scorer.low_product[14][0]`` to
+``u_exact_scorer.partial[3][13]`` (``make worst-paths``). In shift mode
+the flat figures lie about 96 ps (SS) and 52 ps (FF) below sign-off's.
+The flat part's worst path there runs from ``presetn`` to ``apb_ready``,
+an input-to-output path, and the project's timer, which flat timing also
+uses, credits such a path nothing for the spread of late and early
+arrival at its budgets' reference pin. The constraint files name the
+reference registers that sign-off's timer finds, one set for each corner.
 
-The top's Liberty views agree with the netlist within 0.5 ps at every port
-in the project's timer, at SS, TT and FF. Timed in sign-off's timer on
+The top's Liberty views agree with the netlist within 0.8 ps at every port
+in the project's timer, at SS, TT and FF (run H11). Timed in sign-off's timer on
 release 1.1's build, they were up to 11.1 ps pessimistic at the hold
 checks of ``north_valid``, ``req_valid`` and ``south_ready``, which had
 more than 90 ps of slack, because the netlist gets reconvergence credit

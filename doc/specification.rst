@@ -82,8 +82,8 @@ jitter, and hold uncertainty is 8 ps on every clock. Cells and nets carry
 The PLL's output leads only to ``u_core_clk_mux``, which is placed at the
 edge of the PLL's ring to keep the load on ``clk_out`` under 15 fF. As
 built, the tree builder puts one ``BUFx16f`` between the two, beside the
-mux, so in run T27 ``clk_out`` drives that buffer and its wire, 3.29 fF at
-SS and 3.75 fF at FF. The core tree starts at the mux, at the die center,
+mux, so ``clk_out`` drives only that buffer and its wire, 3.39 fF at FF
+in run T30. The core tree starts at the mux, at the die center,
 and reaches the four slice clock pins and the spine's registers. The top
 balances its tree against the insertion delay of each slice as given by
 the slice's timing view. ``clk_south`` and
@@ -323,41 +323,41 @@ exact scorer. The units of the spine are listed in the following table.
 ===================  ======================  ==========  ===================================================
 Unit                 Instances               Place (um)  Function
 ===================  ======================  ==========  ===================================================
-Ingress              ``u_ingress``           5 to 127    South input register, skid buffer, kind decode,
+Ingress              ``u_ingress``           5 to 180    South input register, skid buffer, kind decode,
                                                          query store and slice credits, candidate FIFO
                                                          credits, load hold, ``south_ready``
-Broadcast            ``u_broadcast``         43 to 400   Fixed-latency stages with taps for the lower
+Broadcast            ``u_broadcast``         43 to 356   Fixed-latency stages with taps for the lower
                                                          slices, the upper slices and the scorer
-Return               ``u_return``            17 to 145   Slice credits, scan ends and candidate lists
+Return               ``u_return``            16 to 139   Slice credits, scan ends and candidate lists
                                                          carried along the spine
-Merge                ``u_cand_merge``        29 to 110   Candidate sets of two queries, merge of the four
+Merge                ``u_cand_merge``        29 to 112   Candidate sets of two queries, merge of the four
                                                          lists
-Request port         ``u_request_out``       3 to 65     One request a valid candidate on ``req_*``
-Identity store       ``u_cand_queue``        411 to 462  4 x 48 request identities and a candidate count
+Request port         ``u_request_out``       3 to 63     One request a valid candidate on ``req_*``
+Identity store       ``u_cand_queue``        412 to 463  4 x 48 request identities and a candidate count
                                                          per query
-Query store          ``u_query_store``       163 to 326  4 queries of 1,024 bits for exact scoring
-Exact scorer         ``u_exact_scorer``      144 to 300  Candidate FIFO, 32-MAC array
-Top-10               ``u_top10``             356 to 395  Top-10 insertion
-Results              ``u_results``           347 to 398  Four result buffers, result order, 10 result
+Query store          ``u_query_store``       167 to 326  4 queries of 1,024 bits for exact scoring
+Exact scorer         ``u_exact_scorer``      139 to 301  Candidate FIFO, 32-MAC array
+Top-10               ``u_top10``             357 to 396  Top-10 insertion
+Results              ``u_results``           348 to 399  Four result buffers, result order, 10 result
                                                          beats a query on ``north_*``
-APB and PLL control  ``u_apb_regs``,         3 to 11     Register file, core register crossing, PLL
+APB and PLL control  ``u_apb_regs``,         4 to 12     Register file, core register crossing, PLL
                      ``u_core_regs``,                    configuration register, lock synchronizers
                      ``u_pll_ctrl``
-Reset control        ``u_reset_ctrl``        8 to 159    Reset synchronizers, latched reset event, core
+Reset control        ``u_reset_ctrl``        8 to 141    Reset synchronizers, latched reset event, core
                                                          hold
 ===================  ======================  ==========  ===================================================
 
 The place of a unit is the span, north of the die's south edge, that holds
-the middle 80% of its registers in the placed top of run T26. The die is
+the middle 80% of its registers in the placed top of run T30. The die is
 480.87 um high, and the PLL's keep-out spans 223.42 to 257.42 um. No unit
 is given a region, so the timing-driven placer puts each unit where its
 connections pull it. The merge and the request port stand in the south
 half beside ingress, the query store and the exact scorer's FIFO and MAC
-array from about 145 to 325 um around the keep-out, the results and the
+array from about 140 to 325 um around the keep-out, the results and the
 top-10 from about 350 to 400 um, and the identity store at the north edge.
 Most reset synchronizers are at the south end. The core reset's
-synchronizer stands at about 155 um, and the north port reset's north of
-the keep-out, at about 330 um.
+synchronizer stands at about 140 um, and the north port reset's just
+north of the keep-out, at about 265 um.
 
 4.2 Ingress and broadcast
 -------------------------
@@ -479,9 +479,9 @@ Measured  Transfer on north                             Edge 11 in the bench (wo
 
 The stage counts above are planned, and the measured rows come from the
 latency simulation and the bench's figure ``result_latency_cycles``. In
-the placed top of run T26 the broadcast unit's data registers spread over
-18 to 222 um (``lower_data``), 184 to 292 um (``east_data``) and 222 to
-469 um (``upper_data``) of the spine, so no stage stands at its planned
+the placed top of run T30 the broadcast unit's data registers spread over
+18 to 219 um (``lower_data``), 187 to 295 um (``east_data``) and 216 to
+468 um (``upper_data``) of the spine, so no stage stands at its planned
 distance, but the counts at the slice input registers are those of the
 plan. A result comes
 two edges inside its budget.
@@ -515,7 +515,7 @@ at 62%, so the top's sizes below move with it.
 Synthesis gave 13,446 um2 of logic, with every flop counted as its scan
 twin, against the 11,250 um2 above. At 62% this makes a core of 232.2 um,
 and with margins of 1.08 um the built slice is 234.36 um square. The final
-slice of run S17 holds 88,069 cells without taps and fill, 19,191 of them
+slice of run S20 holds 88,069 cells without taps and fill, 19,191 of them
 flops.
 
 .. figure:: figures/ann_slice_route.png
@@ -583,10 +583,10 @@ Die                                         500 x 450 um    530.928 x 480.87 um
 The lower slices stand at y = 1.152 um and the upper ones at
 y = 245.376 um. The PLL is placed at (250.476, 228.42) um, so its keep-out
 spans 245.476 to 285.476 um in x and 223.42 to 257.42 um in y, and its
-center lies within 0.02 um of the die's. The final spine of run T26 holds
-65,528 cells without taps and fill, 19,677 of them flops, against the
+center lies within 0.02 um of the die's. The final spine of run T30 holds
+64,459 cells without taps and fill, 19,677 of them flops, against the
 estimate of 35,000 cells in section 2.1 (section 6.4 gives where they are).
-Their 12,220 um2 of cell area fill about 45% of the column's 27,400 um2
+Their 12,117 um2 of cell area fill about 44% of the column's 27,400 um2
 outside the keep-out.
 
 All functional ports except the results are on the south edge of the
@@ -643,9 +643,9 @@ Four result buffers        ``ann_results`` holds four result buffers,    Candida
 
 Section 2.1 estimates 75,000 cells for a slice, with about 15,500 flops
 (section 6.1), and 35,000 cells for the spine. The RTL synthesizes to
-78,229 cells and 19,191 flops in the slice, the netlist of run S17, and to
+78,229 cells and 19,191 flops in the slice, the netlist of run S20, and to
 56,152 cells and 19,677 flops in the spine, the netlist of run
-T26. The flat synthesis reports no count by module, so each level
+T30. The flat synthesis reports no count by module, so each level
 is synthesized a second time with every module kept, while logic is still
 optimized over their borders, and a script counts the cells and flops
 below each instance of the level's top (``make cells-by-unit``). That
@@ -721,7 +721,7 @@ entries of 36 bits, and loads the next head of each slice from that
 slice's 24 entries. The identity store keeps 192 request identities of 14
 bits in flops and reads its head through 12 banks of 16 entries.
 
-The final layout of run T26 holds 65,528 spine cells, 9,376 more than
+The final layout of run T30 holds 64,459 spine cells, 8,307 more than
 synthesis. They are buffers of the timing repairs,
 hold buffers and the clock tree. Nothing in the design was padded or cut to
 reach either figure.
@@ -755,8 +755,8 @@ delay of 10,000 - (5,000 - 36) = 5,036 ps. A register's clock to output or
 setup and a few tens of um of wire use a small part of 296 ps.
 
 The hold across the boundary depends on both clock trees and is checked by
-flat timing. In run F14 every path across a slice boundary has at least
-125.2 ps of setup slack at SS and 14.1 ps of hold slack at FF, in func mode
+flat timing. In run F16 every path across a slice boundary has at least
+113.6 ps of setup slack at SS and 21.2 ps of hold slack at FF, in func mode
 and in shift. The integration notes (Slices) give the slack of each slice.
 
 8. Timing plan
@@ -804,7 +804,7 @@ constraints carry no bound on it.
 
 The power estimate is built up in the following table at the slow corner,
 beside the figures of the top's sign-off power check on the workload run
-(run T26, with each slice from run S17).
+(run T30, with each slice from run S20).
 
 ==========================  ======  ===========  ============  ===========
 Item                        Count   Each         Estimate      Measured
@@ -812,12 +812,12 @@ Item                        Count   Each         Estimate      Measured
 fakeram_256x128             48      3 mW         144 mW        331.5 mW
 fakeram7_64x256             8       1.5 mW       12 mW         43.6 mW
 PLL                         1       4 mW         4 mW          4.0 mW
-Logic and clock tree        --      --           About 140 mW  129.9 mW
-Block                       --      --           About 0.3 W   509.0 mW
+Logic and clock tree        --      --           About 140 mW  129.0 mW
+Block                       --      --           About 0.3 W   508.1 mW
 ==========================  ======  ===========  ============  ===========
 
 The measured figures are taken at SS, where the cells leak several times
-what they leak at TT. Leakage is still a small part, 1.2 mW in the spine and
+what they leak at TT. Leakage is still a small part, 1.3 mW in the spine and
 3.3 mW in each slice. Each slice counts with the 116.5 mW of its own run. An
 SRAM counts its Liberty power at the workload's activity plus the stated
 power in the Each column, and the PLL counts its stated 4 mW only, so the
@@ -863,18 +863,18 @@ gives the drop measured in sign-off.
 ==============  ========  ==========  =============================  ===================
 Net             Limit     At 0.63 V   Measured                       Read from
 ==============  ========  ==========  =============================  ===================
-Core, slice     0.5%      3.2 mV      VDD 0.41%, VSS 0.37%           Run S17
-Core, top       2.5%      15.8 mV     VDD 2.02%, VSS 1.32%           Run T28
-PLL pair        2.0%      12.6 mV     VDDPLL 0.53%, VSSPLL 1.15%     Runs T27, T28
+Core, slice     0.5%      3.2 mV      VDD 0.41%, VSS 0.37%           Run S20
+Core, top       2.5%      15.8 mV     VDD 2.02%, VSS 1.32%           Run T30
+PLL pair        2.0%      12.6 mV     VDDPLL 0.53%, VSSPLL 1.15%     Run T30
 ==============  ========  ==========  =============================  ===================
 
-In run T28 the top's worst drops, 12.7 mV on VDD and 8.3 mV on VSS, are
+In run T30 the top's worst drops, 12.7 mV on VDD and 8.3 mV on VSS, are
 near the center of slice 0. The rows under the PLL ring's south side, where
 the M5 straps stop 2 um short of the ring, draw their supply along the
 rails from straps beyond the keep-out's width, so placement keeps cells
-out of them but for the columns of the fixed mux and taps. Before that, the
-clock tree's root buffers stood there, and run T27 measured 20.3 mV on VDD
-and 28.3 mV on VSS, 3.22% and 4.49% (design review, finding 55).
+out of them but for the columns of the fixed mux and taps, and the fill
+then fills them, so that the n-wells of the cells in those columns reach
+a tap (design review, finding 55).
 The PLL draws 6.3 mA, so 12.6 mV allows about 2 ohm from each of its bumps
 to its pins, and the measured drop is 3.35 mV on ``VDDPLL`` and 7.23 mV on
 ``VSSPLL``. The drop figures rest on the stated power of the SRAMs and the
