@@ -108,6 +108,14 @@ H10  ann_top    hand-off     e511c3e  +20.2     --        +6.2       --        -
 L6   ann_top    output load  e511c3e  --        --        --         --        --   --
 P3   ann_top    power        e511c3e  --        --        --         --        --   --
 T28  ann_top    route        cc27b9c  +36.8     0         +6.9       --        --   12,117
+S19  ann_slice  sign-off     b67b542  +28.7     0         +12.1      --        0    14,412
+T29  ann_top    sign-off     b67b542  --        --        --         --        --   --
+S20  ann_slice  sign-off     bc5e184  +28.7     0         +12.1      --        0    14,412
+T30  ann_top    sign-off     bc5e184  +36.8     0         +6.9       --        0    12,117
+F16  both       flat         bc5e184  +36.8     0         +6.9       --        --   --
+H11  ann_top    hand-off     bc5e184  +36.8     --        +6.9       --        --   --
+L7   ann_top    output load  bc5e184  --        --        --         --        --   --
+P4   ann_top    power        bc5e184  --        --        --         --        --   --
 ===  =========  ===========  =======  ========  ========  =========  ========  ===  ==========
 
 The records of the runs that decided something are in this folder:
@@ -240,3 +248,12 @@ the layout of T26. Run T28 is the top built with the rows under the PLL
 ring's south side kept free of cells, with sign-off's IR and layout
 groups, flat timing and the own checks of its layout. Its row gives the
 flow's route stage and sign-off's slack group, which agree.
+
+Runs S19 and T29 are a release call on a clean clone of commit ``b67b542``,
+which builds the layout of T28 (release 1.4 sign-off). S19 passed, and
+T29 was stopped after its LVS check had failed on four n-wells without a
+tap under the PLL ring. Its slack check had passed, but its report was
+not kept, so its row gives no figure.
+Runs S20, T30, F16, H11, L7 and P4 are the release call on a clean clone
+of commit ``bc5e184``, whose final stage fills those rows. The top's
+routed layout is that of T28.

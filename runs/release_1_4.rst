@@ -201,13 +201,105 @@ and 49 fF for ``clk_north``. The data outputs take only 17 fF, because the
 hold repair put an ``HB1xp67`` buffer between ``req_valid``'s port buffer
 and its pin, and that buffer's transition passes 320 ps at 18 fF.
 
-6. Not checked
+6. Release call on b67b542
+==========================
+
+A second ``make signoff SIGNOFF_FLAGS=--release`` call ran on a clean
+clone of commit ``b67b542``, which builds the layout of run T28: its
+place, route and final DEFs and the slice's final DEF are the same files
+as those of the development build by their checksums. The build took 23
+minutes. The slice's whole run (S19) ended in SIGNOFF PASS, 29 passed,
+with its record check, in 41 minutes. The top's whole run (T29) was
+stopped after about 20 minutes, when its LVS check had failed::
+
+    FAIL  lvs          6 of 7 items passed, 873 s
+            fail wells: 4 n-wells reach no tap (fill every row): 272.214,223.2225 um,
+            272.214,222.21 um, 272.214,222.75 um, 272.214,221.67 um
+
+By then its size, structure, placement, design, crossings, parasitics,
+electrical, slack, corners and grid checks had passed.
+
+The four wells belong to cells in the open column of the core clock mux,
+at x = 271.9 to 272.4 um, in the rows under the PLL ring's south side.
+The placement blockages of those rows stayed in the database up to the
+fill, which placed no filler under them. The cells of that column were
+then cut off along their rows from the taps, at x = 260.9 and 285.9 um.
+The final stage now removes the blockages of those rows before the fill
+(commit ``bc5e184``). On the development build the rebuilt final top has
+fill in every row of the band but the one that the PLL's keep-out
+overlaps, and sign-off's LVS and DRC checks passed on it (7 of 7 and 3 of
+3 items). The change touches only the final stage, so the routed database
+is that of run T28.
+
+7. Release call on bc5e184
+==========================
+
+One ``make signoff SIGNOFF_FLAGS=--release`` call ran on a clean clone of
+commit ``bc5e184``, with an empty build folder and an empty home, and
+took 135 minutes. Its top has the routed layout of run T28: the top's
+place and route DEFs and the slice's route and final DEFs are the same
+files as those of the development build by their checksums, and the
+top's final DEF differs from T28's by the fill under the PLL ring alone.
+The development build's LVS and DRC checks of section 6 and the drawing
+of the layout picture ran beside the call's build. The steps are given in
+the following table.
+
+==========================  ======  ===========  ==============================================
+Step                        Name    Time (min)   Result
+==========================  ======  ===========  ==============================================
+Build of both levels        --      26           Slice and top layouts, extraction and views
+``ann_slice``, whole        S20     37           SIGNOFF PASS, 29 passed, record compared
+``ann_top``, whole          T30     60           SIGNOFF PASS, 30 passed, record compared
+Own checks                  --      12           Every one passed
+``flat-timing``             F16     2            PASS, +36.8 / +6.9 ps
+``check-handoff``           H11     3            PASS, every comparison equal
+``output-loads``            L7      2            PASS, limits 61, 49 and 17 fF
+``power-sources``           P4      0.4          PASS, 529.0 mW at TT with stated power
+==========================  ======  ===========  ==============================================
+
+The memory in use peaked at 28.7 GiB in the slice's run and 35.4 GiB in
+the top's. The top's record check compared its figures with those of run
+T26 and passed within its bounds, 2% of each figure and 2% of the 10 ns
+period for a slack::
+
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... cell_area_um2=12117 wire_length_um=6.0142e+05 power_mw=508.14
+    period_ns=10 setup_slack_ns=0.03678 hold_slack_ns=0.006919 ...
+    SIGNOFF PASS ann_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The main figures of the release layout are given in the following table
+beside those of run T26, whose figures the record holds. T26's static
+drop and load limits are those of runs T27 and L6, on the same layout.
+
+==================================  ===============  ===============
+Figure                              T26              T30
+==================================  ===============  ===============
+Setup slack, SS (ps)                +20.2            +36.8
+Hold slack, FF (ps)                 +6.2             +6.9
+Flat setup / hold (ps)              +20.0 / +6.3     +36.8 / +6.9
+Forwarded-clock setup / hold (ps)   +20.0 / +34.9    +61.5 / +40.8
+Power, workload at SS (mW)          509.0            508.1
+Cells placed, without fill          65,528           64,459
+Cell area (um2)                     12,219.7         12,116.6
+Wire length (um)                    604,065          601,419
+Top static drop, VDD / VSS          3.22% / 4.49%    2.02% / 1.32%
+SLVT share, placed / final          5.0% / 6.9%      5.3% / 8.3%
+Load limit, clk_south / clk_north   35 / 22 fF       61 / 49 fF
+Load limit, data outputs            48 fF            17 fF
+==================================  ===============  ===============
+
+The worst setup path at SS runs inside the exact scorer, from
+``u_exact_scorer.low_product[14][0]`` to ``u_exact_scorer.partial[3][13]``,
+with no hold cell on it. The survivors of the top's mutant check are
+mutants 2, 31 and 105, as in release 1.3. The data outputs' load limit is set by the ``HB1xp67`` hold buffer
+that drives ``req_valid`` (design review, finding 56).
+
+8. Not checked
 ==============
 
-No whole sign-off run and no release call was made on the layout of run
-T28, so the top is not signed off. Its power, bench, DRC, LVS, electrical
-and mutant checks were not run. The record holds T26's figures. The power and IR drop
-figures rest on the SRAMs' stated power and typical-only models, and the
-top's on the slice's views, so they are estimates. The comparison of the
-top's Liberty views in sign-off's timer was not made again. CI was not run
-on this release's steps here.
+The power and IR drop figures rest on the SRAMs' stated power and
+typical-only models, and the top's on the slice's views, so they are
+estimates. The comparison of the top's Liberty views in sign-off's timer
+was not made again. The fix of the ``req_valid`` driver was not tried.
+CI was not run here on commit ``bc5e184``, whose change from ``b67b542``,
+on which CI passed at its landing, is the fill of the final stage.
